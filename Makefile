@@ -52,7 +52,8 @@ help:
 	@echo "  gplace                   global placement and scan chains, $(BUILD)/5_gplace.odb"
 	@echo "  place                    repair and detailed placement, $(BUILD)/6_place.odb"
 	@echo "  cts                      clock trees and repair, $(BUILD)/7_cts.odb"
-	@echo "  route                    global and detailed routing, $(BUILD)/8_route.odb, final.odb, final.def"
+	@echo "  groute                   SRAM diodes, global route, repair, fill, $(BUILD)/8_groute.odb"
+	@echo "  route                    detailed route, $(BUILD)/8_route.odb, final.odb, final.def"
 	@echo "  gds                      layout with seal ring and fill, $(BUILD)/final.gds"
 	@echo "  signoff                  every stage to GDS, then the sign-off command and own-checks"
 	@echo "  own-checks               the project's own sign-off scripts"
@@ -117,11 +118,12 @@ $(BUILD)/6_place.odb: $(BUILD)/6_place.md5
 # ----------------------------------------------------------------------------
 # Clock tree, routing and layout
 # ----------------------------------------------------------------------------
-.PHONY: cts route gds
+.PHONY: cts groute route gds
 
-cts:   $(BUILD)/7_cts.odb
-route: $(BUILD)/8_route.odb
-gds:   $(BUILD)/final.gds
+cts:    $(BUILD)/7_cts.odb
+groute: $(BUILD)/8_groute.odb
+route:  $(BUILD)/8_route.odb
+gds:    $(BUILD)/final.gds
 
 STAGE_TCL := $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/parasitics.tcl $(FLOW_COMMON) $(SDC_FILES)
 
@@ -140,9 +142,15 @@ $(BUILD)/7_cts.odb: $(BUILD)/7_cts.md5
 	$(OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/7_cts.log > /dev/null
 	$(call corner_reports,cts,$@,estimate)
 
+$(BUILD)/8_groute.md5: $(BUILD)/7_cts.odb $(FLOW_DIR)/global_route.tcl $(STAGE_TCL) FORCE
+	@$(stamp)
+$(BUILD)/8_groute.odb: $(BUILD)/8_groute.md5
+	@mkdir -p $(LOGS)
+	$(OPENROAD) $(FLOW_DIR)/global_route.tcl 2>&1 | tee $(LOGS)/8_groute.log > /dev/null
+
 # The routed database is written three times: the stage checkpoint, and
 # final.odb with its DEF for sign-off and the layout
-$(BUILD)/8_route.md5: $(BUILD)/7_cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/report_corner.tcl $(STAGE_TCL) FORCE
+$(BUILD)/8_route.md5: $(BUILD)/8_groute.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/report_corner.tcl $(STAGE_TCL) FORCE
 	@$(stamp)
 $(BUILD)/8_route.odb: $(BUILD)/8_route.md5
 	@mkdir -p $(LOGS)

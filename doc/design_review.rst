@@ -12,7 +12,8 @@ Goji-SFRX Design Review
 The plan was reviewed against the requirements before design work, by reviewers who had no part in
 it. They worked concrete cases through it step by step, recomputed its budgets and reported only
 faults that they could show with a failing case. R1 to R9 came from the first pass and R10 to R15
-from a second pass over the revised plan. M1 to M8 are the counterexamples that the protocol models
+from a second pass over the revised plan. R16 was found by global routing of the placed chip, and
+its fix, a change of the floorplan, has not been through a review pass. M1 to M8 are the counterexamples that the protocol models
 found in the receive rules and the commit pipeline (Goji-SFRX protocol models, section 5). Every fix
 below is part of the Goji-SFRX Specification and the Goji-SFRX Interface Specification.
 
@@ -178,6 +179,16 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
        within 4 host cycles.
      - testbench run ``host_stop``: 32 stops raised at eight phases of the host cycle, no word lost
        or repeated
+     - passes
+   * - R16
+     - With the SRAM columns in the middle of the core, the logic lay in a ring around them and a
+       vertical route could pass the stack only in the 40 um gap between the columns. Global
+       routing overflowed by 1,730 and, with the gaps kept free of cells, still by 479, and the
+       drain's read path missed setup by 2.7 ns on the detours.
+     - high
+     - The columns stand flush with the core's west and east edges, and all logic lies between
+       them, where vertical routes run freely.
+     - global route of run R06: no overflow, setup +0.052 ns after repair
      - passes
    * - M1
      - A frame with a bad CRC drew NACK(E) while ``host_stop`` held it back. The far end timed out

@@ -318,60 +318,53 @@ the north edge above the keep-out, between the host pads and the northeast corne
 3.3 SRAM rows and channels
 --------------------------
 
-The SRAMs stand in two columns of four. Their rows face each other in pairs across a pin channel, as
-given in the following table (core coordinates in um, origin at the core's southwest corner). The
-west column spans x 470 to 1,155 and the east column x 1,195 to 1,880. These coordinates were set for
-the estimated core of 2,370 um and are kept in the measured core of 2,205 um, so the east strip
-narrows to 325 um and the north strip to 84 um. The floorplan script snaps each macro to the
-placement grid, which moves it by less than 2 um.
+The SRAMs stand in two columns of four, flush with the core's west and east edges. Their rows face
+each other in pairs across a pin channel, as given in the following table (core coordinates in um,
+origin at the core's southwest corner). The west column spans x 0 to 685 and the east column x 1,519
+to 2,205. The rows stand on the cell rows, and the top of the east column stays 28 um clear of the
+keep-out.
 
 =========== ================ =========== ===============================
 Row         y                Orientation Pins
 =========== ================ =========== ===============================
-south strip 0 to 250
-row 1       250 to 635       MX          up, into channel A
-channel A   635 to 785
-row 2       785 to 1,170     R0          down, into channel A
-gap         1,170 to 1,200
-row 3       1,200 to 1,585   MX          up, into channel B
-channel B   1,585 to 1,735
-row 4       1,735 to 2,120   R0          down, into channel B
-north strip 2,120 to 2,204
+south strip 0 to 38
+row 1       38 to 423        MX          up, into channel A
+channel A   423 to 556
+row 2       556 to 941       R0          down, into channel A
+gap         941 to 971
+row 3       971 to 1,357     MX          up, into channel B
+channel B   1,357 to 1,486
+row 4       1,486 to 1,871   R0          down, into channel B
+north strip 1,871 to 2,205
 =========== ================ =========== ===============================
 
-The regions around the SRAMs follow the data flow, as listed in the following table. Units that are
-not named are left to the placer.
+The logic stands between the columns in one region, as listed in the following table. Units are
+not assigned to parts of it, and the placer puts them by their connections.
 
 ============================== ====================== ============================================
 Region                         Extent (um)            Contents
 ============================== ====================== ============================================
-West strip                     x 0 to 470             lane capture, FIFO, parser and checker, next
-                                                      to the lane pads. The write bus enters both
-                                                      channels from here.
-East strip                     x 1,880 to 2,205       drain scheduler, read multiplexer and host
-                                                      output registers, next to the host pads.
-                                                      Read data leaves both channels eastward.
-South strip                    y 0 to 250             SPI, reset synchronizers, clock entry, BIST
-                                                      controller
-North strip                    y 2,120 to 2,204       no assigned units
-Channels A and B               150 um high            read data registers, BIST comparators and
-                                                      SRAM hold buffers
-Column gap                     x 1,155 to 1,195,      no cells (routing corridor)
-                               y 250 to 2,120
-Gap between rows 2 and 3       x 470 to 1,880,        no cells (routing corridor)
-                               y 1,170 to 1,200
+Logic region                   x 685 to 1,519,        every unit. The lane units lie toward the
+                               y 0 to 2,205           west, the drain and host output toward the
+                                                      east, and the write and read buses enter
+                                                      each channel from its open end.
+Channels A and B               about 130 um high,     read data registers, BIST comparators and
+                               35% cell density in    SRAM hold buffers
+                               global placement
+South and north strips         under row 1, over      routes of the south and north pads to the
+                               row 4                  logic region, and some cells
 Keep-out                       x 1,905 to 2,205,      nothing (see section 3.4)
                                y 1,904 to 2,204
 ============================== ====================== ============================================
 
-The keep-out takes the north end of the east strip and leaves 25 um between itself and the east
-column. The read data register of each SRAM is placed at its pin edge in the channel.
+The read data register of each SRAM is placed at its pin edge in the channel.
 
-The macros block Metal1 to Metal4, so over an SRAM only Metal5 is free for signals, and Metal5 is a
-horizontal layer. Global routing of the first placement showed that a vertical route can't cross an
-SRAM and has to pass in a strip or in a gap. The 40 um gap between the columns and the 30 um gap
-between rows 2 and 3 are therefore kept free of cells by hard placement blockages and serve as
-routing corridors.
+The macros block Metal1 to Metal4, so over an SRAM only Metal5, a horizontal layer, is free for
+signals. A vertical route can't cross an SRAM. With the columns in the middle of the core, as first
+planned, the logic lay in a ring around them, vertical routes had only a 40 um gap between the
+columns, and global routing still overflowed after the gaps were kept free of cells (runs R04 and
+R06a in the run table). With the columns at the core's edges every vertical route runs in the logic
+region, and pads cross a column on Metal5 or along a channel.
 
 3.4 Keep-out
 ------------
@@ -494,8 +487,8 @@ Sinks per leaf cluster                 8            8
 The trunks from each clock pad to the first buffer level are routed with double width and double
 spacing (section 4.5).
 
-The ``lane_clk`` tree stays within the west strip and is kept shallow, so that the 0.8 ns minimum
-lane input delay is met with delay on the data side. The ``spi_sclk`` tree stays in the south strip.
+The ``lane_clk`` tree stays with the lane units at the west side of the logic region and is kept
+shallow, so that the 0.8 ns minimum lane input delay is met with delay on the data side.
 ``host_clk`` has no tree because it only drives its output pad. Clock gates are ``sg13g2_slgcp_1``
 cells behind a wrapper, with the test enable on ``scan_en``, for the boundary queues, the slot table
 and the register banks. No other clock gates are inserted.

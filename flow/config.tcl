@@ -81,25 +81,33 @@ set ::io_fillers {
 # ----------------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------------
-# Two columns of four. Rows 1 and 3 are mirrored so that their pins face up
-# into the channel above them, and rows 2 and 4 face down into the same
-# channel. Core coordinates in um of each macro's lower left corner, by
-# channel number.
-set ::sram_columns {470 1195}
+# Two columns of four, flush with the core's west and east edges, so that the
+# logic between them is one region, 835 um wide and as tall as the core, in
+# which vertical routes run freely. An SRAM blocks Metal2 to Metal4 and only
+# Metal5 crosses it, so a stack in the middle of the core leaves vertical
+# routes no way past it but the gap between the columns.
+# Rows 1 and 3 are mirrored so that their pins face up into the channel
+# above them, and rows 2 and 4 face down into the same channel. Each channel
+# opens on the logic region. Core coordinates in um of each macro's lower
+# left corner: the east column ends at the core's east edge (2,205 - 685.49,
+# on the site grid), its top row stays 34 um below the keep-out, and the rows
+# stand on the cell rows (multiples of 3.78 um). The strip under row 1 takes
+# the south pads' routes to the logic region.
+set ::sram_columns {0 1519.2}
 set ::sram_rows {
-  {250  MX}
-  {785  R0}
-  {1200 MX}
-  {1735 R0}
+  {37.8    MX}
+  {555.66  R0}
+  {971.46  MX}
+  {1485.54 R0}
 }
 set ::sram_halo 5
 
-# Channels between facing rows, core y span. Global placement keeps other
-# logic out of them, so that the read data registers and hold buffers find
-# room at the pins.
+# Channels between facing rows, core y span, over each column's width.
+# Global placement keeps other logic out of them, so that the read data
+# registers and hold buffers find room at the pins.
 set ::sram_channels {
-  {635  785}
-  {1585 1735}
+  {423  556}
+  {1357 1486}
 }
 set ::channel_density 0.35
 
@@ -124,15 +132,8 @@ set ::scan_chains(spi_sclk) 1
 # ============================================================================
 set ::place_density 0.60
 
-# Routing corridors, core coordinates in um (x0 y0 x1 y1). The SRAMs block
-# Metal2 to Metal4 and Metal5 runs across them, so a vertical route can pass
-# the stack only in the strips or between the columns. The gap between the
-# columns and the one between rows 2 and 3 are kept free of cells for it.
-set ::routing_corridors {
-  {1155  250 1195 2120}
-  { 470 1170 1880 1200}
-}
-set ::corridor_displacement {300 600}
+# Largest move of a cell when repaired cells are legalized, sites and rows
+set ::legalize_displacement {300 600}
 
 # Setup repair
 set ::place_setup_margin    0.1
@@ -177,6 +178,7 @@ set ::global_route_adjustments {
   Metal4 0.15
   Metal5 0.15
 }
+set ::global_route_iterations 30
 
 # Repair on global-route parasitics
 set ::route_setup_margin 0.05

@@ -17,17 +17,6 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 
-# The corridor blockages served placement. A tree or hold buffer that lands
-# in a corridor stays there rather than be carried hundreds of microns off.
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] == 0 && ![$blockage isSoft]} {
-    set box [$blockage getBBox]
-    if {[$box xMax] < [[$block getCoreArea] xMax] || [$box yMax] < [[$block getCoreArea] yMax]} {
-      odb::dbBlockage_destroy $blockage
-    }
-  }
-}
-
 # ============================================================================
 # host_clk source
 # ============================================================================
@@ -60,7 +49,7 @@ repair_clock_inverters
 
 # The library's fanout limit of 8 binds the tree too, at the leaves through
 # the cluster size and along the trunk through the buffer distance. Tree
-# buffers are kept off the SRAMs and corridors, since legalizing them out
+# buffers are kept off the SRAMs, since legalizing them out
 # afterwards lengthens their branches unevenly.
 clock_tree_synthesis \
   -obstruction_aware \
@@ -80,8 +69,8 @@ estimate_parasitics -placement
 # The tree builder clocks each SRAM ahead of the flops by the macro's own
 # clock delay (about 0.45 ns at the slow corner). The skew target counts the
 # SRAM clock pins as they are, so buffers are added in front of them until
-# they meet the mean arrival at the flops. The same builder mode keeps the
-# trees behind the clock gates balanced, so it is not turned off.
+# they meet the mean arrival at the flops. The builder's own mode is kept,
+# since it balances the trees behind the clock gates.
 set flop_sum   0.0
 set flop_count 0
 foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {

@@ -193,9 +193,11 @@ cut_rows -halo_width_x $::sram_halo -halo_width_y $::sram_halo
 set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
 foreach channel $::sram_channels {
   lassign $channel low high
-  set region [list [expr {$core_x0 + [lindex $::sram_columns 0]}] [expr {$core_y0 + $low}] \
-    [expr {$core_x0 + [lindex $::sram_columns end] + $sram_width}] [expr {$core_y0 + $high}]]
-  create_blockage -region $region -max_density [expr {$::channel_density * 100}]
+  foreach column_x $::sram_columns {
+    set region [list [expr {$core_x0 + $column_x}] [expr {$core_y0 + $low}] \
+      [expr {$core_x0 + $column_x + $sram_width}] [expr {$core_y0 + $high}]]
+    create_blockage -region $region -max_density [expr {$::channel_density * 100}]
+  }
 }
 
 # ============================================================================

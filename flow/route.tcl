@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : SRAM diodes, global and detailed routing, fill
+# route.tcl : detailed route and the final database
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
@@ -7,135 +7,20 @@ source $::env(FLOW_DIR)/config.tcl
 source $::env(FLOW_DIR)/timing.tcl
 
 set build $::env(BUILD)
-open_corners_stage $build/7_cts.odb
+open_corners_stage $build/8_groute.odb
 set_layer_parasitics
-set ::test_pins_free 1
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
-drop_free_test_pairings
 drop_host_outputs
-protect_ports_and_gates
 
 set block   [ord::get_db_block]
-set tech    [ord::get_db_tech]
-set dbu     [$block getDbUnitsPerMicron]
 set reports $build/reports
 
 # ============================================================================
-# Tracks and layers
+# Detailed route
 # ============================================================================
-# The floorplan lays the tracks on the cells' grid. Routing stops here if
-# they have been lost or changed since.
-foreach name $::track_layers {
-  set grid [$block findTrackGrid [$tech findLayer $name]]
-  if {$grid eq "NULL"} {
-    error "no routing tracks on $name"
-  }
-  foreach {positions pitch} [list [$grid getGridX] $::track_pitch_x [$grid getGridY] $::track_pitch_y] {
-    if {[lindex $positions 1] - [lindex $positions 0] != round($pitch * $dbu)} {
-      error "the tracks on $name are not at the pitch of $pitch um"
-    }
-  }
-}
-set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
-
-# ============================================================================
-# SRAM diodes
-# ============================================================================
-# The SRAM abstract has no antenna values, so a net into or out of it can
-# break the rule in the layout while check_antennas passes. Each SRAM input
-# gets a diode beside its pin, and each gate that an SRAM output drives gets
-# one beside it. Nets from tie cells are short and get none.
-set diode_master [[ord::get_db] findMaster $::antenna_diode]
-set diode_count 0
-proc add_diode {net x y} {
-  set diode [odb::dbInst_create $::block $::diode_master sram_diode_$::diode_count]
-  [$diode findITerm A] connect $net
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  incr ::diode_count
-}
-proc tied {net} {
-  set driver [$net getFirstOutput]
-  return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
-}
-
-foreach sram [channel_srams] {
-  foreach iterm [$sram getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [tied $net]} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      add_diode $net [$box xMin] [$box yMin]
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [$load getInst] ne $sram} {
-          lassign [[$load getInst] getLocation] x y
-          add_diode $net $x $y
-        }
-      }
-    }
-  }
-}
-puts "$diode_count diodes at the SRAM pins"
-global_connect
-detailed_placement
-check_placement -verbose
-
-# ============================================================================
-# Global route
-# ============================================================================
-# Metal2 carries the pin access of every cell row and Metal3 most short
-# nets, so they are held back most. Metal4 and Metal5 run over the SRAMs.
-foreach {layer adjustment} $::global_route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-pin_access
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose
-
-estimate_parasitics -global_routing
-report_corner_summary $reports/global_route_summary.rpt
-report_path_groups max $reports/global_route_groups.rpt
-
-# ----------------------------------------------------------------------------
-# Repair on global-route parasitics
-# ----------------------------------------------------------------------------
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::route_setup_margin -repair_tns 100 \
-  -max_utilization $::place_max_utilization
-remove_rebuffer_chains
-repair_timing -hold -hold_margin $::route_hold_margin -max_utilization $::place_max_utilization \
-  -max_buffer_percent $::cts_hold_buffer_percent
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-repair_antennas $::antenna_diode -iterations 5 -ratio_margin $::antenna_ratio_margin
-check_placement -verbose
-
-estimate_parasitics -global_routing
-report_corner_summary $reports/global_route_repair_summary.rpt
-
-# ============================================================================
-# Fill and detailed route
-# ============================================================================
-# Plain fill cells only: the decoupling cells break Metal1 spacing
-filler_placement $::fill_cells
-global_connect
-check_placement -verbose
-
-detailed_route \
-  -bottom_routing_layer Metal1 \
-  -top_routing_layer    [lindex $::signal_layers end] \
-  -output_drc           $reports/route_drc.rpt \
-  -verbose              1
+# The signal layers were set at the floorplan, Metal1 serving pin access
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
 global_connect
 check_antennas -report_file $reports/route_antennas.rpt
@@ -154,6 +39,7 @@ set channel [open $reports/route_drc.rpt]
 set drc_markers [regexp -all -line {^violation type} [read $channel]]
 close $channel
 
-# global_route stops on any overflow, so a routed database has none
-estimate_parasitics -global_routing
-write_figures route [dict merge [corner_figures] [dict create gr_overflow 0 drc_markers $drc_markers]]
+estimate_parasitics -placement
+set overflow [odb::dbIntProperty_find $block global_route_overflow]
+write_figures route [dict merge [corner_figures] [dict create \
+  gr_overflow [expr {$overflow eq "NULL" ? "-" : [$overflow getValue]}] drc_markers $drc_markers]]

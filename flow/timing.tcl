@@ -324,6 +324,24 @@ proc report_corner_summary {file} {
 }
 
 # ----------------------------------------------------------------------------
+# Global-route overflow
+# ----------------------------------------------------------------------------
+# The sum of the overflow of every congested edge in global_route's report.
+# The router writes no report when nothing overflows.
+proc global_route_overflow {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set total 0
+  foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
+    incr total $value
+  }
+  close $channel
+  return $total
+}
+
+# ----------------------------------------------------------------------------
 # Run-table figures
 # ----------------------------------------------------------------------------
 
