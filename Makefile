@@ -53,7 +53,8 @@ help:
 	@echo "  place                    repair and detailed placement, $(BUILD)/6_place.odb"
 	@echo "  cts                      clock trees and repair, $(BUILD)/7_cts.odb"
 	@echo "  groute                   SRAM diodes, global route, repair, fill, $(BUILD)/8_groute.odb"
-	@echo "  route                    detailed route, $(BUILD)/8_route.odb, final.odb, final.def"
+	@echo "  route                    detailed route, $(BUILD)/8_route.odb"
+	@echo "  eco                      hold and antenna repair on extracted wires, final.odb, final.def"
 	@echo "  gds                      layout with seal ring and fill, $(BUILD)/final.gds"
 	@echo "  signoff                  every stage to GDS, then the sign-off command and own-checks"
 	@echo "  own-checks               the project's own sign-off scripts"
@@ -118,11 +119,12 @@ $(BUILD)/6_place.odb: $(BUILD)/6_place.md5
 # ----------------------------------------------------------------------------
 # Clock tree, routing and layout
 # ----------------------------------------------------------------------------
-.PHONY: cts groute route gds
+.PHONY: cts groute route eco gds
 
 cts:    $(BUILD)/7_cts.odb
 groute: $(BUILD)/8_groute.odb
 route:  $(BUILD)/8_route.odb
+eco:    $(BUILD)/9_eco.odb
 gds:    $(BUILD)/final.gds
 
 STAGE_TCL := $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/parasitics.tcl $(FLOW_COMMON) $(SDC_FILES)
@@ -148,14 +150,21 @@ $(BUILD)/8_groute.odb: $(BUILD)/8_groute.md5
 	@mkdir -p $(LOGS)
 	$(OPENROAD) $(FLOW_DIR)/global_route.tcl 2>&1 | tee $(LOGS)/8_groute.log > /dev/null
 
-# The routed database is written three times: the stage checkpoint, and
-# final.odb with its DEF for sign-off and the layout
 $(BUILD)/8_route.md5: $(BUILD)/8_groute.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/report_corner.tcl $(STAGE_TCL) FORCE
 	@$(stamp)
 $(BUILD)/8_route.odb: $(BUILD)/8_route.md5
 	@mkdir -p $(LOGS)
 	$(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/8_route.log > /dev/null
 	$(call corner_reports,route,$@,extract)
+
+# The ECO database is written three times: the stage checkpoint, and
+# final.odb with its DEF for sign-off and the layout
+$(BUILD)/9_eco.md5: $(BUILD)/8_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/report_corner.tcl $(STAGE_TCL) FORCE
+	@$(stamp)
+$(BUILD)/9_eco.odb: $(BUILD)/9_eco.md5
+	@mkdir -p $(LOGS)
+	$(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log > /dev/null
+	$(call corner_reports,eco,$@,extract)
 
 # Layout: the DEF streamed with the kit's layouts, then the kit's seal ring
 # and metal fill, then the own Activ and GatPoly fill. The kit's Activ fill
@@ -164,7 +173,7 @@ KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT     := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
 DIE_SIDE     = $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(BUILD)/final.def)
 
-$(BUILD)/final.md5: $(BUILD)/8_route.odb $(FLOW_DIR)/gds.py $(FLOW_DIR)/fill_feol.py FORCE
+$(BUILD)/final.md5: $(BUILD)/9_eco.odb $(FLOW_DIR)/gds.py $(FLOW_DIR)/fill_feol.py FORCE
 	@$(stamp)
 $(BUILD)/final.gds: $(BUILD)/final.md5
 	@mkdir -p $(LOGS)
@@ -221,7 +230,7 @@ flow-ci:
 run-table:
 	@cd $(BUILD)/reports && { \
 	  printf "%-6s %9s %10s %9s %9s %7s %10s %10s\n" stage "WNS (ns)" "TNS (ns)" "hold (ns)" overflow DRC "area um2" instances; \
-	  for stage in place cts route; do \
+	  for stage in place cts route eco; do \
 	    [ -f figures_$$stage.txt ] || continue; \
 	    awk -v stage=$$stage ' \
 	      FILENAME ~ /^figures/ { value[$$1] = $$2 } \

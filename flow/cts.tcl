@@ -33,10 +33,12 @@ foreach iterm [$source_net getITerms] {
     lappend side_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
 }
+# A buffer and its output net get different names here, since a net named
+# like an instance loses its parasitics in sign-off's extraction.
 if {[llength $side_loads]} {
   lassign [[[$source_net getFirstOutput] getInst] getLocation] x y
   insert_buffer -buffer_cell $::divider_load_buffer -net [get_nets [$source_net getName]] \
-    -load_pins $side_loads -buffer_name host_clk_divider_loads -net_name host_clk_divider_loads \
+    -load_pins $side_loads -buffer_name host_clk_divider_loads -net_name host_clk_divider_side \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
@@ -98,7 +100,7 @@ for {set step 0} {$step < $::sram_balance_steps} {incr step} {
       set box [[$sram findITerm [lindex $pins 0]] getBBox]
       insert_buffer -buffer_cell $::sram_balance_buffer -net [get_nets $net] \
         -load_pins [lmap pin $pins {get_pins $name/$pin}] \
-        -buffer_name sram_clock_balance_$balance_buffers -net_name sram_clock_balance_$balance_buffers \
+        -buffer_name sram_clock_balance_$balance_buffers -net_name sram_clock_net_$balance_buffers \
         -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
       incr balance_buffers
       incr inserted

@@ -70,4 +70,7 @@ for name, (number, datatype), shape, step in patterns:
             count += top.child_instances() - before
     print(f"{name}: {count} placements")
 
-layout.write(target)
+# The target may be a temporary name without the .gds extension
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+layout.write(target, save)

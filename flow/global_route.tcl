@@ -117,7 +117,6 @@ report_path_groups max $reports/global_route_groups.rpt
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::route_setup_margin -repair_tns 100 \
   -max_utilization $::place_max_utilization
-remove_rebuffer_chains
 repair_timing -hold -hold_margin $::route_hold_margin -max_utilization $::place_max_utilization \
   -max_buffer_percent $::cts_hold_buffer_percent
 

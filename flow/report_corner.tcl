@@ -32,7 +32,7 @@ read_sdc_strict $::env(SDC)
 
 # Placed stages are estimated and a routed one is extracted
 if {$::env(PARASITICS) eq "extract"} {
-  extract_parasitics -ext_model_file $::rcx_rules
+  extract_routed $build/${stage}_$corner.spef
 } else {
   estimate_parasitics -placement
 }

@@ -25,12 +25,9 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 global_connect
 check_antennas -report_file $reports/route_antennas.rpt
 
-# The database and DEF are written before any extraction, which would drop
-# the router's patches
+# The database is written before any extraction, which would drop the
+# router's patches
 write_stage $build/8_route.odb
-write_stage $build/final.odb
-write_def $build/final.def.tmp
-file rename -force $build/final.def.tmp $build/final.def
 
 # ============================================================================
 # Reports

@@ -10,8 +10,8 @@ set ::stdcell_fast_lib $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.
 set ::io_fast_lib      $::kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 set ::sram_fast_lib    $::kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib
 
-# Extraction rules of the installed flow for the kit
-set ::rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+# Extraction rules of the kit
+set ::rcx_rules $::kit/../libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 proc open_corners_stage {checkpoint} {
   set_thread_count 8
@@ -321,6 +321,18 @@ proc report_corner_summary {file} {
   report_checks -path_delay max -scenes slow -group_path_count 3 -format end >> $file
   report_checks -path_delay min -scenes slow -group_path_count 3 -format end >> $file
   report_checks -path_delay min -scenes fast -group_path_count 3 -format end >> $file
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# The extraction's own annotation leaves some nets with no wire load, and it
+# changes the routed wires. The SPEF that it writes carries the full loads
+# and is read back, and the database is never written after it.
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  read_spef $spef
 }
 
 # ----------------------------------------------------------------------------

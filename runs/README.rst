@@ -21,6 +21,8 @@ R02   2d82dcc detailed place    +0.001    0.000 -        -        -       542,70
 R03   2d82dcc clock tree        +0.077    0.000 +0.041   -        -       628,815    31,973
 R04   2d82dcc global route      -        -      -        1,730    -       -          -
 R05   4718821 clock tree        +0.043    0.000 +0.049   -        -       625,861    31,790
+R06a  cceaad8 global route      -2.725   -26.60 -        479      -       -          -
+R06   f50810e detailed route    -6.592  -171.30 -0.639   0        0       621,187    32,513
 ===== ======= ================ ======= ======== ======= ======== ===== ========== =========
 
 R02 to R04 ran on the RTL of commit 6d7c3b8 with the placement, tree and routing scripts of
@@ -30,8 +32,14 @@ with the committed scripts: placement WNS +0.130 ns with ideal clocks, and after
 setup (slow), +0.079 ns hold (slow) and +0.049 ns hold (fast), core_clk insertion 2.308 to 2.650 ns
 with 0.342 ns of skew, lane_clk 0.972 to 1.104 ns with 0.132 ns.
 
+R06a is the committed flow of cceaad8 with global routing as its own stage, before repair. R06's
+setup and hold are sign-off's (``signoff run --only parasitics,slack`` on its routed database):
+setup in mode func and hold in mode shift, both at the slow corner. The flow's own estimate for
+the same database had been +0.052 ns of setup and hold at global route.
+
 2 Records
-=========
+==========
 
 * r01_first_placement.rst: first synthesis and placement, the RTL long paths and their fixes.
 * r02_routing_corridors.rst: the first global routes, the SRAM corridors and the clock tree.
+* r03_edge_columns.rst: SRAM columns at the core edges, the first routed chip and its wire estimate.

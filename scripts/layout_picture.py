@@ -1,7 +1,7 @@
 # ============================================================================
 # layout_picture.py : small PNG of a placed or routed layout
 # ============================================================================
-# Usage: klayout -zz -r scripts/layout_picture.py -rd def=FILE.def -rd png=OUT.png
+# Usage: klayout -zz -r scripts/layout_picture.py -rd def_file=FILE.def -rd png_file=OUT.png
 
 import os
 

@@ -8,34 +8,41 @@ them to a 32-bit host bus at 53 MHz with ACK, NACK and flow-control requests as 
 core runs at 106 MHz. Registers and the memory BIST are reached over SPI. The chip is one flat level,
 `sfrx_chip`, with 88 pads.
 
-![Placed layout after the clock tree, run R05](runs/layout.png)
+![Routed layout, run R06](runs/layout.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the clock-tree database of run R05.
+The picture is drawn by `scripts/layout_picture.py` from the routed DEF of run R06 (fill cells
+shown in green). The SRAM columns stand at the core's west and east edges, and the logic and the
+pin channels lie between them.
 
 The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the review
 findings in `doc/design_review.rst` and notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-The trial netlist is placed and its clock trees are built at 9.434 ns. The chip is **not signed
-off**: global routing still overflows, so it has not been routed to GDS, no whole `signoff` run exists
-yet, and RTL freeze is not declared. The figures below come
-from commit `c495a25` (bench, mutants, coverage) and `4718821` (flow, run R05) unless a row names another.
+The chip is placed, its clock trees are built, and it is routed with no global-route overflow and
+no router violation (run R06). It is **not signed off**: sign-off's extraction of that routed
+database gives -6.59 ns of setup, because the flow's wire estimate was about half the extracted
+load. The estimate is now calibrated and the rerun (R07) has not reached a routed database, so no
+whole `signoff` run exists yet, and RTL freeze is not declared. The figures below come from commit
+`c495a25` (bench, mutants, coverage), `4718821` (run R05) and `f50810e` (run R06) unless a row
+names another.
 
 The targets against measured results are listed in the following table.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, slow corner, func | 9.434 ns, setup slack >= 0 | +0.043 ns after the tree (estimated parasitics) | R05 | open: not routed |
-| Hold, slow and fast corners | >= 0 | +0.079 ns (slow), +0.049 ns (fast) after the tree (estimated) | R05 | open: not routed |
-| Placed timing within 5% of the period | WNS >= -0.47 ns | +0.130 ns, ideal clocks | R05 | met |
-| Clock insertion delay, core_clk | <= 3.5 ns | 2.308 to 2.650 ns (slow, estimated) | R05 | open: not routed |
-| Clock skew, core_clk | <= 0.6 ns | 0.342 ns (slow, estimated) | R05 | open: not routed |
+| Core clock, slow corner, func | 9.434 ns, setup slack >= 0 | -6.59 ns, sign-off extraction of the routed database | R06 | open |
+| Hold, slow and fast corners | >= 0 | func met; shift -0.64 ns (slow, scan input) | R06 | open |
+| Placed timing within 5% of the period | WNS >= -0.47 ns | +0.078 ns, ideal clocks, calibrated wire estimate | R07 | met |
+| Clock insertion delay, core_clk | <= 3.5 ns | 2.037 to 2.268 ns (slow, estimated) | R06 | open: not judged on the routed database |
+| Clock skew, core_clk | <= 0.6 ns | 0.231 ns (slow, estimated) | R06 | open: not judged on the routed database |
+| Global-route overflow | 0 | 0 (from 1,730 in R04) | R06 | met |
+| Detailed-route violations | 0 | 0 | R06 | met by the router; sign-off not run |
 | Link throughput of the sustained run | >= 49.5 Mwords/s | 50.0 | bench `workload` | met on RTL |
 | Retry latency | <= 20 core cycles | 13.6 | bench `retry` | met on RTL |
-| Starting utilization | 52% | 52.1% (core 2,205 um, die 3,006 um) | R01 | met |
+| Starting utilization | 52% | 52.3% (core 2,205 um, die 3,006 um) | R06 | met |
 | Pads | 88 | 88 | R01 | met |
-| Instances | about 31,000 | 26,871 at synthesis, 31,790 after the tree | R01, R05 | met |
+| Instances | about 31,000 | 26,871 at synthesis, 32,513 routed | R01, R06 | met |
 | Static IR drop at the workload's power | <= 1.6% | not run | - | open |
 | Grid current density | < 42% of the LEF DC limit | not run | - | open |
 | Clock trunk charging current | < 42% of the LEF DC limit | 7.5% worst (core_clk), estimate | R03 database | open: not routed |
@@ -43,29 +50,34 @@ The targets against measured results are listed in the following table.
 | Scan shift through 8 chains | every chain | 8 chains shift on the placed netlist | own check | open: no final netlist |
 | Mutants | 26/30 and 14/20 | 27/30 and 19/20 | signoff mutants | met |
 | Coverage | 90% lines and branches | 100% and 99.3% | signoff coverage | met |
-| DRC, LVS, antennas | clean | not run | - | open |
+| DRC, LVS, antennas | clean | GDS written (R06); decks not run; 16 antenna nets after routing | R06 | open |
 
 ## Closed and open
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the review table, the two
 Murphi protocol models (`make model`, about five minutes, no error, liveness holds), the full-size
 RTL at 8 channels, the self-checking testbench with 11 runs that pass on the RTL, the constraints of
-the three modes, and the flow through the clock tree, with placed timing within 5% of the period.
+the three modes, the floorplan with the SRAM columns at the core's edges (review finding R16), and
+the flow through detailed routing and GDS (`make gds`, seal ring and fill, 3.5 minutes).
 `signoff --early` passes its lock, sdc, constrained and exceptions checks on the placed database.
 
 Open, each listed in `signoff/pending`:
 
-* Global routing ends with 1,730 overflow at the SRAM channel mouths (run R04), so detailed
-  routing, extraction, GDS, DRC, LVS, power, IR drop and the whole `signoff` run have not been made.
-* The own checks of grid current density, clock trunks, clock tree and scan shift have run only on
-  estimates or on the placed netlist; the BIST-window power run does not exist yet.
-* The clock-domain crossing entries of the sign-off configuration are not written yet.
+* Setup on extracted wires (-6.59 ns, run R06). The wire estimate is calibrated to the extraction
+  (`flow/parasitics.tcl`), and placement and the tree meet the period with it (run R07). Global
+  routing with scaled layer values read -31.9 ns and its repair crashed, so the global-route
+  estimate still uses the LEF's layer values.
+* The ECO stage (`make eco`: hold, setup and antenna repair on the route stage's SPEF) is written
+  but has not completed a run.
+* DRC, LVS, power, IR drop, the whole `signoff` run and the own checks on a routed database.
+* The crossing, scan and power entries of the sign-off configuration are written, but have run
+  only through `signoff validate`.
 * RTL freeze is not declared.
 
 Noticed and left alone: the pad placement spreads each edge's pads evenly rather than on the
 80 um slot grid; bench mutants that change only scan or test-mode behaviour cannot be caught with
-those inputs held at 0 (listed in `tb/README.rst`); the clock-tree stage's netlist gives some
-buffers the names of nets, which the scan shift simulation of the final netlist must handle.
+those inputs held at 0 (listed in `tb/README.rst`); OpenROAD's in-session extraction leaves some
+nets without wire load, so the flow reads its SPEF back instead.
 
 ## Tools
 
@@ -87,7 +99,7 @@ the floorplan and scan check. Other targets:
 | Target | Result |
 |---|---|
 | `make synth` .. `make place` | flow stages, checkpoints in `build/chip/` |
-| `make cts`, `make route`, `make gds` | clock tree, routing, GDS with seal ring and fill |
+| `make cts`, `make groute`, `make route`, `make eco`, `make gds` | clock tree, global and detailed routing, ECO repair, GDS with seal ring and fill |
 | `make signoff` | every stage from a clean checkout, `signoff run`, and the own checks |
 | `make own-checks` | current density, clock trunks, clock tree, scan shift, four-state reset |
 | `make model` | the Murphi protocol models (outside CI, about five minutes) |
