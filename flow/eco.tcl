@@ -29,7 +29,7 @@ read_spef $build/route_slow.spef
 report_corner_summary $reports/eco_before_summary.rpt
 
 # ============================================================================
-# Hold repair
+# Hold and setup repair
 # ============================================================================
 set masters [dict create]
 foreach inst [$block getInsts] {

@@ -23,6 +23,7 @@ R04   2d82dcc global route      -        -      -        1,730    -       -     
 R05   4718821 clock tree        +0.043    0.000 +0.049   -        -       625,861    31,790
 R06a  cceaad8 global route      -2.725   -26.60 -        479      -       -          -
 R06   f50810e detailed route    -6.592  -171.30 -0.639   0        0       621,187    32,513
+R07   1b143cb ECO               -0.610    -6.28 -0.582   0        0       629,187    32,910
 ===== ======= ================ ======= ======== ======= ======== ===== ========== =========
 
 R02 to R04 ran on the RTL of commit 6d7c3b8 with the placement, tree and routing scripts of
@@ -35,7 +36,9 @@ with 0.342 ns of skew, lane_clk 0.972 to 1.104 ns with 0.132 ns.
 R06a is the committed flow of cceaad8 with global routing as its own stage, before repair. R06's
 setup and hold are sign-off's (``signoff run --only parasitics,slack`` on its routed database):
 setup in mode func and hold in mode shift, both at the slow corner. The flow's own estimate for
-the same database had been +0.052 ns of setup and hold at global route.
+the same database had been +0.052 ns of setup and hold at global route. R07 is R06 with the
+calibrated wire estimate and the ECO stage, judged the same way. Its own extracted report reads
++0.018 ns of setup and +0.068 ns of hold, 0.63 ns better than sign-off's setup.
 
 2 Records
 ==========

@@ -101,5 +101,27 @@ inside the global router (signal 11 in ``grt::GlobalRouter::removeNet``). That s
 understood and was taken out again, and the rebuffer clean-up is no longer run after global
 routing.
 
+The rerun with the LEF's layer values at global routing (run R07, commit 1b143cb) gave the
+following figures at the slow corner, extracted.
+
+============================ ============== ==============
+Figure                       R06            R07
+============================ ============== ==============
+Setup, flow report           +0.676 (wrong) +0.018 after ECO
+Setup, sign-off, func        -6.592 ns      -0.610 ns
+Endpoints missing setup      179            24
+Hold, sign-off, func         met            met
+Router violations            0              0
+Antenna nets after repair    16             0
+============================ ============== ==============
+
+The ECO resized 10 cells and routed 21 nets again, and two antenna rounds cleared the last
+violations. The remaining setup misses are the drain's read multiplexer into
+``drain_scheduler.data_word_q``. In mode shift, the divider flop's scan output to ``host_data[5]``
+misses its output budget by 4.71 ns and the scan input from ``lane_data[0]`` misses hold by
+0.58 ns. Sign-off also finds 66 clock nets (``clknet_*``) with no or partial parasitics, and the
+flow's report shows one ``lane_clk`` sink at 0.602 ns against a mean of 1.289 ns. Neither has been
+looked into yet.
+
 Not run: the DRC and LVS decks, power, IR drop and the own checks on a routed database, and a
 whole sign-off run.

@@ -96,3 +96,130 @@ reason = "board load of 10 pF on the output pads; the pad's tables reach 30 pF"
 [[fault]]
 patch = "tests/faults/slow_drain.patch"
 fails = "bench:run/test=workload,seed=1"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# The chains share lane_data[7:0] and host_data[7:0], so no port is added.
+# With both test pins low the scan-out multiplexers pass the host data, and
+# every port is compared.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = "scan flops, chain wiring and the scan-out multiplexers in front of host_data[7:0] are added after synthesis, and both test pins are 0 in normal operation"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+# Lane FIFO
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_lane_fifo.write_gray_q*", "u_core.u_lane_fifo.write_pointer_q[3]*"]
+reason = "FIFO write pointer, Gray coded, into two core_clk stages. Synthesis merges the Gray MSB with the binary one, which is the same bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_lane_fifo.read_gray_q*"]
+reason = "FIFO read pointer, Gray coded, into two lane_clk stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_lane_fifo.storage_q*"]
+reason = "an entry is read only after the synchronized write pointer has passed it, and is not written again until the read pointer has come back"
+
+# Lane status
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_lane_capture.aligned_q*"]
+reason = "LANE_ALIGNED is a level that changes once after each lane reset"
+
+# SPI request and answer handshakes
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi_slave.request_toggle_q*"]
+reason = "request toggle, one change per access"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_slave.hold_write_q*", "u_core.u_spi_slave.hold_addr_q*", "u_core.u_spi_slave.hold_data_q*"]
+reason = "held from the toggle change until the next frame's edge 16, at least 850 ns, and captured only on the synchronized toggle edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi_slave.answer_toggle_q*"]
+reason = "answer toggle, one change per access"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_slave.answer_data_q*"]
+reason = "written with the answer toggle and loaded into the SPI shift register only once the synchronized toggle matches the request"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from   = ["host_stop"]
+reason = "asynchronous host input, two core_clk stages"
+
+# Resets
+# The SPI side of the handshake is cleared by rst_n without a synchronizer.
+# Its release can't meet a spi_sclk edge, because no frame may start within
+# 200 ns of rst_n rising.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi_slave.request_toggle_q*", "u_core.u_spi_slave.hold_*", "u_core.u_spi_slave.u_answer_sync.*"]
+modes  = ["func", "bist"]
+reason = "spi_sclk stands still while rst_n rises, because the first frame starts at least 200 ns later"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "u_core.lane_reset_q*"]
+modes  = ["func", "bist"]
+reason = "chip reset and the lane reset request, each released through a two-stage reset synchronizer in every domain"
+
+# Scan passes rst_n straight to every register, so that the tester controls
+# the reset while it shifts and captures
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds rst_n steady while it shifts"
+
+# ---------------------------------------------------------------------------
+# Power and IR drop
+# ---------------------------------------------------------------------------
+# The sustained run's measurement window gives the activity. The BIST draws
+# more in the SRAMs, so its march is measured as a variant of its own:
+#   signoff run signoff/sfrx_chip.toml --only power,ir \
+#     -D activity=test=bist,seed=8 -D activity_mode=bist \
+#     --out build/signoff/sfrx_chip-bist
+# The bist run must print the same window figures around its full march.
+[vars]
+activity      = "test=workload,seed=1"
+activity_mode = "func"
+
+[power]
+workload = "$activity"
+mode     = "$activity_mode"
+from_ns  = "window_from_ns"
+to_ns    = "window_to_ns"
+
+# Feed points, one for each core supply pad, on TopMetal2 where the ring's
+# pad connection nearest the pad meets the pad ring's rail. A VSS pad has a
+# connection of its own. A VDD pad has none, and reaches the ring through
+# the pad ring's VDD rail to the next VDD connection, 90 to 200 um away.
+# The points follow the pad slots of the 3,006 um die.
+sources.VDD = [
+  ["TopMetal2",  937.0,  289.0],    # u_pad_vdd_0, south
+  ["TopMetal2", 2113.0,  289.0],    # u_pad_vdd_1, south
+  ["TopMetal2",  289.0, 1371.0],    # u_pad_vdd_2, west
+  ["TopMetal2", 2717.0,  952.0],    # u_pad_vdd_3, east
+  ["TopMetal2",  888.0, 2717.0],    # u_pad_vdd_4, north
+]
+sources.VSS = [
+  ["TopMetal2", 1061.7,  309.0],    # u_pad_vss_0, south
+  ["TopMetal2", 2139.7,  309.0],    # u_pad_vss_1, south
+  ["TopMetal2",  309.0, 1499.7],    # u_pad_vss_2, west
+  ["TopMetal2", 2697.0,  978.7],    # u_pad_vss_3, east
+  ["TopMetal2",  914.7, 2697.0],    # u_pad_vss_4, north
+]

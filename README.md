@@ -19,30 +19,30 @@ findings in `doc/design_review.rst` and notes for chip integration in `doc/integ
 
 ## Status
 
-The chip is placed, its clock trees are built, and it is routed with no global-route overflow and
-no router violation (run R06). It is **not signed off**: sign-off's extraction of that routed
-database gives -6.59 ns of setup, because the flow's wire estimate was about half the extracted
-load. The estimate is now calibrated and the rerun (R07) has not reached a routed database, so no
-whole `signoff` run exists yet, and RTL freeze is not declared. The figures below come from commit
-`c495a25` (bench, mutants, coverage), `4718821` (run R05) and `f50810e` (run R06) unless a row
-names another.
+The chip is placed, its clock trees are built, and it is routed with no global-route overflow, no
+router violation and no antenna violation after the ECO stage (run R07). It is **not signed off**:
+sign-off's extraction of the routed database gives -0.610 ns of setup on the drain's read
+multiplexer (24 endpoints), and two scan-port paths of mode shift miss. No whole `signoff` run
+exists yet, and RTL freeze is not declared. The figures below come from commit `c495a25` (bench,
+mutants, coverage), `f50810e` (run R06) and `1b143cb` (run R07) unless a row names another.
 
 The targets against measured results are listed in the following table.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, slow corner, func | 9.434 ns, setup slack >= 0 | -6.59 ns, sign-off extraction of the routed database | R06 | open |
-| Hold, slow and fast corners | >= 0 | func met; shift -0.64 ns (slow, scan input) | R06 | open |
+| Core clock, slow corner, func | 9.434 ns, setup slack >= 0 | -0.610 ns, sign-off extraction (-6.59 ns in R06) | R07 | open |
+| Hold, slow and fast corners | >= 0 | func met; shift -0.58 ns (slow, scan input from lane_data[0]) | R07 | open |
+| Scan output budget, mode shift | >= 0 | -4.71 ns (divider scan output to host_data[5]) | R07 | open |
 | Placed timing within 5% of the period | WNS >= -0.47 ns | +0.078 ns, ideal clocks, calibrated wire estimate | R07 | met |
-| Clock insertion delay, core_clk | <= 3.5 ns | 2.037 to 2.268 ns (slow, estimated) | R06 | open: not judged on the routed database |
-| Clock skew, core_clk | <= 0.6 ns | 0.231 ns (slow, estimated) | R06 | open: not judged on the routed database |
-| Global-route overflow | 0 | 0 (from 1,730 in R04) | R06 | met |
-| Detailed-route violations | 0 | 0 | R06 | met by the router; sign-off not run |
+| Clock insertion delay, core_clk | <= 3.5 ns | 1.961 to 2.323 ns (slow, flow extraction) | R07 | open: own check not run |
+| Clock skew, core_clk | <= 0.6 ns | 0.362 ns (slow, flow extraction); lane_clk 0.733 ns | R07 | open |
+| Global-route overflow | 0 | 0 (from 1,730 in R04) | R06, R07 | met |
+| Detailed-route violations | 0 | 0 | R07 | met by the router; sign-off not run |
 | Link throughput of the sustained run | >= 49.5 Mwords/s | 50.0 | bench `workload` | met on RTL |
 | Retry latency | <= 20 core cycles | 13.6 | bench `retry` | met on RTL |
 | Starting utilization | 52% | 52.3% (core 2,205 um, die 3,006 um) | R06 | met |
 | Pads | 88 | 88 | R01 | met |
-| Instances | about 31,000 | 26,871 at synthesis, 32,513 routed | R01, R06 | met |
+| Instances | about 31,000 | 26,871 at synthesis, 32,910 routed | R01, R07 | met |
 | Static IR drop at the workload's power | <= 1.6% | not run | - | open |
 | Grid current density | < 42% of the LEF DC limit | not run | - | open |
 | Clock trunk charging current | < 42% of the LEF DC limit | 7.5% worst (core_clk), estimate | R03 database | open: not routed |
@@ -50,7 +50,7 @@ The targets against measured results are listed in the following table.
 | Scan shift through 8 chains | every chain | 8 chains shift on the placed netlist | own check | open: no final netlist |
 | Mutants | 26/30 and 14/20 | 27/30 and 19/20 | signoff mutants | met |
 | Coverage | 90% lines and branches | 100% and 99.3% | signoff coverage | met |
-| DRC, LVS, antennas | clean | GDS written (R06); decks not run; 16 antenna nets after routing | R06 | open |
+| DRC, LVS, antennas | clean | GDS written; decks not run; check_antennas clean after the ECO | R07 | open |
 
 ## Closed and open
 
@@ -58,17 +58,20 @@ Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the review tabl
 Murphi protocol models (`make model`, about five minutes, no error, liveness holds), the full-size
 RTL at 8 channels, the self-checking testbench with 11 runs that pass on the RTL, the constraints of
 the three modes, the floorplan with the SRAM columns at the core's edges (review finding R16), and
-the flow through detailed routing and GDS (`make gds`, seal ring and fill, 3.5 minutes).
+the flow through detailed routing, the ECO stage (hold, setup and antenna repair on the route
+stage's extraction) and GDS (`make gds`, seal ring and fill, about 4 minutes).
 `signoff --early` passes its lock, sdc, constrained and exceptions checks on the placed database.
 
 Open, each listed in `signoff/pending`:
 
-* Setup on extracted wires (-6.59 ns, run R06). The wire estimate is calibrated to the extraction
-  (`flow/parasitics.tcl`), and placement and the tree meet the period with it (run R07). Global
-  routing with scaled layer values read -31.9 ns and its repair crashed, so the global-route
-  estimate still uses the LEF's layer values.
-* The ECO stage (`make eco`: hold, setup and antenna repair on the route stage's SPEF) is written
-  but has not completed a run.
+* Setup on extracted wires: -0.610 ns in sign-off (run R07), from -6.59 ns in R06 once the wire
+  estimate was calibrated to the extraction (`flow/parasitics.tcl`). The flow's own extracted
+  report reads +0.018 ns for the same database, so sign-off sees 0.63 ns more. The misses are the
+  drain's read multiplexer. Global routing with scaled layer values read -31.9 ns and its repair
+  crashed, so the global-route estimate still uses the LEF's layer values.
+* Mode shift: the divider flop's scan output misses the host output budget by 4.71 ns, and the
+  scan input from lane_data[0] misses hold by 0.58 ns.
+* Sign-off finds 66 clock nets without full parasitics in R07.
 * DRC, LVS, power, IR drop, the whole `signoff` run and the own checks on a routed database.
 * The crossing, scan and power entries of the sign-off configuration are written, but have run
   only through `signoff validate`.
