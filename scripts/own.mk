@@ -43,7 +43,12 @@ em-grid:
 	@$(call own_run,FLOW_DIR=$(OWN_FLOW_DIR) EM_DB=$(OWN_DB) EM_CURRENTS=$(EM_CURRENTS) EM_WINDOW=sustained \
 	  EM_REPORT=$(OWN_BUILD)/em_grid.rpt $(OWN_OPENROAD) scripts/em_grid.tcl,em_grid,em_grid|EM GRID)
 
-em-grid-bist:
+# The BIST window's currents come from a power run of its own
+bist-power:
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D activity=test=bist,seed=8 -D activity_mode=bist \
+	  --out build/signoff/sfrx_chip-bist
+
+em-grid-bist: bist-power
 	@$(call own_run,FLOW_DIR=$(OWN_FLOW_DIR) EM_DB=$(OWN_DB) EM_CURRENTS=$(EM_BIST_CURRENTS) EM_WINDOW=BIST \
 	  EM_REPORT=$(OWN_BUILD)/em_grid_bist.rpt $(OWN_OPENROAD) scripts/em_grid.tcl,em_grid_bist,em_grid|EM GRID)
 

@@ -1381,6 +1381,8 @@ module sfrx_tb;
       fct_before[c] = model.fct_seen[c];
     reg_write(REG_CONTROL, CTRL_LANE_RESET | CTRL_BIST_START);
     start = u_spi.edge48_time;
+    $display("FIGURE window_from_ns %0.0f", start + 200.0);
+    $display("FIGURE window_to_ns %0.0f", start + (MARCH_OPS - 40) * period_ns);
     reg_write(REG_CONTROL, CTRL_SLOT_ENABLE);
     reg_expect(REG_CONTROL, CTRL_LANE_RESET | CTRL_SLOT_ENABLE, "CONTROL written during the march");
     u_far.push_raw(fct_word(8'h01, model.expected));

@@ -43,8 +43,8 @@ The targets against measured results are listed in the following table.
 | Starting utilization | 52% | 52.3% (core 2,205 um, die 3,006 um) | R06 | met |
 | Pads | 88 | 88 | R01 | met |
 | Instances | about 31,000 | 26,871 at synthesis, 32,910 routed | R01, R07 | met |
-| Static IR drop at the workload's power | <= 1.6% | not run | - | open |
-| Grid current density | < 42% of the LEF DC limit | not run | - | open |
+| Static IR drop at the workload's power | <= 1.6% | VDD 0.60%, VSS 0.36% (sustained run, 113.7 mW with pads); BIST window 0.85% and 0.48% | R07 | met |
+| Grid current density | < 42% of the LEF DC limit | 41.0% worst (Metal1), own check on sign-off's currents; 37.1% in a BIST window | R07 | met, little margin |
 | Clock trunk charging current | < 42% of the LEF DC limit | 7.5% worst (core_clk), estimate | R03 database | open: not routed |
 | Memory BIST on the final netlist | passes | passes on RTL (bench `bist`) | bench | open: no final netlist |
 | Scan shift through 8 chains | every chain | 8 chains shift on the placed netlist | own check | open: no final netlist |
@@ -72,9 +72,12 @@ Open, each listed in `signoff/pending`:
 * Mode shift: the divider flop's scan output misses the host output budget by 4.71 ns, and the
   scan input from lane_data[0] misses hold by 0.58 ns.
 * Sign-off finds 66 clock nets without full parasitics in R07.
-* DRC, LVS, power, IR drop, the whole `signoff` run and the own checks on a routed database.
-* The crossing, scan and power entries of the sign-off configuration are written, but have run
-  only through `signoff validate`.
+* DRC, LVS, the whole `signoff` run and the clock, trunk and scan-shift own checks on a routed database.
+* The VDD pads have no connection of their own to the core ring in `flow/pdn.tcl`. Their feed
+  points for the IR run lie on the ring's nearest VDD connection, 90 to 200 um away, and their
+  coordinates follow the 3,006 um die.
+* The BIST-window current density has been judged on a window typed in by hand. The committed
+  `bist-power` run reads the window that the bench now prints, and has not been run.
 * RTL freeze is not declared.
 
 Noticed and left alone: the pad placement spreads each edge's pads evenly rather than on the
