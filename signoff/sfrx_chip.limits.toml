@@ -146,3 +146,10 @@ min = 49.5
 [[goal]]
 figure = "bench_retry_latency_cycles"
 max = 20
+
+# Die outline at the RTL freeze: 426,406 um2 of standard cells and
+# 2,113,338 um2 of SRAMs at 52% starting utilization give a 2,210 um core;
+# with the 400 um pad and ring margin per side the square die is 3,010 um.
+[[goal]]
+figure = "die_area_um2"
+max = 9060100
