@@ -32,7 +32,7 @@ read_sdc_strict $::env(SDC)
 
 # Placed stages are estimated and a routed one is extracted
 if {$::env(PARASITICS) eq "extract"} {
-  extract_routed $build/${stage}_$corner.spef
+  extract_routed $build/${stage}_$corner.spef $corner
 } else {
   estimate_parasitics -placement
 }

@@ -355,9 +355,32 @@ proc report_corner_summary {file} {
 # The extraction's own annotation leaves some nets with no wire load, and it
 # changes the routed wires. The SPEF that it writes carries the full loads
 # and is read back, and the database is never written after it.
-proc extract_routed {spef} {
+#
+# The kit has one set of extraction rules. Sign-off takes its slow corner at
+# maximum and its fast corner at minimum RC by scaling the extracted
+# capacitance (its SPEFs carry C_UNIT 1.12 PF and 0.88 PF), so the flow's SPEF
+# gets the same unit. Without it the routed slow corner read +0.639 ns where
+# sign-off read +0.252 ns (run R10).
+proc extract_routed {spef corner} {
   extract_parasitics -ext_model_file $::rcx_rules
-  write_spef $spef
+  write_spef $spef.raw
+  set scale [dict get $::wire_capacitance_scale $corner]
+  set source [open $spef.raw]
+  set target [open $spef w]
+  set replaced 0
+  while {[gets $source line] >= 0} {
+    if {!$replaced && [regexp {^\*C_UNIT\s+1\s+PF} $line]} {
+      set line "*C_UNIT $scale PF"
+      set replaced 1
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  file delete $spef.raw
+  if {!$replaced} {
+    error "no C_UNIT 1 PF line in the SPEF written for $spef"
+  }
   read_spef $spef
 }
 
