@@ -9,6 +9,7 @@ set build $::env(BUILD)
 open_stage $build/3_scan.odb
 
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ============================================================================
@@ -45,6 +46,13 @@ set sram_strap_width  4
 set sram_strap_pitch  40
 set sram_strap_offset 10
 
+# Pad straps: twice the even share of 81 mA over five pads, 32.4 mA, needs
+# 4.9 um of TopMetal2 or 5.2 um of TopMetal1 and 8 TopVia2 cuts. The 20 um
+# strap leaves room for the pad's share to double again.
+set pad_strap_width     20
+set pad_strap_clearance 3
+set pad_strap_cuts      8
+
 # Metal1 rails follow the cells' own 0.44 um rails; between straps 100 um
 # apart a rail carries well under its 0.18 mA.
 set rail_width 0.44
@@ -66,8 +74,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} \
-  -widths $ring_width -spacings $ring_spacing -core_offsets $ring_offset \
-  -connect_to_pads
+  -widths $ring_width -spacings $ring_spacing -core_offsets $ring_offset
 
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 
@@ -109,6 +116,257 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# ============================================================================
+# Pad connections
+# ============================================================================
+# The ring's own pad connections stopped 5 um short of the ring on the north
+# and south edges, so the core was fed only through the pad ring's rails
+# (run R10). Each supply pad gets a strap of its own from its rail, the pin
+# nearest the core, to its net's ring segment, on whichever top layer
+# crosses no shape of the other net, with TopVia2 arrays where the strap
+# changes layer at the rail and at the ring.
+set pad_nets {sg13g2_IOPadVdd {VDD vdd VSS} sg13g2_IOPadVss {VSS vss VDD}}
+set topmetal1 [$tech findLayer TopMetal1]
+set topmetal2 [$tech findLayer TopMetal2]
+set strap     [expr {round($pad_strap_width * $dbu)}]
+set clearance [expr {round($pad_strap_clearance * $dbu)}]
+
+set via_template ""
+foreach via [$block getVias] {
+  set rule [$via getViaGenerateRule]
+  if {$rule ne "NULL" && [[[$via getViaParams] getTopLayer] getName] eq "TopMetal2"} {
+    set via_template $via
+    break
+  }
+}
+if {$via_template eq ""} {
+  error "pdngen made no TopVia2 array to copy"
+}
+
+proc net_boxes {net layer} {
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# A TopVia2 array filling the overlap of two boxes
+set via_arrays 0
+proc add_via_array {swire a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set x0 [expr {max($ax0, $bx0)}]
+  set y0 [expr {max($ay0, $by0)}]
+  set x1 [expr {min($ax1, $bx1)}]
+  set y1 [expr {min($ay1, $by1)}]
+  set params [$::via_template getViaParams]
+  set cut_x [$params getXCutSize]
+  set cut_y [$params getYCutSize]
+  set pitch_x [expr {$cut_x + [$params getXCutSpacing]}]
+  set pitch_y [expr {$cut_y + [$params getYCutSpacing]}]
+  set edge_x [expr {max([$params getXBottomEnclosure], [$params getXTopEnclosure])}]
+  set edge_y [expr {max([$params getYBottomEnclosure], [$params getYTopEnclosure])}]
+  set columns [expr {($x1 - $x0 - 2 * $edge_x - $cut_x) / $pitch_x + 1}]
+  set rows    [expr {($y1 - $y0 - 2 * $edge_y - $cut_y) / $pitch_y + 1}]
+  if {$columns * $rows < $::pad_strap_cuts} {
+    error "room for only [expr {$columns * $rows}] TopVia2 cuts at [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}]"
+  }
+  $params setNumCutCols $columns
+  $params setNumCutRows $rows
+  set via [odb::dbVia_create [ord::get_db_block] pad_strap_via_$::via_arrays]
+  $via setViaGenerateRule [$::via_template getViaGenerateRule]
+  $via setViaParams $params
+  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+  incr ::via_arrays
+  return [expr {$columns * $rows}]
+}
+
+set core_box [$block getCoreArea]
+set connections {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $pad_nets $master]} {
+    continue
+  }
+  lassign [dict get $pad_nets $master] net pin other
+  set pad [$inst getBBox]
+  if {[$pad yMax] <= [$core_box yMin]} {
+    set side south
+  } elseif {[$pad yMin] >= [$core_box yMax]} {
+    set side north
+  } elseif {[$pad xMax] <= [$core_box xMin]} {
+    set side west
+  } else {
+    set side east
+  }
+  set vertical [expr {$side in {south north}}]
+
+  # Rail: the pin's TopMetal1 shape nearest the core
+  set rail {}
+  foreach shape [[$inst findITerm $pin] getGeometries] {
+    lassign $shape layer rect
+    if {$layer ne $topmetal1} {
+      continue
+    }
+    set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    set depth [dict get {south 3 north 1 west 2 east 0} $side]
+    set value [lindex $box $depth]
+    if {$side in {north east}} {
+      set value [expr {-$value}]
+    }
+    if {$rail eq "" || $value > $best} {
+      set rail $box
+      set best $value
+    }
+  }
+
+  # Ring: the net's ring segment along this edge
+  set ring {}
+  foreach layer [list $topmetal1 $topmetal2] {
+    foreach box [net_boxes $net $layer] {
+      lassign $box x0 y0 x1 y1 type
+      if {$type ne "RING"} {
+        continue
+      }
+      set along [expr {$vertical ? ($x1 - $x0 > $y1 - $y0) : ($y1 - $y0 > $x1 - $x0)}]
+      set outside [dict get [dict create \
+        south [expr {$y1 <= [$core_box yMin]}] north [expr {$y0 >= [$core_box yMax]}] \
+        west [expr {$x1 <= [$core_box xMin]}] east [expr {$x0 >= [$core_box xMax]}]] $side]
+      if {$along && $outside} {
+        set ring [list $x0 $y0 $x1 $y1 $layer]
+      }
+    }
+  }
+  if {$rail eq "" || $ring eq ""} {
+    error "[$inst getName]: no rail or no $net ring segment on the $side edge"
+  }
+
+  # A strap on TopMetal2 ends on the pin's own TopMetal2 shape where the pad
+  # has one over the rail, and stays out of the rest of the pad's obstruction
+  set strap_end $rail
+  foreach shape [[$inst findITerm $pin] getGeometries] {
+    lassign $shape layer rect
+    set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    if {$layer eq $topmetal2 && [overlaps $box $rail]} {
+      set strap_end $box
+    }
+  }
+
+  # Span across the edge from the rail to the ring, position along it
+  lassign $strap_end rx0 ry0 rx1 ry1
+  lassign $ring gx0 gy0 gx1 gy1 ring_layer
+  if {$vertical} {
+    set low  [expr {min($ry0, $gy0)}]
+    set high [expr {max($ry1, $gy1)}]
+    set start [expr {[$pad xMin] + $clearance}]
+    set stop  [expr {[$pad xMax] - $clearance - $strap}]
+  } else {
+    set low  [expr {min($rx0, $gx0)}]
+    set high [expr {max($rx1, $gx1)}]
+    set start [expr {[$pad yMin] + $clearance}]
+    set stop  [expr {[$pad yMax] - $clearance - $strap}]
+  }
+
+  # Other net's shapes that the strap must keep clear of, per layer
+  set blocked [dict create]
+  foreach layer [list $topmetal2 $topmetal1] {
+    set boxes [lmap box [net_boxes $other $layer] {lrange $box 0 3}]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] eq $pin} {
+        continue
+      }
+      foreach shape [$iterm getGeometries] {
+        lassign $shape shape_layer rect
+        if {$shape_layer eq $layer} {
+          lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+    }
+    dict set blocked $layer $boxes
+  }
+
+  set placed ""
+  set middle [expr {(($vertical ? [$pad xMin] + [$pad xMax] : [$pad yMin] + [$pad yMax]) - $strap) / 2}]
+  set offsets [list 0]
+  for {set step 1000} {$step <= $stop - $start} {incr step 1000} {
+    lappend offsets $step [expr {-$step}]
+  }
+  foreach layer [list $topmetal2 $topmetal1] {
+    foreach offset $offsets {
+      set position [expr {$middle + $offset}]
+      if {$position < $start || $position > $stop} {
+        continue
+      }
+      if {$vertical} {
+        set box [list $position $low [expr {$position + $strap}] $high]
+      } else {
+        set box [list $low $position $high [expr {$position + $strap}]]
+      }
+      lassign $box bx0 by0 bx1 by1
+      # Its ends lie on its own net's rail and ring, so the clearance is
+      # kept only at its sides
+      if {$vertical} {
+        set halo [list [expr {$bx0 - $clearance}] $by0 [expr {$bx1 + $clearance}] $by1]
+      } else {
+        set halo [list $bx0 [expr {$by0 - $clearance}] $bx1 [expr {$by1 + $clearance}]]
+      }
+      set free 1
+      foreach other_box [dict get $blocked $layer] {
+        if {[overlaps $halo $other_box]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set placed [list $layer $box]
+        break
+      }
+    }
+    if {$placed ne ""} {
+      break
+    }
+  }
+  if {$placed eq ""} {
+    error "[$inst getName]: no room for a $net strap on TopMetal1 or TopMetal2"
+  }
+
+  lassign $placed layer box
+  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  odb::dbSBox_create $swire $layer {*}$box STRIPE
+  set cuts {}
+  if {$layer ne $topmetal1} {
+    lappend cuts [add_via_array $swire $box $rail]
+  }
+  if {$layer ne $ring_layer} {
+    lappend cuts [add_via_array $swire $box [lrange $ring 0 3]]
+  }
+  lappend connections [list [$inst getName] $net $side [$layer getName] $box $cuts]
+}
+
+set channel [open $build/reports/pad_connections.txt w]
+puts $channel [format "%-14s %-4s %-6s %-10s %s" pad net edge layer "strap (um) and TopVia2 cuts"]
+foreach entry $connections {
+  lassign $entry name net side layer box cuts
+  puts $channel [format "%-14s %-4s %-6s %-10s %s cuts %s" $name $net $side $layer \
+    [lmap value $box {format %.2f [expr {$value / double($dbu)}]}] [join $cuts /]]
+}
+close $channel
+puts [exec cat $build/reports/pad_connections.txt]
+if {[llength $connections] != 10} {
+  error "[llength $connections] supply pads connected, the pad ring holds 10"
+}
 
 # ============================================================================
 # Checks

@@ -62,14 +62,36 @@ proc add_to_tiles {index key item x0 y0 x1 y1} {
   }
 }
 
+# Supply pads, whose own straps and via arrays to the core ring are judged
+# as a group of their own
+set pad_boxes {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_IOPadV* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend pad_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc on_pad {x0 y0 x1 y1} {
+  foreach pad $::pad_boxes {
+    lassign $pad px0 py0 px1 py1
+    if {$x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc load_grid {net_name} {
-  global wires vias via_tiles wire_tiles grid_layers
+  global wires vias via_tiles wire_tiles grid_layers pad_straps pad_vias
   set net [$::block findNet $net_name]
   if {$net eq "NULL" || ![llength [$net getSWires]]} {
     fail "$net_name has no grid wires in $::env(EM_DB)"
   }
   set wires($net_name) {}
   set vias($net_name) {}
+  set pad_straps($net_name) {}
+  set pad_vias($net_name) {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
@@ -87,6 +109,9 @@ proc load_grid {net_name} {
         set item [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName] \
           [$box xMin] [$box yMin] [$box xMax] [$box yMax] $cuts $cut_layer]
         set id [llength $vias($net_name)]
+        if {[string match pad_strap_via_* [$via getName]]} {
+          lappend pad_vias($net_name) $id
+        }
         lappend vias($net_name) $item
         add_to_tiles via_tiles "$net_name,[lindex $item 0]" $id {*}[lrange $item 2 5]
         dict set grid_layers($net_name) $cut_layer 1
@@ -94,6 +119,9 @@ proc load_grid {net_name} {
         set layer [[$box getTechLayer] getName]
         set item [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         set id [llength $wires($net_name)]
+        if {[$box getWireShapeType] eq "STRIPE" && [on_pad {*}[lrange $item 1 4]]} {
+          lappend pad_straps($net_name) [lrange $item 0 4]
+        }
         lappend wires($net_name) $item
         add_to_tiles wire_tiles "$net_name,$layer" $id {*}[lrange $item 1 4]
         dict set grid_layers($net_name) $layer 1
@@ -105,6 +133,9 @@ proc load_grid {net_name} {
 foreach net $nets {
   set grid_layers($net) [dict create]
   load_grid $net
+  if {[llength $pad_straps($net)] != 5 || [llength $pad_vias($net)] < 5} {
+    fail "$net has [llength $pad_straps($net)] pad straps and [llength $pad_vias($net)] pad via arrays, not 5 and at least 5"
+  }
   foreach layer [dict keys $grid_layers($net)] {
     if {![dict exists $limits $layer]} {
       fail "the technology LEF gives no DC limit for $layer, which carries $net"
@@ -170,6 +201,8 @@ proc upper_routing {layer} {
 # cuts into rows as its node pitch allows, so via rows are summed on the
 # array nearest to them and judged as the mean current of its cuts.
 set worst [dict create]
+set worst_pad [dict create]
+set pad_rows [dict create]
 set unjudged [dict create]
 set rows_read 0
 set report_rows {}
@@ -264,6 +297,17 @@ foreach net $nets {
       lappend report_rows [list $share $layer0 $net $milliamperes $limit \
         [format "%.2f um wide at (%.2f, %.2f)-(%.2f, %.2f)" $width_um $x0 $y0 $x1 $y1]]
     }
+    foreach strap $pad_straps($net) {
+      lassign $strap strap_layer sx0 sy0 sx1 sy1
+      if {$strap_layer eq $layer0 && min($px0, $px1) >= $sx0 && max($px0, $px1) <= $sx1
+          && min($py0, $py1) >= $sy0 && max($py0, $py1) <= $sy1} {
+        dict incr pad_rows $net
+        if {![dict exists $worst_pad $layer0] || $share > [lindex [dict get $worst_pad $layer0] 0]} {
+          dict set worst_pad $layer0 [list $share $net $milliamperes $limit \
+            [format "%.2f um wide at (%.2f, %.2f)-(%.2f, %.2f)" $width_um $x0 $y0 $x1 $y1]]
+        }
+      }
+    }
   }
   close $channel
   if {$line_number < 2} {
@@ -285,6 +329,15 @@ foreach net $nets {
     if {$share >= 1.0} {
       lappend report_rows [list $share $cut_layer $net $per_cut $limit $where]
     }
+    if {$id in $pad_vias($net)} {
+      dict incr pad_rows $net
+      if {![dict exists $worst_pad $cut_layer] || $share > [lindex [dict get $worst_pad $cut_layer] 0]} {
+        dict set worst_pad $cut_layer [list $share $net $per_cut $limit $where]
+      }
+    }
+  }
+  if {![dict exists $pad_rows $net]} {
+    fail "$file gives no current on the $net pad straps or their via arrays"
   }
 
   # Every layer of the grid must have been seen in the file
@@ -309,11 +362,22 @@ foreach layer [lsort [dict keys $worst]] {
   set unit [expr {[lindex [dict get $limits $layer] 0] eq "CUT" ? "mA/cut" : "mA"}]
   set line [format "%-10s %-4s %10.4f %10.4f %5.1f%%  %s" $layer $net $current $limit [expr {100 * $share}] $where]
   puts $channel $line
-  puts [format "em_grid %s %-10s worst %.4f mA against %.4f %s (%.1f%%) on %s, %s" \
-    $::env(EM_WINDOW) $layer $current $limit $unit [expr {100 * $share}] $net $where]
+  puts [format "em_grid %s %-10s worst %.4f mA against %.4f %s (%.1f%% of the allowed current, %.1f%% of the LEF DC limit) on %s, %s" \
+    $::env(EM_WINDOW) $layer $current $limit $unit [expr {100 * $share}] \
+    [expr {100 * $share * $::dc_derate * $::dc_allowance}] $net $where]
   if {$share >= 1.0} {
     incr misses
   }
+}
+puts $channel ""
+puts $channel "Pad straps to the core ring and their via arrays"
+foreach layer [lsort [dict keys $worst_pad]] {
+  lassign [dict get $worst_pad $layer] share net current limit where
+  set unit [expr {[lindex [dict get $limits $layer] 0] eq "CUT" ? "mA/cut" : "mA"}]
+  puts $channel [format "%-10s %-4s %10.4f %10.4f %5.1f%%  %s" $layer $net $current $limit [expr {100 * $share}] $where]
+  puts [format "em_grid %s pad straps %-10s worst %.4f mA against %.4f %s (%.1f%% of the allowed current, %.1f%% of the LEF DC limit) on %s, %s" \
+    $::env(EM_WINDOW) $layer $current $limit $unit [expr {100 * $share}] \
+    [expr {100 * $share * $::dc_derate * $::dc_allowance}] $net $where]
 }
 puts $channel ""
 puts $channel "Segments at or over the limit"

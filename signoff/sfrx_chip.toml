@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # sfrx_chip.toml - sign-off configuration of the receiver chip
 # ---------------------------------------------------------------------------
-include = "signoff/sfrx_chip.limits.toml"
+include = ["signoff/sfrx_chip.limits.toml", "signoff/sfrx_chip.sources.toml"]
 design  = "design.json"
 patience = 4
 
@@ -217,22 +217,6 @@ mode     = "$activity_mode"
 from_ns  = "window_from_ns"
 to_ns    = "window_to_ns"
 
-# Feed points, one for each core supply pad, on TopMetal2 where the ring's
-# pad connection nearest the pad meets the pad ring's rail. A VSS pad has a
-# connection of its own. A VDD pad has none, and reaches the ring through
-# the pad ring's VDD rail to the next VDD connection, 90 to 200 um away.
-# The points follow the pad slots of the 3,006 um die.
-sources.VDD = [
-  ["TopMetal2",  937.0,  289.0],    # u_pad_vdd_0, south
-  ["TopMetal2", 2113.0,  289.0],    # u_pad_vdd_1, south
-  ["TopMetal2",  289.0, 1371.0],    # u_pad_vdd_2, west
-  ["TopMetal2", 2717.0,  952.0],    # u_pad_vdd_3, east
-  ["TopMetal2",  888.0, 2717.0],    # u_pad_vdd_4, north
-]
-sources.VSS = [
-  ["TopMetal2", 1061.7,  309.0],    # u_pad_vss_0, south
-  ["TopMetal2", 2139.7,  309.0],    # u_pad_vss_1, south
-  ["TopMetal2",  309.0, 1499.7],    # u_pad_vss_2, west
-  ["TopMetal2", 2697.0,  978.7],    # u_pad_vss_3, east
-  ["TopMetal2",  914.7, 2697.0],    # u_pad_vss_4, north
-]
+# Feed points: one for each core supply pad, where the pad's own strap to the
+# core ring meets its rail. scripts/power_sources.tcl writes them from the
+# routed database into the included sources file before each sign-off run.

@@ -58,6 +58,35 @@ foreach net_name {VDD VSS} {
       puts $channel "$layer,[um $x],[um $y],$layer,[um $x1],[um $y1],[format %.4e $amperes]"
     }
   }
+
+  # One small current on each supply pad's strap and via arrays, which the
+  # check requires to see
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_IOPadV* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pad [$inst getBBox]
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box xMin] >= [$pad xMax] || [$box xMax] <= [$pad xMin]
+            || [$box yMin] >= [$pad yMax] || [$box yMax] <= [$pad yMin]} {
+          continue
+        }
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via ne "NULL" && [string match pad_strap_via_* [$via getName]]} {
+            lassign [$box getViaXY] x y
+            puts $channel "[[$via getBottomLayer] getName],[um $x],[um $y],[[$via getTopLayer] getName],[um $x],[um $y],1.0e-6"
+          }
+        } elseif {[$box getWireShapeType] eq "STRIPE"} {
+          set layer [[$box getTechLayer] getName]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          puts $channel "$layer,[um $x],[um $y],$layer,[um $x],[um [expr {$y + 1000}]],1.0e-6"
+        }
+      }
+    }
+  }
   close $channel
   if {$net_name eq "VDD" && !$overloaded} {
     error "no Metal5 strap of 4 um or more on VDD to overload"
