@@ -6,7 +6,7 @@ import sys
 
 import klayout.db as db
 
-source, target = sys.argv[1], sys.argv[2]
+source, target, keepout_file = sys.argv[1:4]
 
 layout = db.Layout()
 layout.read(source)
@@ -51,6 +51,13 @@ nwell_margin = um(1.2)
 nwell = db.Region(top.begin_shapes_rec(layout.layer(31, 0)))
 no_fill = db.Region(top.begin_shapes_rec(layout.layer(1, 23))) + db.Region(top.begin_shapes_rec(layout.layer(5, 23)))
 area = inside - cells.sized(margin) - nwell.sized(nwell_margin) - no_fill
+
+# The keep-out stays empty below TopMetal2
+with open(keepout_file) as handle:
+    keepout = db.Box(*[um(float(value)) for value in handle.read().split()])
+if keepout.empty() or keepout.width() == 0 or keepout.height() == 0:
+    sys.exit(f"{keepout_file} holds no keep-out box")
+area -= db.Region(keepout.enlarged(margin, margin))
 
 # The seal ring's own Activ, GatPoly and implants turn its corners more
 # tightly than its outline does (run R08's layout: four GFil.d markers in

@@ -16,7 +16,7 @@ import sys
 
 import klayout.db as db
 
-source, target = sys.argv[1], sys.argv[2]
+source, target, keepout_file = sys.argv[1:4]
 
 layout = db.Layout()
 layout.read(source)
@@ -51,7 +51,34 @@ for instance in top.each_inst():
         srams.insert(instance.bbox())
 if pads.is_empty() or srams.is_empty():
     sys.exit("no I/O cell or no SRAM found in the layout")
-kept_out = {name: pads + (srams if name != "Metal5" else db.Region()) for name in metals}
+
+# The keep-out holds nothing below TopMetal2, so the kit's TopMetal1 fill is
+# taken out there again, with its 3 um spacing to any TopMetal1 around it.
+# The own fill keeps its spacing from the keep-out's edge.
+with open(keepout_file) as handle:
+    keepout = db.Box(*[um(float(value)) for value in handle.read().split()])
+if keepout.empty() or keepout.width() == 0 or keepout.height() == 0:
+    sys.exit(f"{keepout_file} holds no keep-out box")
+
+kit_fill = layout.layer(126, 22)
+kit_reach = keepout.enlarged(um(3.0), um(3.0))
+for instance in list(top.each_overlapping_inst(kit_reach)):
+    if not instance.cell.bbox_per_layer(kit_fill).empty() and instance.is_regular_array():
+        instance.explode()
+kit_removed = 0
+for instance in list(top.each_overlapping_inst(kit_reach)):
+    cell = instance.cell
+    only_fill = all(cell.bbox_per_layer(index).empty() for index in layout.layer_indexes() if index != kit_fill)
+    if not cell.bbox_per_layer(kit_fill).empty() and only_fill:
+        instance.delete()
+        kit_removed += 1
+for shape in list(top.shapes(kit_fill).each_overlapping(kit_reach)):
+    top.shapes(kit_fill).erase(shape)
+    kit_removed += 1
+print(f"TopMetal1 kit fill: {kit_removed} squares removed at the keep-out")
+
+kept_out = {name: pads + (srams if name != "Metal5" else db.Region()) + db.Region(keepout.enlarged(um(0.5), um(0.5)))
+            for name in metals}
 trans = db.Region(top.begin_shapes_rec(layout.layer(26, 0)))
 
 # Each free polygon takes its own grid, so squares of two polygons that meet

@@ -196,7 +196,11 @@ set keepout_dbu [list [expr {[$core xMax] - round($::keepout_size * $dbu)}] \
   [expr {[$core yMax] - round($::keepout_size * $dbu)}] [$core xMax] [$core yMax]]
 set keepout [lmap value $keepout_dbu {expr {$value / double($dbu)}}]
 
-create_blockage -region $keepout
+# Cells keep a halo from its west and south edges, since the well and
+# implant of a cell reach up to 0.24 um beyond its outline
+set halo $::keepout_cell_halo
+create_blockage -region [list [expr {[lindex $keepout 0] - $halo}] [expr {[lindex $keepout 1] - $halo}] \
+  [lindex $keepout 2] [lindex $keepout 3]]
 foreach name $::keepout_routing {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] {*}$keepout_dbu
 }

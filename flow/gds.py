@@ -90,19 +90,33 @@ if errors:
 # ----------------------------------------------------------------------------
 # Keep-out
 # ----------------------------------------------------------------------------
-# The keep-out's routing blockage in the DEF marks where fill must not go
-# on the layers below TopMetal2, with the kit's no-fill datatype
+# The keep-out is the DEF's TopMetal1 routing blockage that lies inside a
+# placement blockage. Its box goes to a file for the fill steps, which
+# leave every layer below TopMetal2 empty there. No no-fill marker is drawn,
+# because the monitor brings its own fill and the area must stay empty.
 with open(f"{build}/final.def") as handle:
     definition = handle.read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", definition).group(1))
-keepout = re.search(r"- LAYER TopMetal1 RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", definition)
-if keepout is None:
-    sys.exit("the DEF has no TopMetal1 blockage for the keep-out")
-scale = stream.dbu * units
-box = db.Box(*[round(int(value) / scale) for value in keepout.groups()])
-no_fill = [1, 5, 8, 10, 30, 50, 67, 126]
-for layer in no_fill:
-    stream.cell(top).shapes(stream.layer(layer, 23)).insert(box)
+blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", definition, re.S | re.M)
+if blockages is None:
+    sys.exit("the DEF has no BLOCKAGES section")
+rect = r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)"
+placement = set(re.findall(r"- PLACEMENT[^;]*?" + rect, blockages.group(1)))
+routing = set(re.findall(r"- LAYER TopMetal1[^;]*?" + rect, blockages.group(1)))
+
+
+def within(box, cover):
+    left, bottom, right, top_edge = [int(value) for value in box]
+    return int(cover[0]) <= left and int(cover[1]) <= bottom and int(cover[2]) >= right and int(cover[3]) >= top_edge
+
+
+keepouts = [box for box in routing if any(within(box, cover) for cover in placement)]
+if len(keepouts) != 1:
+    sys.exit(f"{len(keepouts)} TopMetal1 blockages lie inside a placement blockage, the floorplan has one keep-out")
+keepout = [int(value) / units for value in keepouts[0]]
+with open(f"{build}/keepout.txt", "w") as handle:
+    handle.write(" ".join(f"{value:.3f}" for value in keepout) + "\n")
+print(f"keep-out {keepout[0]:.3f} {keepout[1]:.3f} {keepout[2]:.3f} {keepout[3]:.3f} um, {build}/keepout.txt")
 
 stream.write(f"{build}/final_stream.gds")
 print(f"{build}/final_stream.gds: {stream.cells()} cells, top {top}")

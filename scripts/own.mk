@@ -9,6 +9,9 @@ OWN_OPENROAD ?= openroad -no_init -exit
 OWN_DB       ?= $(BUILD)/final.odb
 OWN_SIGNOFF  ?= build/signoff/sfrx_chip
 OWN_CHAINS   ?= $(BUILD)/reports/scan_chains.txt
+OWN_GDS      ?= $(BUILD)/final.gds
+OWN_DEF      ?= $(BUILD)/final.def
+OWN_PYTHON   ?= $(PYTHON_EXE)
 
 # 1 lets the clock checks read an unrouted database with estimated wires
 OWN_ALLOW_ESTIMATE ?= 0
@@ -27,8 +30,9 @@ TREE_CORNERS := slow typ fast
 TREE_MODES   := func shift bist
 
 OWN_CHECKS    := em-grid em-grid-bist clock-trunk clock-tree scan-shift xprop-reset xprop-reset-netlist \
-                 floorplan-routed
-OWN_SELFTESTS := em-grid-selftest clock-trunk-selftest clock-tree-selftest scan-shift-selftest xprop-reset-selftest
+                 floorplan-routed signal-layers keepout-gds
+OWN_SELFTESTS := em-grid-selftest clock-trunk-selftest clock-tree-selftest scan-shift-selftest xprop-reset-selftest \
+                 signal-layers-selftest keepout-gds-selftest
 
 # Each check's log is kept, its summary lines are shown and its own exit
 # status is the recipe's
@@ -92,6 +96,15 @@ floorplan-routed:
 xprop-reset-netlist:
 	@$(call own_run,python3 scripts/xprop_reset.py --netlist $(XPROP_NETLIST) --build $(OWN_BUILD)/xprop/netlist,xprop_reset_netlist,xprop_reset|XPROP RESET)
 
+# Signal and clock routing on Metal1 to Metal5, read from the wires, since
+# sign-off's top-layer count takes each port's bond pad for a net
+signal-layers:
+	@$(call own_run,LAYERS_DB=$(OWN_DB) $(OWN_OPENROAD) scripts/check_signal_layers.tcl,signal_layers,signal_layers|SIGNAL LAYERS)
+
+# Nothing below TopMetal2 in the keep-out of the final layout
+keepout-gds:
+	@$(call own_run,$(OWN_PYTHON) scripts/check_keepout_gds.py --gds $(OWN_GDS) --def $(OWN_DEF),keepout_gds,keepout_gds|KEEPOUT GDS)
+
 # ============================================================================
 # Self-tests
 # ============================================================================
@@ -149,3 +162,23 @@ xprop-reset-selftest: $(BUILD)/1_synth.v
 	  echo "xprop_reset passed a host_valid register without reset"; exit 1; fi
 	@grep "host_valid unknown" $(OWN_CASES)/xprop_reset.log
 	@echo "xprop_reset fails on the unreset host_valid register, as it must"
+
+signal-layers-selftest: $(OWN_DB)
+	@mkdir -p $(OWN_CASES)
+	FLOW_DIR=$(OWN_FLOW_DIR) SOURCE_DB=$< BAD_DB=$(OWN_CASES)/signal_wire_topmetal.odb \
+	  $(OWN_OPENROAD) tests/cases/signal_wire_topmetal.tcl > $(OWN_CASES)/signal_wire_topmetal.log 2>&1
+	@if LAYERS_DB=$(OWN_CASES)/signal_wire_topmetal.odb $(OWN_OPENROAD) scripts/check_signal_layers.tcl \
+	  > $(OWN_CASES)/signal_layers.log 2>&1; then \
+	  echo "check_signal_layers passed a signal net with a TopMetal1 segment"; exit 1; fi
+	@grep "^MISS .*: special wire on TopMetal1 at" $(OWN_CASES)/signal_layers.log
+	@echo "check_signal_layers fails on the TopMetal1 segment, as it must"
+
+keepout-gds-selftest: $(OWN_GDS) $(OWN_DEF)
+	@mkdir -p $(OWN_CASES)
+	$(OWN_PYTHON) tests/cases/keepout_shape.py $(OWN_GDS) $(OWN_DEF) $(OWN_CASES)/keepout_shape.gds \
+	  > $(OWN_CASES)/keepout_shape.log 2>&1
+	@if $(OWN_PYTHON) scripts/check_keepout_gds.py --gds $(OWN_CASES)/keepout_shape.gds --def $(OWN_DEF) \
+	  > $(OWN_CASES)/keepout_gds.log 2>&1; then \
+	  echo "check_keepout_gds passed a Metal3 rectangle in the keep-out"; exit 1; fi
+	@grep "^MISS keep-out: 30/0 Metal3.drawing: 1 shapes inside" $(OWN_CASES)/keepout_gds.log
+	@echo "check_keepout_gds fails on the Metal3 rectangle, as it must"
