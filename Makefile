@@ -175,7 +175,9 @@ $(BUILD)/9_eco.odb: $(BUILD)/9_eco.md5
 # Layout: the DEF streamed with the kit's layouts, then the kit's seal ring
 # and top-metal fill, then the own Metal1 to Metal5 fill and the own Activ
 # and GatPoly fill. The kit's Activ fill takes far too long at this die
-# size, and its metal fill left the logic under the windows' 25%.
+# size, and its metal fill left the logic under the windows' 25%. The
+# streaming step writes the keep-out's box, and every fill step leaves the
+# layers below TopMetal2 empty inside it.
 KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT     := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
 DIE_SIDE     = $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(BUILD)/final.def)
@@ -189,8 +191,9 @@ $(BUILD)/final.gds: $(BUILD)/final.md5
 	  -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd output=$(BUILD)/final_sealed.gds >> $(LOGS)/9_gds.log 2>&1
 	$(KLAYOUT) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$(BUILD)/final_topmetal.gds \
 	  -rd no_activ -rd no_metal $(BUILD)/final_sealed.gds >> $(LOGS)/9_gds.log 2>&1
-	$(PYTHON_EXE) $(FLOW_DIR)/fill_metal.py $(BUILD)/final_topmetal.gds $(BUILD)/final_metal.gds >> $(LOGS)/9_gds.log 2>&1
-	$(PYTHON_EXE) $(FLOW_DIR)/fill_feol.py $(BUILD)/final_metal.gds $@.tmp >> $(LOGS)/9_gds.log 2>&1
+	$(PYTHON_EXE) $(FLOW_DIR)/fill_metal.py $(BUILD)/final_topmetal.gds $(BUILD)/final_metal.gds \
+	  $(BUILD)/keepout.txt >> $(LOGS)/9_gds.log 2>&1
+	$(PYTHON_EXE) $(FLOW_DIR)/fill_feol.py $(BUILD)/final_metal.gds $@.tmp $(BUILD)/keepout.txt >> $(LOGS)/9_gds.log 2>&1
 	mv $@.tmp $@
 
 # ============================================================================
@@ -269,10 +272,23 @@ SIGNOFF_CONFIG := signoff/sfrx_chip.toml
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)
 
-signoff: $(BUILD)/final.gds
+# A closing run renews runs/signoff.csv: make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_FLAGS ?=
+
+# The IR feed points are written from the routed database into the sources
+# file that the configuration includes (committed with each closing run)
+POWER_SOURCES := signoff/sfrx_chip.sources.toml
+
+.PHONY: power-sources
+power-sources: $(BUILD)/9_eco.odb
+	@mkdir -p $(LOGS)
+	SOURCES_DB=$(BUILD)/final.odb SOURCES_OUT=$(POWER_SOURCES) $(OPENROAD) scripts/power_sources.tcl 2>&1 \
+	  | tee $(LOGS)/power_sources.log | grep "^power_sources"
+
+signoff: $(BUILD)/final.gds power-sources
 	@mkdir -p $(LOGS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory run-table; \
 	exit $$status
@@ -301,4 +317,26 @@ ci-function:
 ci-early: $(BUILD)/5_gplace.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_gplace.odb
 
-ci: ci-function flow-ci ci-early check-floorplan-selftest
+# SRAM enables around each BIST_EN change (design review R4). The bound
+# assertions reach inside the design, which the sign-off bench refuses, so
+# they are built apart, with the pad and SRAM models that the bench run wrote.
+SRAM_CHECK_MODELS ?= $(CI_OUT)/function/bench/models.sv
+SRAM_CHECK_BUILD  := build/sram_checks
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+
+.PHONY: sram-enable-check
+sram-enable-check:
+	@test -f $(SRAM_CHECK_MODELS) || { echo "no bench models $(SRAM_CHECK_MODELS): run the bench first"; exit 2; }
+	@mkdir -p $(SRAM_CHECK_BUILD)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --timescale 1ns/1ps --top-module sfrx_tb -Mdir $(SRAM_CHECK_BUILD)/obj -j 4 \
+	  $(SRAM_CHECK_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/sram_enable_checks.sv > $(SRAM_CHECK_BUILD)/build.log 2>&1
+	for run in "bist +seed=8" "hazards +seed=12"; do \
+	  $(SRAM_CHECK_BUILD)/obj/Vsfrx_tb +test=$${run% *} $${run#* } +period_ns=9.434 \
+	    > $(SRAM_CHECK_BUILD)/$${run% *}.log 2>&1 || { grep -m 3 "Error" $(SRAM_CHECK_BUILD)/$${run% *}.log; \
+	    echo "SRAM ENABLE CHECK FAIL: $${run% *}"; exit 1; }; \
+	  grep -q "^BENCH PASS" $(SRAM_CHECK_BUILD)/$${run% *}.log || { echo "SRAM ENABLE CHECK FAIL: $${run% *} did not pass"; exit 1; }; \
+	done
+	@echo "SRAM ENABLE CHECK PASS: bist and hazards runs, 4 assertions on 8 SRAMs"
+
+ci: ci-function flow-ci ci-early check-floorplan-selftest sram-enable-check

@@ -70,7 +70,8 @@
       "+test=bist +seed=8",
       "+test=scheduler +seed=9",
       "+test=queues +seed=10",
-      "+test=slots +seed=11"
+      "+test=slots +seed=11",
+      "+test=hazards +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

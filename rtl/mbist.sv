@@ -81,8 +81,10 @@ module mbist #(
   // Sequence
   // --------------------------------------------------------------------------
   // Outputs are registered, so the pins follow the state one cycle late. The
-  // SRAM enables are low in ENTER and the first RUN cycle, on both sides of the
-  // BIST_EN rise, and in GAP and CLEAR, on both sides of its fall.
+  // BIST_EN rises as ENTER begins, and the first enable of the march follows
+  // two cycles later, so that the SRAM sees no operation from one cycle
+  // before to one cycle after the change. Enables are low in GAP and CLEAR,
+  // on both sides of its fall.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= STATE_IDLE;
@@ -175,7 +177,8 @@ module mbist #(
       operation_value_q   <= 1'b0;
       operation_address_q <= '0;
     end else begin
-      bist_en_q           <= (state_q == STATE_ENTER) || (state_q == STATE_RUN) || (state_q == STATE_LEAVE);
+      bist_en_q           <= (state_q == STATE_IDLE && accept) || (state_q == STATE_ENTER)
+                             || (state_q == STATE_RUN) || (state_q == STATE_LEAVE);
       channel_clear_q     <= (state_q == STATE_GAP);
       write_enable_q      <= (state_q == STATE_RUN) && !read_operation;
       read_enable_q       <= (state_q == STATE_RUN) && read_operation;

@@ -74,6 +74,10 @@ package sfrx_model_pkg;
     int queue_slack = 8;
     int bcast_slack = 3;
 
+    // Boundary queue at the next verdict, as read back by a test where the
+    // pins cannot time it: -1 judged from the slack, 0 room, 1 full
+    int queue_full_forced = -1;
+
     // Expected host streams
     bit [31:0] expect_words [CHANNELS][$];
     int        expect_len   [CHANNELS][$];
@@ -109,6 +113,9 @@ package sfrx_model_pkg;
     bit        nack_optional [$];
     int        far_types  [$];
     int        far_values [$];
+
+    // Sideband words transferred, by type
+    int        sideband_seen [8];
 
     // Feedback to the far end, as the local transmitter would send it
     bit [7:0]  feedback_ack  [$];
@@ -359,6 +366,7 @@ package sfrx_model_pkg;
               advance_expected();
               request_ack(seq, t, 1);
               counter[CNT_BDROP]++;
+              nack_outstanding = 0;
             end else begin
               expect_bcast.push_back({24'h0, frame_btype});
               expect_bcast.push_back(frame_data[0]);
@@ -385,6 +393,10 @@ package sfrx_model_pkg;
             entries_low = committed_frames[frame_chan] - delivered_frames[frame_chan] - queue_slack;
           queue_certain = entries_low >= QUEUE_DEPTH;
           queue_possible = entries_high >= QUEUE_DEPTH;
+          if (queue_full_forced >= 0) begin
+            queue_certain = queue_full_forced != 0;
+            queue_possible = queue_certain;
+          end
           if ((frame_space_possible || queue_possible) != (frame_space_certain || queue_certain))
             fail($sformatf("bench: channel %0d space is not known at this verdict", frame_chan));
 
@@ -651,6 +663,8 @@ package sfrx_model_pkg;
       // Sideband
       if (side) begin
         kind = data[31:28];
+        if (kind < 8)
+          sideband_seen[kind]++;
         if (data[27:8] != 0 || eop)
           fail($sformatf("sideband word %08h eop %0d has bits set outside its fields", data, eop));
         case (kind)

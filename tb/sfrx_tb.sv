@@ -115,7 +115,7 @@ module sfrx_tb;
     lane_offset_ns = 3.14159 + 0.70711 * (seed % 5);
     case (test_name)
       "bist", "scheduler": watchdog_us = 400.0;
-      "registers":         watchdog_us = 500.0;
+      "registers", "hazards": watchdog_us = 500.0;
       "slots":             watchdog_us = 700.0;
       default:             watchdog_us = 300.0;
     endcase
@@ -128,7 +128,7 @@ module sfrx_tb;
 
     $display("run %s seed %0d core %0.3f ns lane %0.3f ns", test_name, seed, period_ns, lane_period_ns);
     if (!(test_name inside {"workload", "retry", "limits", "resets", "reset_steps", "host_stop", "registers", "bist",
-                            "scheduler", "queues", "slots"})) begin
+                            "scheduler", "queues", "slots", "hazards"})) begin
       model.fail($sformatf("no run named %s", test_name));
       finish_run();
     end
@@ -148,11 +148,15 @@ module sfrx_tb;
   initial begin wait (started); if (test_name == "scheduler")   begin test_scheduler();   finish_run(); end end
   initial begin wait (started); if (test_name == "queues")      begin test_queues();      finish_run(); end end
   initial begin wait (started); if (test_name == "slots")       begin test_slots();       finish_run(); end end
+  initial begin wait (started); if (test_name == "hazards")     begin test_hazards();     finish_run(); end end
 
+  // The period is read in every cycle, since the hazards run shortens it
+  // for a few words
   task automatic lane_clock();
-    real high_ns = $floor(lane_period_ns * 500.0 + 0.5) / 1000.0;
+    real high_ns;
     #(lane_offset_ns);
     forever begin
+      high_ns = $floor(lane_period_ns * 500.0 + 0.5) / 1000.0;
       lane_clk = 1'b1;
       #(high_ns);
       lane_clk = 1'b0;
@@ -1412,6 +1416,337 @@ module sfrx_tb;
     check_status("bist", 1, 3'b010);
     check_counters(8'b1000_0000, "bist");
     check_channel(2, 1, 1, 0, 0, "bist");
+  endtask
+
+  // ==========================================================================
+  // Run: hazards
+  // ==========================================================================
+  // Lane words 10 ns apart reach the core in consecutive cycles, which the
+  // 20 ns words of the specified lane rate never do. Only the hazards run
+  // uses this period, and only for the few words of a pair of items.
+  localparam real LANE_FAST_NS = 5.0;
+
+  // Core cycles from the lane edge that samples an EOF to its commit, plus
+  // those from a token return to its FCT_REQ at the host pins. The value
+  // puts the change of outcome of the M7 sweep in its middle on the RTL.
+  localparam int  RACE_CYCLES = 11;
+  localparam int  RACE_SPAN = 4;
+
+  // Under host_stop a long frame of channel 0 holds the drain, and one-word
+  // frames of another channel queue behind it
+  task automatic hold_drain(int chan, int frames, string where);
+    u_host.set_stop(1);
+    #300;
+    u_far.push_frame(0, FRAME_MAX, 0);
+    for (int i = 0; i < frames; i++)
+      u_far.push_frame(chan, 1, 1);
+    settle_sent(where);
+  endtask
+
+  // Time from the release of host_stop to the first FCT_REQ of the channel,
+  // which follows the drain's read of that channel's first frame
+  task automatic release_timed(int chan, output real delay_ns);
+    int seen = model.fct_seen[chan];
+    realtime start;
+    u_host.set_stop(0);
+    start = $realtime;
+    while (model.fct_seen[chan] == seen && $realtime - start < 5000.0)
+      #0.5;
+    delay_ns = $realtime - start;
+    if (model.fct_seen[chan] == seen)
+      model.fail($sformatf("no FCT_REQ for channel %0d within 5 us of the release", chan));
+  endtask
+
+  task automatic send_pair(item_t first, item_t second, bit two, bit fast);
+    if (fast)
+      lane_period_ns = LANE_FAST_NS;
+    u_far.push(first);
+    if (two)
+      u_far.push(second);
+    while (!u_far.all_sent())
+      #5;
+    #30;
+    lane_period_ns = 10.0;
+  endtask
+
+  // Releases host_stop and sends a pair of items so that the first reaches
+  // the commit stage about offset core cycles after the drain's read that
+  // release_timed measured. eof_ns is the time from the word boundary of
+  // the push to the lane edge that samples the first item's EOF.
+  task automatic race(real delay_ns, int offset, real eof_ns, bit fast, item_t first, item_t second, bit two);
+    real base_ns = eof_ns + RACE_CYCLES * period_ns - delay_ns;
+    int words = int'($ceil((RACE_SPAN * period_ns + 1.0 - base_ns) / 20.0));
+    @(u_far.word_started);
+    fork
+      begin
+        #(20.0 * words + base_ns - offset * period_ns);
+        u_host.set_stop(0);
+      end
+      begin
+        repeat (words) @(u_far.word_started);
+        send_pair(first, second, two, fast);
+      end
+    join
+  endtask
+
+  // M1: a NACK_REQ held back by host_stop is withdrawn when the resent
+  // frame advances E
+  task automatic nack_withdrawn();
+    item_t item;
+    int nacks;
+    bit [7:0] seq;
+    u_host.set_stop(1);
+    #300;
+    seq = u_far.next_seq;
+    item = u_far.frame_item(5, 6, 1);
+    item.fault = FAULT_CRC;
+    u_far.push(item);
+    item.fault = FAULT_NONE;
+    item.force_seq = 1;
+    item.seq = seq;
+    item.no_credit = 1;
+    u_far.push(item);
+    settle_sent("bad frame and its good copy");
+    check_status("bad frame and its good copy");
+    nacks = model.sideband_seen[SB_NACK_REQ];
+    u_host.set_stop(0);
+    settle("bad frame and its good copy");
+    wait_drained("bad frame and its good copy");
+    if (model.sideband_seen[SB_NACK_REQ] != nacks)
+      model.fail($sformatf("NACK_REQ %0d arrived after E had moved past it", seq));
+  endtask
+
+  // M2: a broadcast dropped in sequence clears the NACK-outstanding flag
+  task automatic flag_after_drop();
+    item_t item;
+    int nacks;
+    bit [7:0] seq;
+    u_host.set_stop(1);
+    #300;
+    u_far.push_frame(0, FRAME_MAX, 0);
+    for (int i = 0; i < BCAST_DEPTH; i++)
+      u_far.push_bcast(8'(8'h50 + i));
+    settle_sent("broadcast buffer filled");
+    model.bcast_slack = 0;
+
+    // The cut broadcast's number is never used, so it repeats E
+    item = u_far.bcast_item(8'h5E, 2);
+    item.fault = FAULT_LOSE_EOF;
+    item.force_seq = 1;
+    item.seq = u_far.next_seq;
+    u_far.push(item);
+    seq = u_far.next_seq;
+    u_far.push_bcast(8'h5F);
+    u_far.push_frame(1, 4, 0, FAULT_CRC);
+    settle_sent("dropped broadcast and a bad frame");
+    check_status("dropped broadcast and a bad frame");
+    model.bcast_slack = 3;
+    nacks = model.sideband_seen[SB_NACK_REQ];
+    u_host.set_stop(0);
+    settle("dropped broadcast and a bad frame");
+    wait_drained("dropped broadcast and a bad frame");
+    if (model.sideband_seen[SB_NACK_REQ] == nacks)
+      model.fail($sformatf("no NACK_REQ %0d for the bad frame after the dropped broadcast", 8'(seq + 1)));
+  endtask
+
+  // M5: a frame refused for its channel, then an FCT repeating its number
+  // in the next lane word
+  task automatic refused_then_fct();
+    item_t frame;
+    item_t fct;
+    int chan;
+    for (int i = 0; i < 6; i++) begin
+      chan = (i < 4) ? 12 : 6;
+      if (i == 4)
+        reg_write(REG_CHAN_ENABLE, 8'hFF & ~8'h40);
+      frame = u_far.frame_item(chan, 1 + i % 3, i % 2);
+      fct = u_far.new_item(ITEM_FCT, i);
+      fct.force_seq = 1;
+      fct.seq = u_far.next_seq;
+      @(u_far.word_started);
+      send_pair(frame, fct, 1, 1);
+      settle("refused frame and an FCT of its number");
+    end
+    reg_write(REG_CHAN_ENABLE, 8'hFF);
+    wait_quiet("refused frame and an FCT of its number");
+  endtask
+
+  // M6: channel 7's boundary queue full, a frame in sequence refused for
+  // space, then an FCT of the same number in the next lane word
+  task automatic queue_full_then_fct();
+    item_t frame;
+    item_t fct;
+    hold_drain(7, QUEUE_DEPTH, "boundary queue of channel 7 filled");
+    model.queue_slack = 0;
+    for (int i = 0; i < 4; i++) begin
+      frame = u_far.frame_item(7, 1 + i % 2, 1);
+      frame.force_seq = 1;
+      frame.seq = u_far.next_seq;
+      frame.no_credit = 1;
+      fct = u_far.new_item(ITEM_FCT, 3);
+      repeat (i + 1) @(u_far.word_started);
+      send_pair(frame, fct, 1, 1);
+      settle_sent("space refusal and an FCT of its number");
+    end
+
+    // A replay after the release could hide a wrong verdict, so E is read
+    // while host_stop still holds every request
+    check_status("space refusal and an FCT of its number");
+    model.queue_slack = 8;
+    u_host.set_stop(0);
+    wait_quiet("space refusal and an FCT of its number");
+  endtask
+
+  // M7: the drain pops channel 7's first entry around the cycle in which a
+  // frame for the full queue commits. The pins cannot time the pop, so the
+  // outcome is read back from FRAMES_GOOD[7] and both verdicts are judged
+  // against it.
+  task automatic pop_at_commit();
+    item_t frame;
+    item_t fct;
+    real delay_ns;
+    bit [31:0] value;
+    string outcomes;
+    bit accepted_seen;
+    bit refused_seen;
+
+    hold_drain(7, QUEUE_DEPTH, "drain timing of channel 7");
+    release_timed(7, delay_ns);
+    wait_quiet("drain timing of channel 7");
+    $display("pop at commit: FCT_REQ of channel 7 %0.1f ns after the release", delay_ns);
+
+    for (int offset = -RACE_SPAN; offset <= RACE_SPAN; offset++) begin
+      hold_drain(7, QUEUE_DEPTH, "pop at commit");
+      frame = u_far.frame_item(7, 1, 1);
+      frame.force_seq = 1;
+      frame.seq = u_far.next_seq;
+      frame.no_credit = 1;
+      fct = u_far.new_item(ITEM_FCT, 4);
+      u_far.feed_mode = u_far.HOLD;
+      model.defer = 1;
+      race(delay_ns, offset, 38.0, 1, frame, fct, 1);
+      #2500;
+      reg_read(REG_FRAMES_GOOD + 7, value);
+      if (value == 16'(model.frames_good[7] + 1)) begin
+        model.queue_full_forced = 0;
+        accepted_seen = 1;
+        outcomes = {outcomes, "A"};
+      end else begin
+        model.queue_full_forced = 1;
+        refused_seen = 1;
+        outcomes = {outcomes, "R"};
+      end
+      u_far.feed_mode = u_far.FEED;
+      u_far.release_held(1000);
+      model.queue_full_forced = -1;
+      model.resolve_deferred();
+      wait_quiet("pop at commit");
+    end
+    $display("pop at commit: frame accepted (A) or refused (R) at offsets %0d to %0d: %s", -RACE_SPAN, RACE_SPAN,
+             outcomes);
+    if (!accepted_seen || !refused_seen)
+      model.fail("bench: the sweep of the pop at commit did not cross the pop");
+  endtask
+
+  // M8: channel 3 disabled, a frame for it refused by rule 2b around the
+  // cycle in which the drain reads the last word of the channel's earlier
+  // frame; two token returns in one cycle
+  task automatic two_returns();
+    item_t frame;
+    real delay_ns;
+
+    hold_drain(3, 1, "drain timing of channel 3");
+    release_timed(3, delay_ns);
+    wait_quiet("drain timing of channel 3");
+    $display("two returns: FCT_REQ of channel 3 %0.1f ns after the release", delay_ns);
+
+    for (int offset = -RACE_SPAN; offset <= RACE_SPAN; offset++) begin
+      hold_drain(3, 1, "two returns");
+      reg_write(REG_CHAN_ENABLE, 8'hFF & ~8'h08);
+      frame = u_far.frame_item(3, 1, offset % 2);
+      race(delay_ns, offset, 78.0, 0, frame, frame, 0);
+      wait_drained("two returns");
+      settle("two returns");
+      check_channel(3, 1, 0, 0, 0, "two returns");
+      reg_write(REG_CHAN_ENABLE, 8'hFF);
+      wait_quiet("two returns");
+    end
+  endtask
+
+  // R4: BIST starts refused without LANE_RESET and with a word in the
+  // output FIFO; a start accepted with sideband words pending
+  task automatic bist_starts();
+    bit [31:0] value;
+
+    reg_write(REG_CONTROL, CTRL_BIST_START);
+    check_status("start without LANE_RESET", 1, 3'b100);
+    reg_expect(REG_CONTROL, 0, "CONTROL after a start without LANE_RESET");
+
+    // The drain reads the one word ahead, so the channel is empty while
+    // the word waits behind host_stop
+    u_host.set_stop(1);
+    #300;
+    u_far.push_frame(1, 1, 1);
+    settle_sent("word in the output FIFO");
+    u_far.paused = 1;
+    reg_write(REG_CONTROL, CTRL_LANE_RESET);
+    model.lane_reset();
+    u_far.feed_mode = u_far.DROP;
+    reg_read(REG_CHAN_STATUS + 1, value);
+    if (value[10:0] != 0 || value[20:16] != 0)
+      model.fail($sformatf("bench: channel 1 not empty with its word read ahead, CHAN_STATUS reads %08h", value));
+    reg_write(REG_CONTROL, CTRL_LANE_RESET | CTRL_BIST_START);
+    check_status("start with a word in the output FIFO", 0, 3'b100);
+    u_host.set_stop(0);
+    wait_drained("start with a word in the output FIFO");
+    lane_reset_clear();
+    settle("start with a word in the output FIFO");
+
+    // Sideband words pending do not hold the start back
+    u_host.set_stop(1);
+    #300;
+    u_far.push_fct(2);
+    u_far.push_fct(6);
+    settle_sent("start with sideband words pending");
+    u_far.paused = 1;
+    reg_write(REG_CONTROL, CTRL_LANE_RESET | CTRL_BIST_START);
+    model.lane_reset();
+    u_far.feed_mode = u_far.DROP;
+    check_status("start with sideband words pending", 0, 3'b001);
+    u_host.set_stop(0);
+    #2000;
+    if (model.sideband_pending())
+      model.fail("sideband words pending at the start did not leave during the march");
+    check_status("march with sideband words sent", 0, 3'b001);
+    chip_reset(100.0, 1);
+    wait_first_ack("rst_n during the march");
+    wait_credits(CREDIT_MAX, "after rst_n during the march");
+  endtask
+
+  task automatic test_hazards();
+    bring_up(1, 200.0);
+    reg_write(REG_CREDIT_LIMIT + 3, 2);
+    u_host.set_stop(0);
+    wait_quiet("hazards start");
+    u_far.timeout_ns = 1.0e6;
+
+    nack_withdrawn();
+    flag_after_drop();
+    refused_then_fct();
+    queue_full_then_fct();
+    pop_at_commit();
+    two_returns();
+    wait_quiet("hazards");
+    check_status("hazards");
+    check_counters(8'hFF, "hazards");
+    check_channel(3, 1, 0, 1, 1, "hazards");
+    check_channel(4, 0, 0, 0, 1, "hazards");
+    check_channel(5, 0, 1, 1, 0, "hazards");
+    check_channel(6, 0, 0, 1, 0, "hazards");
+    check_channel(7, 1, 1, 1, 0, "hazards");
+
+    bist_starts();
+    wait_quiet("hazards after rst_n");
   endtask
 
   // ==========================================================================
