@@ -9,11 +9,12 @@ Goji-SFRX Design Review
 1 Review
 ========
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in
-it. They worked concrete cases through it step by step, recomputed its budgets and reported only
-faults that they could show with a failing case. R1 to R9 came from the first pass and R10 to R15
-from a second pass over the revised plan. R16 was found by global routing of the placed chip, and
-its fix, a change of the floorplan, has not been through a review pass. M1 to M8 are the counterexamples that the protocol models
+The plan was reviewed against the requirements before design work. Concrete cases were worked
+through it step by step, its budgets were recomputed and only faults that could be shown with a
+failing case were reported. R1 to R9 came from the first pass and R10 to R15 from a second pass over
+the revised plan. R16 was found by global routing of the placed chip. R17 to R19 came from a reading
+of the floorplan, power grid, clock tree and BIST sections as they stand after the first sign-off,
+against their budgets. M1 to M8 are the counterexamples that the protocol models
 found in the receive rules and the commit pipeline (Goji-SFRX protocol models, section 5). Every fix
 below is part of the Goji-SFRX Specification and the Goji-SFRX Interface Specification.
 
@@ -77,8 +78,13 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
        and is otherwise refused with a status bit. Memory enables are low from one cycle before
        to one cycle after each ``BIST_EN`` change. The end of the test clears the channels.
      - testbench run ``bist``: starts refused with data buffered and with a frame open, a full
-       march followed by traffic
-     - open: ``bist`` passes, but no test checks the memory enables around a ``BIST_EN`` change
+       march followed by traffic. Testbench run ``hazards``: starts refused without
+       ``LANE_RESET`` and with a word in the output FIFO, a start with sideband words pending. The
+       SRAM enable check bound into every SRAM (Goji-SFRX Testbench, section 4.4), run with
+       ``bist`` and ``hazards``.
+     - passes since the BIST controller raises ``BIST_EN`` one cycle earlier. On the RTL of
+       commit 41566c5 the SRAM enable check failed at every ``BIST_EN`` rise, because the
+       march's first write enable came in the cycle after the change.
    * - R5
      - ``rst_n`` asserted just after an SPI write cleared the core side of the handshake but not
        the SPI side, so the core repeated the old write into the freshly reset registers.
@@ -123,7 +129,8 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
      - At 10 channels the rows abut back to back, the channels narrow to 120 um and the south
        strip to 100 um, for a stack of 2,387 um.
      - floorplan run at 10 channels, needed only if the count is set to 10
-     - open: not run, ``CHANNELS`` stays 8
+     - open: not run, ``CHANNELS`` stays 8. This stack reaches into the keep-out in the east
+       column, and R19 replaces it.
    * - R10
      - A CRC-good, in-sequence frame for a disabled channel was refused, NACKed and replayed for
        ever, and since E never advanced every other channel stalled too. A channel at or above
@@ -192,22 +199,66 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
        them, where vertical routes run freely.
      - global route of run R06: no overflow, setup +0.052 ns after repair
      - passes
+   * - R17
+     - Section 4.3 divided the logic's 40 mW, a figure at 1.2 V, by 1.32 V and gave 74 mA for the
+       BIST window. At 1.32 V the logic draws about 36.7 mA and the SRAMs 58 / 1.32 = 43.9 mA, 77
+       to 81 mA in all, so twice the even share of one of the five VDD pads is 31 to 32 mA,
+       against a pad connection sized for 30.2 mA (4.5 um of TopMetal2).
+     - low
+     - Currents from 1.2 V figures are scaled by 1.1 to 1.32 V. The pad connections are sized for
+       twice the even share of 81 mA, the larger of the planned window and run R10's 58.1 mA.
+       That is 32.4 mA per pad, which needs at least 4.9 um of TopMetal2 or 5.2 um of TopMetal1,
+       8 TopVia2 cuts and 56 TopVia1 cuts. Every VDD and VSS pad has its own 20 um strap to the
+       core ring, with a TopVia2 array at the pad rail and at the ring.
+     - current-density report of the sustained and BIST windows, with the pad-to-ring straps and
+       their via arrays
+     - open: the new connections are to be measured in the closing run
+   * - R18
+     - Section 3.2 said that the pads of each edge are spread evenly over its row. Read that way,
+       the 14 north pads stand 169 um apart, and ``host_data[31]``, ``host_chan[0]`` and
+       ``host_chan[1]`` fall in the west half (x 1,081, 1,250 and 1,419 um), although the host
+       pads of the north edge belong in its east half.
+     - low
+     - The floorplan script divides each edge's row among all positions of its pad list, the
+       empty ones included (22 on the north edge, 107 um apart), which puts the north host pads
+       at x 1,550 to 2,299 um. Section 3.2 now says so, and the pinout gives every host pad's
+       edge, half and center.
+     - floorplan check of the placed database (host pads of the north and south edges east of
+       the die's middle)
+     - passes: the floorplan check passes on run R10's database (own checks of run R10b), whose
+       pad lists and placement script are the current ones
+   * - R19
+     - At 10 channels the stack of R9 puts five rows, 2,387 um high, into a core of 2,427 um. In
+       the east column the fifth row (y 1,881 to 2,267) and its channel (y 2,267 to 2,387) reach
+       into the keep-out, which spans x and y from 2,127 um in core coordinates. The east column
+       holds only four rows below the keep-out, and six rows in the west column need 2,672 um.
+     - medium
+     - Five rows in the west column, four in the east column at the 8-channel rows and the tenth
+       SRAM at the south edge of the logic region, centered between the columns, with its pins
+       up. Two corridors of 175 um remain beside it. The core stays at 2,427 um and 52.0%, since
+       five rows in the east column would need a core of 2,699 um at 42%.
+     - floorplan run at 10 channels, part of the hand-off work
+     - open: a derivation only (section 3.5), not run, ``CHANNELS`` stays 8
    * - M1
      - A frame with a bad CRC drew NACK(E) while ``host_stop`` held it back. The far end timed out
        and resent the frame, which was accepted, so the far end received the NACK after the ACK,
        for an item that it had released.
      - high
      - A NACK_REQ not yet launched is withdrawn when E advances.
-     - protocol models (message model, self-test mutant ``link_messages_nack_kept``)
-     - open: no bench case yet
+     - protocol models (message model, self-test mutant ``link_messages_nack_kept``). Testbench
+       run ``hazards``: a bad frame and its good copy under ``host_stop``, no NACK_REQ after the
+       release.
+     - passes
    * - M2
      - With the broadcast buffer full, a broadcast whose EOF was lost drew NACK(E) when the next
        broadcast ended it. Rule 2c then dropped that broadcast in sequence and advanced E with
        the flag still set, so the next error drew no NACK.
      - medium
      - Every advance of E clears the NACK-outstanding flag, under rule 2c as well.
-     - protocol models (message model, mixed run)
-     - open: no bench case yet
+     - protocol models (message model, mixed run). Testbench run ``hazards``: a lost EOF and a
+       dropped broadcast with the buffer full under ``host_stop``, then a bad frame that must
+       draw a NACK_REQ.
+     - passes
    * - M3
      - A lost ACK of the far end's last item left its retry buffer full for ever, because the chip
        does not repeat an ACK.
@@ -232,8 +283,10 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
      - high
      - The bypass from the verdict stage counts every good item in sequence that will advance E,
        rule 2b refusals included.
-     - protocol models (pipeline model, self-test mutant ``commit_pipeline_no_bypass``)
-     - open: no bench case yet
+     - protocol models (pipeline model, self-test mutant ``commit_pipeline_no_bypass``).
+       Testbench run ``hazards``: frames for channel 12 and for a disabled channel, each followed
+       by an FCT of its number in the next core cycle.
+     - passes
    * - M6
      - With the boundary queue full, an in-sequence frame was refused by rule 2a and an FCT with
        the same number followed within two cycles. A bypass that counted the frame as advancing
@@ -242,23 +295,30 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
      - The bypass from the verdict stage leaves E unchanged for a frame that the commit stage will
        refuse for space, judged with the refusal of its last word and the queue count that the
        commit stage will see.
-     - protocol models (pipeline model, self-test mutant ``commit_pipeline_refusal``)
-     - open: no bench case yet
+     - protocol models (pipeline model, self-test mutant ``commit_pipeline_refusal``).
+       Testbench run ``hazards``: frames refused for a full boundary queue, each followed by an
+       FCT of its number in the next core cycle, E read while ``host_stop`` holds the requests.
+     - passes
    * - M7
      - A drain pop in the same cycle freed the boundary entry for the frame in the commit stage,
        which then committed a frame that the bypass had counted as refused.
      - high
      - The commit stage judges buffer space and queue room with the values at the start of its
        cycle, and a read or pop in that cycle counts from the next.
-     - protocol models (pipeline model)
-     - open: no bench case yet
+     - protocol models (pipeline model). Testbench run ``hazards``: the case of M6 with the
+       drain's pop swept from 4 core cycles before to 4 after the commit, both verdicts judged
+       against the outcome read back.
+     - passes: the frame is refused at the first four offsets and accepted at the last five,
+       and the FCT gets the other verdict at every offset
    * - M8
      - A rule 2b token return and the drain's read of the last word of an earlier frame fell in
        one cycle, and a counter that applied one change per cycle lost a return.
      - high
      - The outstanding count changes by the sum of all its events in a cycle.
-     - protocol models (pipeline model)
-     - open: no bench case yet
+     - protocol models (pipeline model). Testbench run ``hazards``: a rule 2b return swept from 4
+       core cycles before to 4 after the drain's read of a frame's last word, the outstanding
+       count read back and the tokens granted again.
+     - passes
 
 The first pass also corrected one figure. The SRAM data inputs need 1.03 ns of hold at the slow
 corner and 0.40 ns at the fast one, while the earlier 0.85 and 0.34 ns belong to the address pins.

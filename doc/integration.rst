@@ -21,8 +21,10 @@ section 3.1). Port behaviour and registers are specified in the Goji-SFRX Interf
 
 The pads are placed by edge as in the following table. The exact pad order is set by the pad
 placement script ``flow/floorplan.tcl``, and its result is handed over as the pinout. Each edge has
-room for 29 pads at the 80 um pitch between its corner cells. The script spreads the pads of each
-edge evenly over the 2,366 um row, so their pitch is 87 to 107 um.
+room for 29 pads at the 80 um pitch between its corner cells. The script divides the 2,366 um row
+of each edge evenly among the positions of its pad list, empty positions included, so the pitch is
+87 to 107 um and the host pads of the north edge stay in its east half. The pinout table of the
+Goji-SFRX Interface Specification gives each pad's edge and position.
 
 .. list-table::
    :header-rows: 1
@@ -53,17 +55,23 @@ of the chip and the SerDes to the west.
 3 Supplies
 ==========
 
-The supplies are listed in the following table. The currents are estimates from the plan's power
-figures and the pad loads, and no power analysis has been run yet.
+The supplies are listed in the following table. The core currents come from sign-off's power runs
+of the routed chip at the typical corner (1.2 V, 25 C): the sustained workload's measurement window
+and the BIST's full march. The I/O currents are estimates from the pad loads.
 
 =========== ========================= ===== ===================================================
 Supply      Voltage                   Pads  Current
 =========== ========================= ===== ===================================================
-VDD, VSS    1.20 V (1.08 to 1.32 V)   5 + 5 21 to 33 mA in operation (25 to 40 mW), up to about
-                                            74 mA during the BIST
+VDD, VSS    1.20 V (1.08 to 1.32 V)   5 + 5 CORE_SUSTAINED in operation, CORE_BIST during the
+                                            BIST; each pad's strap to the core ring is sized
+                                            for 32.4 mA
 IOVDD,      3.3 V (3.0 to 3.6 V)      4 + 4 about 19 mA with random data at the full host rate,
 IOVSS                                       up to 37 mA if every host bit toggles in every word
 =========== ========================= ===== ===================================================
+
+The static drop on VDD and VSS, fed at the supply pads, is IR_SUSTAINED in operation and IR_BIST
+during the BIST (run RUN_NAME). Each VDD and VSS pad is joined to the core ring by a 20 um strap of
+its own, with TopVia2 arrays where it changes layer.
 
 The I/O figures come from 10 pF on each host output. A data output that toggles in every host cycle
 dissipates 2.9 mW (10 pF x 3.3 V squared x 26.5 MHz), and ``host_clk`` 5.8 mW. All inputs and
@@ -198,8 +206,9 @@ or after the NACK that the next gap draws.
 A square of 300 x 300 um at the core's northeast corner is reserved for the process monitor and
 temperature diode of the analog group. In core coordinates it spans x 1,905.12 to 2,205.12 um and y
 1,903.74 to 2,203.74 um. The core origin stands at (400.32, 400.68) um, so its die coordinates are x
-2,305.44 to 2,605.44 um and y 2,304.42 to 2,604.42 um. It holds no cells and no wiring below
-TopMetal2, with routing blockages on Metal1 to TopMetal1. VDD and VSS straps on TopMetal2 cross it
+2,305.44 to 2,605.44 um and y 2,304.42 to 2,604.42 um. It holds no cells, no wiring and no fill below
+TopMetal2, with routing blockages on Metal1 to TopMetal1. The metal and front-end fill of every
+layer below TopMetal2 leaves it empty, so the monitor brings its own fill. VDD and VSS straps on TopMetal2 cross it
 and can supply the monitor. The TopMetal1 straps stop at its edge. The two monitor pads
 (``sg13g2_IOPadAnalog``, instances ``u_pad_monitor_0`` and ``u_pad_monitor_1``) stand on the north
 edge beside it and are not connected in this design. The core ring on TopMetal1 and TopMetal2 runs

@@ -26,89 +26,117 @@ show.
 ---------------
 
 The signal pins are listed in the following table. Inputs use ``sg13g2_IOPadIn``, the host outputs
-``sg13g2_IOPadOut16mA`` and ``spi_miso`` ``sg13g2_IOPadOut4mA``. The I/O supply is 3.3 V.
+``sg13g2_IOPadOut16mA`` and ``spi_miso`` ``sg13g2_IOPadOut4mA``. The I/O supply is 3.3 V. The pad
+column gives the edge, for a host pad the half of the edge, and the pad's center in um along the
+edge from the die's south or west edge, as the floorplan places it on the 3,006 um die (Goji-SFRX
+Specification, section 3.2). The halves meet at 1,503 um. The bits of a bus stand in order at the
+edge's pitch, the lowest bit at the first figure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 6 8 64
+   :widths: 20 6 24 50
 
    * - Pin
      - Dir
-     - Edge
+     - Pad
      - Function
    * - ``lane_clk``
      - in
-     - west
+     - west, y 1,391
      - SerDes recovered clock, 100 MHz, asynchronous to ``core_clk``
    * - ``lane_data[15:0]``
      - in
-     - west
+     - west, y 473 to 1,187 (bits 7:0) and 1,799 to 2,513 (bits 15:8)
      - two characters per ``lane_clk`` cycle. Bits 7:0 are scan inputs 7:0 when ``test_mode`` is 1.
    * - ``lane_k[1:0]``
      - in
-     - west
+     - west, y 1,595 and 1,697
      - K flags of the two characters
    * - ``core_clk``
      - in
-     - south
+     - south, x 957
      - core clock, 106 MHz (9.434 ns)
    * - ``rst_n``
      - in
-     - south
+     - south, x 1,251
      - chip reset, active low, asynchronous
    * - ``host_clk``
      - out
-     - east
+     - east, south half, y 1,494
      - forwarded host clock, ``core_clk`` divided by two (53 MHz, 50% duty). While ``test_mode``
        is 1 it follows the divider through the lockup latch of scan chain 5, so it changes on
        the rising edge of ``core_clk``, half a period later.
-   * - ``host_data[31:0]``
+   * - ``host_data[4:0]``
      - out
-     - east, north, south
-     - host word. Bits 7:0 carry scan outputs 7:0 when ``test_mode`` is 1.
+     - south, east half, x 1,545 to 1,937
+     - host word, bits 4:0. They carry scan outputs 4:0 when ``test_mode`` is 1.
+   * - ``host_data[9:5]``
+     - out
+     - south, east half, x 2,231 to 2,623
+     - host word, bits 9:5. Bits 7:5 carry scan outputs 7:5 when ``test_mode`` is 1.
+   * - ``host_data[15:10]``
+     - out
+     - east, south half, y 363 to 798
+     - host word, bits 15:10
+   * - ``host_data[20:16]``
+     - out
+     - east, south half, y 1,059 to 1,407
+     - host word, bits 20:16
+   * - ``host_data[25:21]``
+     - out
+     - east, north half, y 1,581 to 1,929
+     - host word, bits 25:21
+   * - ``host_data[30:26]``
+     - out
+     - east, north half, y 2,277 to 2,625
+     - host word, bits 30:26
+   * - ``host_data[31]``
+     - out
+     - north, east half, x 1,550
+     - host word, bit 31
    * - ``host_chan[3:0]``
      - out
-     - east, north, south
+     - north, east half, x 1,657 to 1,978
      - channel of a data word, 15 for a broadcast word
    * - ``host_eop``
      - out
-     - east, north, south
+     - north, east half, x 2,085
      - last word of a packet
    * - ``host_side``
      - out
-     - east, north, south
+     - north, east half, x 2,192
      - 1 for a sideband word
    * - ``host_valid``
      - out
-     - east, north, south
+     - north, east half, x 2,299
      - a word is transferred at the next rising ``host_clk`` edge
    * - ``host_stop``
      - in
-     - east
+     - east, north half, y 2,016
      - host asks the chip to stop sending, asynchronous
    * - ``spi_sclk``
      - in
-     - south
+     - south, x 663
      - SPI clock, at most 20 MHz, low when idle
    * - ``spi_cs_n``
      - in
-     - south
+     - south, x 565
      - SPI chip select, active low
    * - ``spi_mosi``
      - in
-     - south
+     - south, x 467
      - SPI data in
    * - ``spi_miso``
      - out
-     - south
+     - south, x 369
      - SPI data out, always driven
    * - ``scan_en``
      - in
-     - south
+     - south, x 1,349
      - scan shift enable, 0 in normal operation
    * - ``test_mode``
      - in
-     - south
+     - south, x 1,447
      - scan test mode, 0 in normal operation
 
 2.2 Other pads

@@ -279,8 +279,7 @@ estimate of 0.80 mm2 of cells had given a core of 2,370 um and a die of 3,170 um
 The pad rows stand 140 um in from the die edge, with corner cells in the four corners and I/O
 fillers in every gap. A filler is placed between any two abutting supply pads. The pads are assigned
 to edges as in the following table. The host pads fill the east edge first and then the east halves
-of north and south. The pad placement script sets the order and spreads the pads of each edge evenly
-over its row, so that their pitch is 87 to 107 um and never below the 80 um slot.
+of north and south.
 
 .. list-table::
    :header-rows: 1
@@ -319,6 +318,30 @@ of the south edge and 8 in the east half of the north edge.
 
 The north and east core supply pairs are placed away from the keep-out. The two monitor pads sit on
 the north edge above the keep-out, between the host pads and the northeast corner.
+
+The floorplan script lists the pads of each edge in order, from west to east on the south and north
+edges and from south to north on the west and east edges, with empty positions among them. It
+divides the 2,366 um row of the edge evenly among all its positions, empty ones included. The pitch
+is the row length over the number of positions, rounded down to a whole micrometre, and position n
+(counted from 0) is centered at 320 + (n + 0.5) x pitch um from the die's south or west edge. A pad
+stands at the center of its position, rounded down to a whole micrometre. The positions of each
+edge are given in the following table.
+
+======== ========= ==== ===== =========
+Edge     Positions Pads Empty Pitch
+======== ========= ==== ===== =========
+West     23        23   0     102 um
+South    24        24   0     98 um
+East     27        27   0     87 um
+North    22        14   8     107 um
+======== ========= ==== ===== =========
+
+The pitch is 87 to 107 um, never below the 80 um width of an I/O cell. The eight empty positions on
+the north edge keep its host pads in the east half, at x 1,550 to 2,299 um against the die's middle
+at 1,503 um, and must stay in the list. Spread over its 14 pads alone, the north edge would have a
+pitch of 169 um, and ``host_data[31]``, ``host_chan[0]`` and ``host_chan[1]`` would stand at x 1,081,
+1,250 and 1,419 um, in the west half. The edge and center of every signal pad, and the half of every
+host pad, are listed in the Goji-SFRX Interface Specification, section 2.1.
 
 3.3 SRAM rows and channels
 --------------------------
@@ -382,11 +405,54 @@ edge.
 3.5 Other channel counts
 ------------------------
 
-With 6 channels the columns hold three SRAMs each, and the core shrinks by the same derivation. With
-10 channels the 52% core is at least 2,427 um, computed from the cell area of 8 channels and ten
-SRAMs, and it grows by the logic of the two added channels. The rows then abut back to back, the
-channels narrow to 120 um and the south strip to 100 um, and the fifth row faces a third channel, for
-a stack height of 2,387 um (100 + 5 x 385.37 + 3 x 120).
+With 6 channels the columns hold three SRAMs each, and the core shrinks by the same derivation.
+
+With 10 channels the 52% core is at least 2,427 um, computed from the cell area of 8 channels and
+ten SRAMs ((420,603 + 10 x 264,167) / 0.52 = 5,888,987 um2), and it grows by the logic of the two
+added channels. At 2,427 um the core used is 2,426.88 x 2,426.76 um (5,056 sites and 642 rows), the
+starting utilization 52.0% and the die 3,227 um. The keep-out then spans x 2,126.88 to 2,426.88 um
+and y 2,126.76 to 2,426.76 um in core coordinates, so the east column can hold only four rows. Five
+rows with channels of 133 um need 37.8 + 5 x 385.37 + 3 x 133 + 30 = 2,394 um and a 5 um halo
+below the keep-out, which asks for a core of 2,699 um at 42% starting utilization, below the 50%
+that section 3.1 allows. Six rows in the west column would need 6 x 385.37 + 3 x 133 = 2,711 um
+even without the south strip. The west column therefore takes a fifth row, and the tenth SRAM
+stands at the south edge of the logic region, halfway between the columns. The placement is given
+in the following table (core coordinates in um of each macro's lower left corner, on the site grid
+and the cell rows).
+
+=========== ======== ======== =========== ==============================================
+SRAM        x        y        Orientation Pins
+=========== ======== ======== =========== ==============================================
+west row 1  0        37.80    MX          up, into channel A
+west row 2  0        555.66   R0          down, into channel A
+west row 3  0        971.46   MX          up, into channel B
+west row 4  0        1,485.54 R0          down, into channel B
+west row 5  0        1,901.34 MX          up, into channel C (y 2,286.71 to 2,426.76)
+east rows   1,740.96 as west  as west     as rows 1 to 4 of the west column
+south SRAM  870.72   37.80    MX          up, into the logic region at the height of
+                                          channel A (y 423 to 556)
+=========== ======== ======== =========== ==============================================
+
+The east column stands flush with the core's east edge (2,426.88 - 685.49 = 1,741.39 um, or
+1,740.96 um on the site grid) and ends at y 1,870.91, 255.85 um below the keep-out. Row 5 of the
+west column stands 30.43 um above row 4, the gap between rows 2 and 3, and channel C, 140 um high,
+runs from its pin edge to the core's north edge and opens on the logic region at its east end. The
+columns leave 2,426.88 - 2 x 685.49 = 1,055.90 um between them. The south SRAM is centered in that
+gap at x = (2,426.88 - 685.49) / 2 = 870.70 um, or 870.72 um on the site grid. Between the halos two
+corridors of 175 um remain (x 690.49 to 865.72 um and x 1,561.21 to 1,735.96 um), through which
+vertical routes pass and the south pads reach the logic region. The south SRAM's pins face up into
+open logic at the height of channel A, which global placement keeps at the channels' 35% cell
+density over the macro's width, and both channels A open on the logic region as with 8 channels.
+Every halo stays clear of the others and of the keep-out, and a larger core only widens these
+clearances. A macro turned by 90 degrees was not chosen, because its Metal4 supply pins would then
+run parallel to the Metal5 straps that are meant to cross them (section 4.1).
+
+The pad lists stay as they are. On the 3,227 um die the north host pads start at x 1,665 um, east
+of the middle at 1,613.5 um, and the monitor pads (x 2,601 and 2,718 um) stay over the keep-out,
+which spans x 2,527 to 2,827 um in die coordinates.
+
+The ten-channel placement is derived here and has not been run through the flow, whose floorplan
+script places two equal columns.
 
 4 Power Grid
 ============
@@ -396,9 +462,10 @@ a stack height of 2,387 um (100 + 5 x 385.37 + 3 x 120).
 
 The Metal1 rails are strapped by TopMetal1 (vertical) and TopMetal2 (horizontal), with via stacks at
 every crossing. Over each SRAM, Metal5 straps cross its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``
-pins and join TopMetal1. The core ring is on TopMetal1 and TopMetal2 and connects to the five VDD
-and five VSS pads. The straps and via arrays along the keep-out's west and south edges are widened,
-because the current of the north and east supply pads crowds into them.
+pins and join TopMetal1. The core ring is on TopMetal1 and TopMetal2, and each of the five VDD and
+five VSS pads has its own connection to it (section 4.3). The straps and via arrays along the
+keep-out's west and south edges are widened, because the current of the north and east supply pads
+crowds into them.
 
 4.2 Electromigration limits
 ---------------------------
@@ -422,19 +489,50 @@ TopMetal2     16 mA/um     9.6 mA/um      6.72 mA/um
 4.3 Currents and sizes
 ----------------------
 
-Core power is estimated at 25 to 40 mW in the sustained run until the first power analysis. The BIST
-draws more, because all SRAMs run one operation per cycle, about 45 mW (typical) to 58 mW (fast) in
-the SRAMs alone. The SRAM figures rest on the macro's Liberty model and are estimates. The grid is
-sized for the larger of the two windows, as derived in the following table.
+The grid is sized for the larger of the sustained run and the BIST window, at 1.32 V, the supply of
+the fast corner. Before the first power analysis the logic was estimated at 25 to 40 mW at 1.2 V in
+the sustained run. The BIST draws more, because all SRAMs run one operation per cycle, about 45 mW
+(typical) to 58 mW (fast) in the SRAMs alone by the macro's Liberty model. Sign-off of run R10
+measured power at the typical corner (1.2 V). A current taken from a power at 1.2 V is scaled by
+1.32 / 1.2 = 1.1 to the fast corner, because switching current is about proportional to the supply
+voltage. The core currents are derived in the following table.
+
+=================================== ============ =====================================================
+Quantity                            Current      Derivation
+=================================== ============ =====================================================
+Logic, planned                      36.7 mA      40 mW at 1.2 V is 33.3 mA, times 1.1
+SRAMs in the BIST window, planned   43.9 mA      58 mW at 1.32 V
+Core, BIST window, planned          80.6 mA      36.7 + 43.9 mA
+Core, sustained run, run R10        37.7 mA      114.4 mW less 73.3 mW in the pads is 41.1 mW,
+                                                 34.2 mA at 1.2 V, times 1.1
+Core, BIST window, run R10          58.1 mA      86.5 mW less 23.1 mW in the pads is 63.4 mW, of
+                                                 which 24.8 mW in the SRAMs, 52.8 mA at 1.2 V,
+                                                 times 1.1
+Design current of the core          81 mA        larger of the planned and measured currents,
+                                                 rounded up
+Each core supply pad, even share    16.2 mA      81 mA over 5 pads
+Pad connection                      32.4 mA      twice the even share
+=================================== ============ =====================================================
+
+Every VDD and VSS pad has its own connection to the core ring. It is a pad-to-ring strap 20 um
+wide, with a TopVia2 array at the pad's supply rail and another at the ring, and the ring segment
+next to a pad is sized for the same current. The minimum sizes for 32.4 mA at the limits of section
+4.2 are listed in the following table.
+
+=================================== ============ ============ =========================================
+Part of a pad connection            Limit (42%)  Minimum      Measured
+=================================== ============ ============ =========================================
+TopMetal2 strap or ring segment     6.72 mA/um   4.9 um wide  to be measured in the closing run
+TopMetal1 strap or ring segment     6.3 mA/um    5.2 um wide  to be measured in the closing run
+TopVia2 array                       4.2 mA/cut   8 cuts       to be measured in the closing run
+TopVia1 array, where used           0.588 mA/cut 56 cuts      to be measured in the closing run
+=================================== ============ ============ =========================================
+
+The sizes inside the core are derived in the following table.
 
 =================================== ============ =====================================================
 Item                                Current      Minimum size at the limits of section 4.2
 =================================== ============ =====================================================
-Core, sustained run                 33 mA        40 mW at 1.2 V
-Core, BIST window                   74 mA        (58 + 40) mW at 1.32 V
-Each core supply pad, even share    15 mA        74 mA over 5 pads
-Pad connection and ring segment     30 mA        twice the even share: TopMetal2 4.5 um, TopMetal1
-                                                 4.8 um, 8 TopVia2 cuts per net
 SRAM, per net, BIST window          5.5 mA       58 mW / 8 at 1.32 V (4.7 mA typical). Each of
                                                  ``VDD!``, ``VDDARRAY!`` and ``VSS!`` gets 6.6 um
                                                  of Metal5, 33 Via4 cuts and 10 TopVia1 cuts,
@@ -445,8 +543,9 @@ Metal1 rail (0.44 um)               0.185 mA     limit of one rail. Two rows of 
                                                  rail limit would allow straps 1,360 um apart.
 =================================== ============ =====================================================
 
-The project's current-density and IR scripts run on a window of the sustained run and on a BIST
-window.
+Run R10 measured 24.8 mW in the eight SRAMs in the BIST window, 2.8 mA a macro at 1.32 V, so the
+SRAM grid keeps its planned 5.5 mA. The project's current-density and IR scripts run on a window of
+the sustained run and on a BIST window.
 
 4.4 Static IR drop
 ------------------
