@@ -30,6 +30,7 @@ set ::row_height 3.78
 
 # Keep-out at the core's northeast corner, side in um
 set ::keepout_size 300
+set ::keepout_cell_halo 1.0
 
 # ----------------------------------------------------------------------------
 # Pads, listed from the die's lower left corner along each edge
@@ -173,6 +174,11 @@ set ::sram_balance_tolerance 0.06
 set ::sram_balance_steps     8
 set ::divider_load_buffer    sg13g2_buf_2
 
+# Largest spread (half perimeter, um) of one leaf's clock gates, and how far
+# ahead of the median a register may be clocked, ns
+set ::gate_leaf_span       150
+set ::early_sink_tolerance 0.10
+
 # ============================================================================
 # Routing
 # ============================================================================
@@ -199,6 +205,10 @@ set ::route_hold_margin  0.05
 # capacitance and 4 setup misses, worst -0.143 ns, in sign-off)
 set ::eco_electrical_margin 20
 set ::eco_setup_margin      0.25
+
+# Wire capacitance of each corner against the kit's extraction rules, as
+# sign-off scales it for maximum and minimum RC
+set ::wire_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 set ::antenna_diode        sg13g2_antennanp
 set ::antenna_ratio_margin 10

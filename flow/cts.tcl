@@ -69,6 +69,117 @@ clock_tree_synthesis \
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock-gate leaves
+# ----------------------------------------------------------------------------
+# The builder clusters the 200 clock gates in fours over long distances, and
+# a leaf that drives 0.5 pF of wire clocked its gates 0.3 ns after the others
+# (run R10: the latest entry registers at 3.01 ns, skew 0.557 ns). Such a
+# leaf is split along its longer side, and each far half gets a copy of the
+# leaf buffer on the same input net, so the tree keeps its depth.
+set gate_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [lsearch -exact $gate_leaves $net] < 0} {
+      lappend gate_leaves $net
+    }
+  }
+}
+
+proc load_span {loads} {
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list [expr {($dx + $dy) / double($::dbu)}] [expr {$dx >= $dy ? 1 : 2}]]
+}
+
+set leaf_copies 0
+set work {}
+foreach net $gate_leaves {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    lappend work [list $net [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+  }
+}
+while {[llength $work]} {
+  set work [lassign $work entry]
+  lassign $entry net loads
+  lassign [load_span $loads] span axis
+  if {[llength $loads] < 2 || $span <= $::gate_leaf_span} {
+    continue
+  }
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}}} $axis] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set near [lrange $sorted 0 [expr {$half - 1}]]
+  set far  [lrange $sorted $half end]
+
+  set leaf [[$net getFirstOutput] getInst]
+  set input [[$leaf findITerm A] getNet]
+  set copy [odb::dbInst_create $block [$leaf getMaster] clock_gate_leaf_$leaf_copies]
+  set copy_net [odb::dbNet_create $block clock_gate_leaf_net_$leaf_copies]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm X] connect $copy_net
+  set x 0
+  set y 0
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found load_x load_y
+    incr x $load_x
+    incr y $load_y
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  incr leaf_copies
+  lappend work [list $net $near] [list $copy_net $far]
+}
+global_connect
+estimate_parasitics -placement
+puts "clock-gate leaves: $leaf_copies leaf buffers copied"
+
+# ----------------------------------------------------------------------------
+# Early registers
+# ----------------------------------------------------------------------------
+# A few registers hang on a buffer above the leaf level and are clocked
+# 0.15 ns ahead of the rest. Each is put behind a buffer of its own.
+set early_buffers 0
+for {set step 0} {$step < $::sram_balance_steps} {incr step} {
+  set arrivals {}
+  set flop_pins {}
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set arrival [get_property $pin arrival_max_rise]
+      lappend arrivals $arrival
+      lappend flop_pins [list $pin $arrival]
+    }
+  }
+  set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+  set early [dict create]
+  foreach entry $flop_pins {
+    lassign $entry pin arrival
+    if {$median - $arrival > $::early_sink_tolerance} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend early [[$iterm getNet] getName] $pin
+    }
+  }
+  if {![dict size $early]} {
+    break
+  }
+  dict for {net pins} $early {
+    set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
+    insert_buffer -buffer_cell $::sram_balance_buffer -net [get_nets $net] -load_pins $pins \
+      -buffer_name early_clock_balance_$early_buffers -net_name early_clock_net_$early_buffers \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    incr early_buffers
+  }
+  estimate_parasitics -placement
+}
+puts [format "early registers: %d buffers, median arrival %.3f ns" $early_buffers $median]
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 # The tree builder clocks each SRAM ahead of the flops by the macro's own
