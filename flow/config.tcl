@@ -179,6 +179,9 @@ set ::divider_load_buffer    sg13g2_buf_2
 set ::gate_leaf_span       150
 set ::early_sink_tolerance 0.10
 
+# Delay of one balancing buffer on a clock pin after routing, slow corner, ns
+set ::clock_buffer_step 0.12
+
 # ============================================================================
 # Routing
 # ============================================================================

@@ -54,6 +54,64 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_signature $inst]
 }
 
+# ----------------------------------------------------------------------------
+# Early clock pins
+# ----------------------------------------------------------------------------
+# The tree's SRAM balancing works on estimated wires. Routed, the SRAM clock
+# pins of the west column's lower rows came 0.25 ns ahead of the registers'
+# median (run R11), the whole of core_clk's skew. Each clock net whose pins
+# are further ahead than the tolerance gets buffers in front of them, one for
+# each step of a buffer's delay, before any other repair.
+set registers {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend registers [get_property $pin arrival_max_rise]
+  }
+}
+set median [lindex [lsort -real $registers] [expr {[llength $registers] / 2}]]
+set candidates {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend candidates [list $pin $::early_sink_tolerance]
+  }
+}
+foreach sram [channel_srams] {
+  foreach name $::sram_clock_pins {
+    lappend candidates [list [get_pins [$sram getName]/$name] $::sram_balance_tolerance]
+  }
+}
+set early [dict create]
+set lead [dict create]
+foreach entry $candidates {
+  lassign $entry pin tolerance
+  set ahead [expr {$median - [get_property $pin arrival_max_rise]}]
+  if {$ahead > $tolerance} {
+    set net [[[sta::sta_to_db_pin $pin] getNet] getName]
+    dict lappend early $net $pin
+    if {![dict exists $lead $net] || $ahead > [dict get $lead $net]} {
+      dict set lead $net $ahead
+    }
+  }
+}
+set balance_buffers 0
+dict for {net pins} $early {
+  set count [expr {max(1, min(3, round([dict get $lead $net] / $::clock_buffer_step)))}]
+  set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
+  set location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] \
+    [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
+  set target $net
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell $::sram_balance_buffer -net [get_nets $target] -load_pins $pins \
+      -buffer_name eco_clock_balance_$balance_buffers -net_name eco_clock_net_$balance_buffers \
+      -location $location
+    set target eco_clock_net_$balance_buffers
+    incr balance_buffers
+  }
+}
+puts [format "early clock pins: %d nets, %d buffers, register median %.3f ns" \
+  [dict size $early] $balance_buffers $median]
+
+
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::eco_electrical_margin -cap_margin $::eco_electrical_margin \
