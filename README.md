@@ -10,14 +10,22 @@ core runs at 106 MHz. Registers and the memory BIST are reached over SPI. The ch
 
 ![Routed layout, run R10](runs/layout.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the routed DEF of run R10 (fill cells
-shown in green). The SRAM columns stand at the core's west and east edges, and the logic and the
-pin channels lie between them; the keep-out is the hatched square at the northeast.
+The picture is drawn by `scripts/layout_picture.py` from the routed DEF of run R10, without fill
+cells: standard cells coloured by unit (clock-tree and repair cells in grey), the SRAMs outlined,
+the top-metal straps faint and the keep-out hatched at the northeast. The logic sits between the
+two SRAM columns. `runs/density.png` (by `scripts/density_picture.py`) shows the standard-cell area
+per 20 um bin of the same run.
 
 The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the review
 findings in `doc/design_review.rst` and notes for chip integration in `doc/integration.rst`.
 
 ## Status
+
+The closing run R12 (`make signoff` from a fresh clone of commit `4bcdc16`) is under way. Until it
+is recorded, the figures below are those of runs R10 and R10b (commits `af78605` and `f76c49f`),
+which predate the fixes since: each supply pad's own strap to the core ring with IR fed at the
+pads, the empty keep-out, the clock-tree balancing, the corner scaling of the flow's extraction
+and the BIST enable fix (`rtl/mbist.sv`, found by the SRAM enable check of design review R4).
 
 **RTL freeze** is declared at commit `6a32f3e` (the RTL under `rtl/` has not changed since). Later RTL
 changes need a reason from a report, a review or a failing test. At freeze the synthesized netlist
