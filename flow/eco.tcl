@@ -54,6 +54,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_signature $inst]
 }
 
+remove_fillers
+global_route -start_incremental
+
 # ----------------------------------------------------------------------------
 # Early clock pins
 # ----------------------------------------------------------------------------
@@ -61,7 +64,9 @@ foreach inst [$block getInsts] {
 # pins of the west column's lower rows came 0.25 ns ahead of the registers'
 # median (run R11), the whole of core_clk's skew. Each clock net whose pins
 # are further ahead than the tolerance gets buffers in front of them, one for
-# each step of a buffer's delay, before any other repair.
+# each step of a buffer's delay, before any other repair. The buffers go in
+# after global routing has started its incremental mode, which routes only
+# the nets that change from then on (run R12's first ECO left one unrouted).
 set registers {}
 foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
   if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -112,8 +117,7 @@ puts [format "early clock pins: %d nets, %d buffers, register median %.3f ns" \
   [dict size $early] $balance_buffers $median]
 
 
-remove_fillers
-global_route -start_incremental
+
 repair_design -slew_margin $::eco_electrical_margin -cap_margin $::eco_electrical_margin \
   -max_utilization $::place_max_utilization
 repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 \
@@ -182,6 +186,22 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 puts "[dict size $rerouted] nets routed again, overflow [global_route_overflow $reports/eco_congestion.rpt]"
 
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# Every signal net with two or more pins must have come out with a wire
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set unrouted [unrouted_nets]
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets left without a wire: [lrange $unrouted 0 9]"
+}
 
 # ============================================================================
 # Antennas
