@@ -58,6 +58,93 @@ remove_fillers
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# Clock fanout
+# ----------------------------------------------------------------------------
+# Run R12's tree held two clock buffers over the library's fanout of 8: the
+# spi_sclk root drove 32 buffers of the tree's last level, and a copied
+# clock-gate leaf made a ninth load on its parent. A copied leaf over the
+# limit is merged back into the nearest leaf on the same net; any other
+# clock net over it has its loads split, by position, behind new buffers.
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set merged 0
+set split 0
+set fanout_reroute {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set source [$driver getInst]
+  if {![regexp {^(clkbuf_|clock_gate_leaf_)} [$source getName]]} {
+    continue
+  }
+  set loads [input_loads $net]
+  while {[llength $loads] > $::clock_max_fanout} {
+    set copy ""
+    foreach iterm $loads {
+      if {[string match clock_gate_leaf_* [[$iterm getInst] getName]]} {
+        set copy [$iterm getInst]
+        break
+      }
+    }
+    if {$copy eq ""} {
+      break
+    }
+    set nearest ""
+    foreach iterm $loads {
+      set other [$iterm getInst]
+      if {$other ne $copy && [string match sg13g2_buf_* [[$other getMaster] getName]]
+          && ($nearest eq "" || [distance $copy $other] < [distance $copy $nearest])} {
+        set nearest $other
+      }
+    }
+    set target [[$nearest findITerm X] getNet]
+    set copy_net [[$copy findITerm X] getNet]
+    foreach iterm [input_loads $copy_net] {
+      $iterm disconnect
+      $iterm connect $target
+    }
+    lappend fanout_reroute $net $target
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $copy_net
+    incr merged
+    set loads [input_loads $net]
+  }
+  if {[llength $loads] > $::clock_max_fanout} {
+    set groups [expr {([llength $loads] + $::clock_max_fanout - 1) / $::clock_max_fanout}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set sorted [lsort -command {apply {{a b} {
+      lassign [$a getAvgXY] found ax ay
+      lassign [$b getAvgXY] found bx by
+      expr {$ax == $bx ? $ay - $by : $ax - $bx}}}} $loads]
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+      set group [lrange $sorted $first [expr {$first + $size - 1}]]
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $::cts_root_buffer -net [get_nets [$net getName]] \
+        -load_pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+        -buffer_name eco_clock_fanout_$split -net_name eco_clock_fanout_net_$split \
+        -location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]]
+      incr split
+    }
+  }
+}
+puts "clock fanout: $merged copied leaves merged, $split buffers added"
+
+# ----------------------------------------------------------------------------
 # Early clock pins
 # ----------------------------------------------------------------------------
 # The tree's SRAM balancing works on estimated wires. Routed, the SRAM clock
@@ -148,6 +235,9 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+foreach net $fanout_reroute {
+  dict set rerouted [$net getName] $net
 }
 puts "[llength $moved] cells added or resized"
 detailed_placement
