@@ -182,9 +182,6 @@ set ::early_sink_tolerance 0.10
 # Delay of one balancing buffer on a clock pin after routing, slow corner, ns
 set ::clock_buffer_step 0.12
 
-# Fanout limit of the library, which the ECO holds clock nets to
-set ::clock_max_fanout 8
-
 # ============================================================================
 # Routing
 # ============================================================================

@@ -65,6 +65,8 @@ global_route -start_incremental
 # clock-gate leaf made a ninth load on its parent. A copied leaf over the
 # limit is merged back into the nearest leaf on the same net; any other
 # clock net over it has its loads split, by position, behind new buffers.
+set ::clock_max_fanout 8
+
 proc input_loads {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
