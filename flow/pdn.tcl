@@ -279,10 +279,17 @@ foreach inst [$block getInsts] {
     set stop  [expr {[$pad yMax] - $clearance - $strap}]
   }
 
-  # Other net's shapes that the strap must keep clear of, per layer
+  # Other net's shapes that the strap must keep clear of, per layer, and its
+  # own net's stripes, whose via arrays at the ring a second array over them
+  # would break (TV2.a and TV2.b in run R12)
   set blocked [dict create]
   foreach layer [list $topmetal2 $topmetal1] {
     set boxes [lmap box [net_boxes $other $layer] {lrange $box 0 3}]
+    foreach box [net_boxes $net $layer] {
+      if {[lindex $box 4] eq "STRIPE"} {
+        lappend boxes [lrange $box 0 3]
+      }
+    }
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] eq $pin} {
         continue
@@ -366,6 +373,30 @@ close $channel
 puts [exec cat $build/reports/pad_connections.txt]
 if {[llength $connections] != 10} {
   error "[llength $connections] supply pads connected, the pad ring holds 10"
+}
+
+# No pad strap's via array may overlap another via array
+foreach net {VDD VSS} {
+  set vias {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        set name [expr {$via eq "NULL" ? "" : [$via getName]}]
+        lappend vias [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach via $vias {
+    if {![string match pad_strap_via_* [lindex $via 0]]} {
+      continue
+    }
+    foreach other $vias {
+      if {$other ne $via && [overlaps [lrange $via 1 4] [lrange $other 1 4]]} {
+        error "$net via array [lindex $via 0] overlaps [lindex $other 0]"
+      }
+    }
+  }
 }
 
 # ============================================================================
