@@ -119,15 +119,17 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs `signoff` on the lock, design, bench, mutants and coverage checks, the flow through global
-placement with its constraint, macro and supply checks, `signoff --early` on the placed database, and
-the floorplan and scan check. Other targets:
+placement with its constraint, macro and supply checks, `signoff --early` on the placed database, the
+floorplan and scan check, and the SRAM enable check of design review R4. Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth` .. `make place` | flow stages, checkpoints in `build/chip/` |
 | `make cts`, `make groute`, `make route`, `make eco`, `make gds` | clock tree, global and detailed routing, ECO repair, GDS with seal ring and fill |
-| `make signoff` | every stage from a clean checkout, `signoff run`, and the own checks |
-| `make own-checks` | current density, clock trunks, clock tree, scan shift, four-state reset |
+| `make signoff` | every stage from a clean checkout, the IR feed points (`power-sources`), `signoff run`, the own checks and the SRAM enable check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make own-checks` | current density (grid and pad straps), clock trunks, clock tree, scan shift, four-state reset, signal layers, keep-out in the GDS, floorplan |
+| `make own-selftests` | each own check on a planted fault, which it must report |
+| `make sram-enable-check` | the bound SRAM enable assertions in the bench runs `bist` and `hazards` |
 | `make model` | the Murphi protocol models (outside CI, about five minutes) |
 
 `build/` is a link to a cache folder on the design machine and is not committed. Stages rebuild when
