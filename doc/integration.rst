@@ -62,15 +62,15 @@ and the BIST's full march. The I/O currents are estimates from the pad loads.
 =========== ========================= ===== ===================================================
 Supply      Voltage                   Pads  Current
 =========== ========================= ===== ===================================================
-VDD, VSS    1.20 V (1.08 to 1.32 V)   5 + 5 CORE_SUSTAINED in operation, CORE_BIST during the
+VDD, VSS    1.20 V (1.08 to 1.32 V)   5 + 5 34 mA (41.4 mW) in operation, 53 mA (63.5 mW) during the
                                             BIST; each pad's strap to the core ring is sized
                                             for 32.4 mA
 IOVDD,      3.3 V (3.0 to 3.6 V)      4 + 4 about 19 mA with random data at the full host rate,
 IOVSS                                       up to 37 mA if every host bit toggles in every word
 =========== ========================= ===== ===================================================
 
-The static drop on VDD and VSS, fed at the supply pads, is IR_SUSTAINED in operation and IR_BIST
-during the BIST (run RUN_NAME). Each VDD and VSS pad is joined to the core ring by a 20 um strap of
+The static drop on VDD and VSS, fed at the supply pads, is 0.32% in operation and 0.41%
+during the BIST (run R12). Each VDD and VSS pad is joined to the core ring by a 20 um strap of
 its own, with TopVia2 arrays where it changes layer.
 
 The I/O figures come from 10 pF on each host output. A data output that toggles in every host cycle
@@ -236,19 +236,20 @@ Reports             supply electromigration, clock-trunk current and static IR d
 10 Open Items
 =============
 
-Nothing is signed off at this revision. The items in the following table are open.
+The state at commit e8f5fd2 is given in the following table. Run R12 is ``make signoff``
+from a fresh clone; its figures are in the project's README and run records.
 
 =========================================== ===============================================
 Item                                        State
 =========================================== ===============================================
-RTL, testbench and protocol models          written, the testbench runs and the
-                                            protocol models pass
-Synthesis, floorplan and placement          first run recorded, outline fixed at 3,006 um,
-                                            its long paths broken in the RTL
-Clock tree, routing and fill                no run recorded
-Timing in all modes and corners             not run
-Electromigration, clock trunks, IR drop     not run, currents are estimates
-DRC, LVS and antennas                       not run
-BIST and scan simulation on the netlist     not run
+RTL, testbench and protocol models          frozen RTL with the BIST enable fix; every
+                                            testbench run passes, models pass
+Synthesis to GDS                            R12, every stage, seal ring and fill
+Timing in all modes and corners             R12: setup -0.019 ns on one endpoint (slow), hold +0.033 ns
+Electromigration, clock trunks, IR drop     R12: own checks and sign-off's IR pass
+DRC, LVS and antennas                       R12: 30 TopVia2 markers at one pad strap (fixed in the flow since), LVS clean, antennas clean
+BIST and scan simulation on the netlist     R12: sign-off's gate simulation and the own
+                                            scan shift pass
+Sign-off verdict                            SIGNOFF FAIL, not signed off
 Hand-off views                              not built
 =========================================== ===============================================

@@ -522,10 +522,10 @@ next to a pad is sized for the same current. The minimum sizes for 32.4 mA at th
 =================================== ============ ============ =========================================
 Part of a pad connection            Limit (42%)  Minimum      Measured
 =================================== ============ ============ =========================================
-TopMetal2 strap or ring segment     6.72 mA/um   4.9 um wide  to be measured in the closing run
-TopMetal1 strap or ring segment     6.3 mA/um    5.2 um wide  to be measured in the closing run
-TopVia2 array                       4.2 mA/cut   8 cuts       to be measured in the closing run
-TopVia1 array, where used           0.588 mA/cut 56 cuts      to be measured in the closing run
+TopMetal2 strap or ring segment     6.72 mA/um   4.9 um wide  13.4 mA on 20 um, 10.0% (R12, BIST)
+TopMetal1 strap or ring segment     6.3 mA/um    5.2 um wide  11.6 mA on 20 um, 9.2% (R12, BIST)
+TopVia2 array                       4.2 mA/cut   8 cuts       0.27 mA/cut of 50, 6.4% (R12, BIST)
+TopVia1 array, where used           0.588 mA/cut 56 cuts      not used by the pad straps
 =================================== ============ ============ =========================================
 
 The sizes inside the core are derived in the following table.
@@ -792,9 +792,8 @@ microsecond sent by the far end, and buffer occupancy must stop growing over its
 10 Status
 =========
 
-The first synthesis and placement have been made (run record R01 First synthesis and placement).
-Their cell area fixes the outline of section 3.1, and the long paths that they showed in the register
-file, the drain scheduler and the reset of the ``host_clk`` divider are broken in the RTL. No clock
-tree, routing, power or sign-off timing run is recorded yet, so the power figures, the margins of
-section 7.2 and the currents of section 4.3 are still estimates, and the SRAM figures rest on the
-macro's Liberty model. Each is replaced by the measured figure when its run is made.
+The chip has been built to GDS and judged by the sign-off command in every mode and corner (run
+record R12 Closing runs). It is not signed off: one endpoint misses setup by 0.019 ns at the slow
+corner, and one pad strap's via arrays break TopVia2 width and spacing, which the flow fixes since.
+The power and current figures of section 4.3 are measured at the typical corner in the sustained
+and BIST windows, and the SRAM figures rest on the macro's Liberty model.

@@ -28,6 +28,8 @@ R08   b78e2ba whole sign-off    -0.143    -0.29 +0.112   0        0       630,00
 R09   6fee724 whole sign-off    -0.169    -0.32 -0.045   0        0       630,036    32,965
 R10   af78605 whole sign-off    +0.252    0.000 +0.095   0        0       649,147    34,469
 R10b  f76c49f whole sign-off    +0.252    0.000 +0.095   0        0       649,147    34,469
+R11   41566c5 ECO (own)         +0.090    -      +0.041   0        0       -          -
+R12   e8f5fd2 whole sign-off    -0.019   -0.019 +0.033   0        0       649,191    34,562
 ===== ======= ================ ======= ======== ======= ======== ===== ========== =========
 
 R02 to R04 ran on the RTL of commit 6d7c3b8 with the placement, tree and routing scripts of
@@ -53,6 +55,12 @@ corners), 94 in R10's (spacing between metal fill squares) and none in R10b's. R
 build folder from the floorplan; R09 and R10 are ``make signoff`` in a fresh clone with an empty
 build folder. R10b is R10's build with the GDS of commit f76c49f.
 
+R11 is the flow of the closing fixes on the RTL of 41566c5, built in the project's build folder to
+the routed database and taken through the ECO of commit 4bcdc16 apart; its figures are the flow's
+own extraction (setup slow, hold fast). R12 is the closing run (r05_closing.rst): a fresh clone of
+4bcdc16 built to the routed database, the ECO and later stages built again at e8f5fd2, judged with
+``signoff run --record``.
+
 2 Records
 ==========
 
@@ -62,3 +70,5 @@ build folder. R10b is R10's build with the GDS of commit f76c49f.
 * r04_first_signoff.rst: the first whole sign-off runs, R07 to R10b, and what each fixed.
 * r10b/signoff_lines.txt and r10b/own_checks.txt: the summary lines of sign-off and of the own
   checks in run R10b, taken unchanged from its log with grep.
+* r05_closing.rst: the closing runs R11 and R12, supply pads, keep-out, clock tree, extraction
+  correlation and the BIST enable fix.

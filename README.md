@@ -8,9 +8,9 @@ them to a 32-bit host bus at 53 MHz with ACK, NACK and flow-control requests as 
 core runs at 106 MHz. Registers and the memory BIST are reached over SPI. The chip is one flat level,
 `sfrx_chip`, with 88 pads.
 
-![Routed layout, run R10](runs/layout.png)
+![Routed layout, run R12](runs/layout.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the routed DEF of run R10, without fill
+The picture is drawn by `scripts/layout_picture.py` from the routed DEF of run R12, without fill
 cells: standard cells coloured by unit (clock-tree and repair cells in grey), the SRAMs outlined,
 the top-metal straps faint and the keep-out hatched at the northeast. The logic sits between the
 two SRAM columns. `runs/density.png` (by `scripts/density_picture.py`) shows the standard-cell area
@@ -21,89 +21,111 @@ findings in `doc/design_review.rst` and notes for chip integration in `doc/integ
 
 ## Status
 
-The closing run R12 (`make signoff` from a fresh clone of commit `4bcdc16`) is under way. Until it
-is recorded, the figures below are those of runs R10 and R10b (commits `af78605` and `f76c49f`),
-which predate the fixes since: each supply pad's own strap to the core ring with IR fed at the
-pads, the empty keep-out, the clock-tree balancing, the corner scaling of the flow's extraction
-and the BIST enable fix (`rtl/mbist.sv`, found by the SRAM enable check of design review R4).
+**RTL freeze** was declared at commit `6a32f3e`. The RTL has changed once since, with a failing test as
+its reason: the BIST controller now raises `BIST_EN` one cycle earlier (commit `6dae9ba`), because
+the SRAM enable check of design review R4 found the march's first write in the cycle after the
+change. That netlist holds 426,515 um2 of standard cells without synthesis buffers and the eight
+SRAMs 2,113,338 um2. A square core at 52% starting utilization is 2,210.1 um on a side, and with the
+400 um margin per side the die is 3,010.1 um on a side. The floorplan keeps the 2,205 um core and
+3,006 um die of the specification (section 3.1), 9,036,036 um2 against the freeze's goal of at most
+9,060,100 um2, at a starting utilization of 52.3%.
 
-**RTL freeze** is declared at commit `6a32f3e` (the RTL under `rtl/` has not changed since). Later RTL
-changes need a reason from a report, a review or a failing test. At freeze the synthesized netlist
-holds 426,406 um2 of standard cells without synthesis buffers and the eight SRAMs 2,113,338 um2.
-A square core at 52% starting utilization is 4,884,123 um2, 2,210.0 um on a side, and with the
-400 um margin per side the die is 3,010.0 um on a side, 9,060,100 um2. The floorplan keeps the
-2,205 um core and 3,006 um die of the specification (section 3.1), which this netlist fills to a
-starting utilization of 52.3%, inside the 50% to 54% band.
+The closing run **R12** is `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
+`4bcdc16` with an empty build folder, built to the routed database. Its ECO stage and every later
+stage were built again in a second clone of commit `e8f5fd2` from that routed database, after the
+first sign-off of the layout found two clock pins over the fanout limit and one ECO net without a
+wire; make's content stamps rebuilt only the stages whose inputs had changed. Sign-off judged it
+with the pending list of commit `d71cc40`, which did not yet hold the setup rows. Its verdict is
 
-The chip is placed, clock-tree built, routed and streamed to GDS with seal ring and fill, and
-`make signoff` has run every sign-off check in the modes func, shift and bist at the slow, typical
-and fast corners from a fresh clone (run R10, commit `af78605`). It is **not signed off**: in R10
-every timing, electrical, extraction, LVS, gate-simulation and power check passes. R10b is the
-same build with the GDS of commit `f76c49f` (metal fill spacing fixed), judged by a whole
-`signoff run --record` and followed by the own checks: DRC is clean there, and the only open item
-is the routing top layer, which counts the signal ports' bond pads on TopMetal2 (`signoff/pending`).
-Figures come from runs R10 and R10b (commits `af78605` and `f76c49f`, same database) unless a row
-names another. The grid and trunk figures are fractions of the specification's derated limit
-(42% of the technology LEF's DC limit).
+    SIGNOFF FAIL sfrx_chip (not signed off): 27 passed; failed: slack; open: routing, drc; not applicable: frozen, rebuilt, levels, record
+
+The chip is **not signed off**. Every check passes but three. The slow corner's setup misses by
+0.019 ns on one endpoint in modes func and bist. The DRC finds 15 TopVia2 cuts (TV2.a, TV2.b) where one
+pad strap's via array overlaps a stripe's; `flow/pdn.tcl` is fixed since (commit `d71cc40`) but
+R12's layout predates the fix. The routing top layer is a fault of the command (`tool:`). Figures
+below are R12's unless a row names another run.
+
+The targets are listed in the following table. The current-density figures are shares of the
+allowed current, which is 70% of the 60%-derated LEF DC limit, with the share of the LEF DC limit
+itself beside them.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup, slow corner | 9.434 ns, slack >= 0 | +0.252 ns (func and bist); shift +17.6 ns | R10 | met |
-| Hold, every mode and corner | >= 0 | +0.095 ns (fast) | R10 | met |
-| Host outputs against host_clk | 8.5 / -2.0 ns at the board | setup +0.448 ns, hold +1.13 ns (slow) | R10 | met |
-| Scan ports, mode shift | 20 ns strobe, 0.8 ns input | outputs met (lockup latch), inputs' hold met | R10 | met |
-| Slew, capacitance, fanout | Liberty and SDC | none over | R10 | met |
-| Placed timing within 5% of the period | WNS >= -0.47 ns | +0.081 ns, ideal clocks | R10 | met |
-| Clock insertion delay, core_clk | <= 3.5 ns | 2.453 to 3.010 ns over all 4,683 sinks with the SRAM clock pins (slow, own check); sign-off latency 2.117 ns | R10 | met, little margin at slow |
-| Clock skew, core_clk | <= 0.6 ns | 0.557 ns (slow; 0.24 to 0.37 ns at fast and typical, own check); sign-off skew 0.297 ns | R10 | met, little margin at slow |
-| Global-route overflow | 0 | 0 | R10 | met |
-| Detailed-route violations, opens | 0 | 0 router markers, no open net in sign-off | R10 | met |
-| DRC (kit decks, density included) | clean | 0 (94 in R10, metal fill spacing) | R10b | met |
-| LVS | clean | clean | R10 | met |
-| Antennas | clean | clean (sign-off and check_antennas) | R10 | met |
-| Signal routing layers | Metal1 to Metal5 | router's top layer Metal5; sign-off counts the 68 bond pads on TopMetal2 | R10 | open, see pending |
+| Core clock, setup, slow corner | 9.434 ns, slack >= 0 | -0.019 ns on 1 of 11,390 endpoints (func and bist); shift +17.53 ns | R12 | missed, see pending |
+| Hold, every mode and corner | >= 0 | +0.033 ns (slow, host_chan[0] output); +0.084 ns (fast) | R12 | met |
+| Slew, capacitance, fanout | Liberty and SDC | none over | R12 | met |
+| Clock insertion delay, core_clk | <= 3.5 ns (plan's margin 3.0) | 2.563 to 3.039 ns over all 4,683 sinks with the SRAM clock pins (slow, own check); sign-off latency 2.118 ns | R12 | met, above the plan's margin |
+| Clock skew, core_clk | <= 0.6 ns (plan's margin 0.45) | 0.476 ns (slow, own check; 0.557 in R10); sign-off skew 0.238 ns | R12 | met, above the plan's margin |
+| Flow's extraction against sign-off's | within 0.1 ns | setup -0.089 against -0.019 ns, hold +0.004 against +0.033 ns (slow) | R12 | met |
+| Global-route overflow, router markers, opens | 0 | 0, 0, none | R12 | met |
+| DRC (kit decks, density included) | clean | 30 markers: TV2.a and TV2.b, 15 TopVia2 cuts at u_pad_vss_4 | R12 | missed, fixed in pdn.tcl since, see pending |
+| LVS | clean | clean | R12 | met |
+| Antennas | clean | clean | R12 | met |
+| Signal routing layers | Metal1 to Metal5 | highest routed layer Metal5 (own check `signal-layers`); sign-off counts the 68 bond pads on TopMetal2 | R12 | met by the own check; sign-off item `tool:` |
+| Keep-out, nothing below TopMetal2 | empty | 0 shapes (own check `keepout-gds` on the final GDS) | R12 | met |
 | Link throughput of the sustained run | >= 49.5 Mwords/s | 50.0 | bench `workload` | met |
 | Retry latency | <= 20 core cycles | 13.6 | bench `retry` | met |
-| Memory BIST on the final netlist | passes | passes (sign-off gate simulation) | R10b | met |
-| Scan shift through 8 chains | every chain | 8 chains shift on the final netlist (775, 380 and 117 registers) | R10 | met |
-| Four-state reset, control outputs | known after reset | all 6 known from reset release, on RTL and on the final netlist | R10 | met |
-| Static IR drop at the workload's power | <= 1.6% | 0.61% (114.4 mW, 73.3 mW of it in the pads) | R10 | met |
-| Grid current density | < 42% of the LEF DC limit | 42.1% of the derated limit at worst (Metal1 rail, sustained); 40.0% in the BIST window | R10 | met |
-| Clock trunk charging current | < 42% of the LEF DC limit | 22.0% of the derated limit at worst (lane_clk, Metal3) | R10 | met |
-| Starting utilization | 52% | 52.3% (core 2,205 um, die 3,006 um) | R10 | met |
-| Pads | 88 | 88 (86 bond pads; the 2 unconnected monitor pads have none) | R10 | met |
-| Instances | about 31,000 | 27,079 at synthesis, 34,469 routed | R10 | met |
-| Mutants | 26/30 and 14/20 | 27/30 and 19/20 | R10 | met |
-| Coverage | 90% lines and branches | 100% and 99.3% | R10 | met |
+| Memory BIST on the final netlist | passes | passes (sign-off gate simulation) | R12 | met |
+| SRAM enables around BIST_EN | quiet one cycle before and after | passes in `bist` and `hazards` | R12 | met |
+| Scan shift through 8 chains | every chain | 8 chains shift on the final netlist (775, 380 and 117 registers) | R12 | met |
+| Four-state reset, control outputs | known after reset | all 6 known, on RTL and on the final netlist | R12 | met |
+| Static IR drop, sustained window | <= 1.6% | 0.32% (3.8 mV), fed at the 10 supply pads (114.7 mW, 73.3 mW of it in the pads) | R12 | met |
+| Static IR drop, BIST window | <= 1.6% | 0.41% (4.9 mV), fed at the pads (86.6 mW, 23.1 mW in the pads) | R12 | met |
+| Grid current density | < 100% of the allowed current | Metal1 rail 38.6% (16.2% of the LEF limit) sustained, 36.5% in the BIST window | R12 | met |
+| Pad straps and their vias | < 100% of the allowed current | TopMetal2 10.0%, TopMetal1 9.2%, TopVia2 6.4% in the BIST window (13.4 mA on one strap) | R12 | met |
+| Clock trunk charging current | < 100% of the allowed current | 24.8% (10.4% of the LEF limit) at worst, lane_clk on Metal3 | R12 | met |
+| Starting utilization | 52% | 52.3% (core 2,205 um, die 3,006 um) | R12 | met |
+| Die area | <= 9,060,100 um2 | 9,036,036 um2 | R12 | met |
+| Pads | 88 | 88 (86 bond pads; the 2 unconnected monitor pads have none) | R12 | met |
+| Instances | about 31,000 | 27,185 at synthesis, 34,562 placed | R12 | met |
+| Mutants | 26/30 and 14/20 | 27/30 and 19/20 | R12 | met |
+| Coverage | 90% lines and branches | 100% and 99.3% | R12 | met |
+
 
 ## Closed and open
 
-Closed: the specification, the review table, the two Murphi protocol models, the full-size RTL
-at 8 channels (frozen), the self-checking testbench, the constraints of the three modes, the
-floorplan, scan (eight chains, a lockup latch behind the falling-edge divider), clock trees with
-the trunk rule, global and detailed routing, the ECO stage on sign-off's own extraction, GDS with
-seal ring and fill, and a whole `make signoff` run from a fresh clone in all three modes, recorded in
-`runs/signoff.csv` (R10b).
+Closed (run R12 unless named):
 
-Open, each listed in `signoff/pending` with its figure:
+* Supply pads. Each VDD and VSS pad has its own 20 um strap to the core ring with TopVia2 arrays
+  (50 to 90 cuts), and sign-off's IR run is fed at the pads from points that
+  `scripts/power_sources.tcl` writes from the database into `signoff/sfrx_chip.sources.toml`. The
+  current-density check judges the straps and their vias in both windows.
+* Keep-out. Every fill step leaves it empty below TopMetal2 and cells keep a 1 um halo.
+  `scripts/check_keepout_gds.py` passes on the final GDS.
+* Signal layers. `scripts/check_signal_layers.tcl` stands in for sign-off's top-layer count and
+  passes. No signal or clock wire, via or pin is above Metal5 but the ports' bond pads and the pad
+  cells' pins.
+* Extraction correlation. The flow's extraction now scales capacitance per corner as sign-off
+  does. After the ECO it reads setup -0.089 ns (sign-off -0.019 ns) and hold +0.004 ns
+  (sign-off +0.033 ns) at the slow corner. In R10 it read +0.639 ns against sign-off's +0.252 ns.
+* Clock fanout. The ECO holds every clock net to the library's fanout of 8.
+* Review rows. R4, M1, M2 and M5 to M8 have their tests (bench run `hazards`, the bound SRAM enable
+  check), and R17 to R19 enter the review of the changed plan.
+* Layout and density pictures without fill, in `runs/`.
 
-* Routing top layer: sign-off counts a port's bond pad as a net above Metal5. The requirements put
-  signals on Metal1 to Metal5, and the kit's bond pads are TopMetal2, so no padded chip meets the
-  limit as the command applies it; no routed wire is above Metal5.
-* Margins: setup +0.252 ns and hold +0.095 ns are met with little to spare, and the own clock-tree
-  check reads 0.557 ns of `core_clk` skew at the slow corner against 0.6 (the plan's target was
-  0.3 ns).
-* Design review rows that still have no covering test are listed as open in
-  `doc/design_review.rst` (R4, R9 and the protocol-model rows M1, M2 and M5 to M8).
+Open:
 
-Noticed and left alone: the VDD pads reach the core ring through the pad ring's VDD rail and the
-nearest VDD connection (90 to 200 um away), and the IR run's feed points are typed for the
-3,006 um die; the keep-out takes the kit's top-metal fill and the own Metal1 to Metal5 fill is
-kept out of it only by having no rows there; the ECO routes all 273 trunk nets afresh, which moves
-clock arrivals by up to about 0.2 ns; the pad placement spreads each edge's pads evenly rather than
-on the 80 um slot grid; bench mutants that change only scan or test-mode behaviour cannot be caught
-with those inputs held at 0 (listed in `tb/README.rst`); OpenROAD's in-session extraction leaves
-some nets without wire load, so the flow reads a SPEF back instead.
+* Setup at the slow corner: -0.019 ns on one endpoint, listed in `signoff/pending`. The ECO repairs
+  on the extraction of the routed database, and the clock changes and rerouting that follow take
+  that path 0.28 ns; a repair pass on the final extraction is still to be added.
+* TV2.a and TV2.b at `u_pad_vss_4`, listed in `signoff/pending`. Fixed in `flow/pdn.tcl`, which now
+  also stops on overlapping via arrays, but the layout has not been rebuilt since.
+* Clock-tree margin. The own check reads 0.476 ns of `core_clk` skew and insertion up to 3.039
+  ns at the slow corner, within the limits of 0.6 and 3.5 ns but above the plan's margin of 0.45 and
+  3.0 ns. One gated branch (channel 5, queue entry 7) is clocked last: its leaf buffer was left far
+  from its gate when the leaf was split. The same flow on run R11's routed database reached 0.403
+  and 2.968 ns.
+* Routing top layer: sign-off counts each port's bond pad on TopMetal2 as a net above Metal5. The
+  row in `signoff/pending` starts with `tool:`, and the own signal-layer check stands in.
+* R9 and R19: the ten-channel floorplan is derived on paper (specification, section 3.5) and not
+  run.
+
+Noticed and left alone: the logic packs into a block of about 830 x 1,100 um between the SRAM
+columns (placement density 0.60), leaving the core around it nearly empty; the ECO still routes the
+trunk nets afresh, which moved the extremes of the clock arrivals by less than 0.02 ns in R10; the
+SRAM enable check is built with the pad and SRAM models that sign-off's bench run writes, because
+the sign-off bench refuses a bench that reaches inside the design; bench mutants that change only
+scan or test-mode behaviour cannot be caught with those inputs held at 0 (listed in `tb/README.rst`).
 
 ## Tools
 
