@@ -16,7 +16,10 @@ DESIGN := design.json
 BUILD  ?= build/chip
 LOGS   := $(BUILD)/logs
 
-export TOP BUILD
+# Channel count of the build; only 8 is signed off, 6 and 10 are placed
+CHANNELS ?= 8
+
+export TOP BUILD CHANNELS
 export FLOW_DIR := flow
 export SDC      := constraints/$(TOP).func.sdc
 
@@ -33,10 +36,12 @@ SDC_FILES   := $(wildcard constraints/*.sdc)
 
 # Content stamp: the stamp file changes only when the md5 of its inputs does,
 # so a checkout laid anew rebuilds nothing while a changed input rebuilds
-# its stage and every stage after it
+# its stage and every stage after it. A channel count other than 8 is part
+# of every stamp.
 define stamp
 mkdir -p $(@D)
 md5sum $(filter-out FORCE,$^) > $@.new
+$(if $(filter-out 8,$(CHANNELS)),echo "CHANNELS $(CHANNELS)" >> $@.new)
 if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -405,20 +405,22 @@ edge.
 3.5 Other channel counts
 ------------------------
 
-With 6 channels the columns hold three SRAMs each, and the core shrinks by the same derivation.
+The channel count is set by the parameter ``CHANNELS`` of ``sfrx_chip``, which the flow takes from
+the environment variable of the same name (8 unless set). The floorplan stage then takes the core
+side, the SRAM places and the channel regions for that count. Ten and six channels have been taken
+through placement (run R13), and the eight-channel databases are unchanged by these settings.
 
-With 10 channels the 52% core is at least 2,427 um, computed from the cell area of 8 channels and
-ten SRAMs ((420,603 + 10 x 264,167) / 0.52 = 5,888,987 um2), and it grows by the logic of the two
-added channels. At 2,427 um the core used is 2,426.88 x 2,426.76 um (5,056 sites and 642 rows), the
-starting utilization 52.0% and the die 3,227 um. The keep-out then spans x 2,126.88 to 2,426.88 um
-and y 2,126.76 to 2,426.76 um in core coordinates, so the east column can hold only four rows. Five
-rows with channels of 133 um need 37.8 + 5 x 385.37 + 3 x 133 + 30 = 2,394 um and a 5 um halo
-below the keep-out, which asks for a core of 2,699 um at 42% starting utilization, below the 50%
-that section 3.1 allows. Six rows in the west column would need 6 x 385.37 + 3 x 133 = 2,711 um
-even without the south strip. The west column therefore takes a fifth row, and the tenth SRAM
-stands at the south edge of the logic region, halfway between the columns. The placement is given
-in the following table (core coordinates in um of each macro's lower left corner, on the site grid
-and the cell rows).
+With 10 channels the floorplan stage counts 483,454 um2 of cells without synthesis buffers, which
+with ten SRAMs asks for a 52% core of 2,451.5 um. The core side is 2,452 um, or 2,451.84 x 2,453.22
+um (5,108 sites and 649 rows), at a starting utilization of 52.0%, and the die is 3,254 um. The
+keep-out then spans x 2,151.84 to 2,451.84 um and y 2,153.22 to 2,453.22 um in core coordinates,
+so the east column can hold only four rows, because a fifth row and its channel would reach above
+y 2,153 um. Five rows in the east column would need a core of about 2,700 um at 43% starting
+utilization, below the 50% that section 3.1 allows, and six rows in the west column would need
+2,711 um even without the south strip. The west column therefore takes a fifth row, and the tenth
+SRAM stands at the south edge of the logic region, halfway between the columns. The placement is
+given in the following table (core coordinates in um of each macro's lower left corner, on the
+site grid and the cell rows).
 
 =========== ======== ======== =========== ==============================================
 SRAM        x        y        Orientation Pins
@@ -427,32 +429,58 @@ west row 1  0        37.80    MX          up, into channel A
 west row 2  0        555.66   R0          down, into channel A
 west row 3  0        971.46   MX          up, into channel B
 west row 4  0        1,485.54 R0          down, into channel B
-west row 5  0        1,901.34 MX          up, into channel C (y 2,286.71 to 2,426.76)
-east rows   1,740.96 as west  as west     as rows 1 to 4 of the west column
-south SRAM  870.72   37.80    MX          up, into the logic region at the height of
+west row 5  0        1,901.34 MX          up, into channel C (y 2,286.71 to 2,453.22)
+east rows   1,765.92 as west  as west     as rows 1 to 4 of the west column
+south SRAM  883.20   37.80    MX          up, into the logic region at the height of
                                           channel A (y 423 to 556)
 =========== ======== ======== =========== ==============================================
 
-The east column stands flush with the core's east edge (2,426.88 - 685.49 = 1,741.39 um, or
-1,740.96 um on the site grid) and ends at y 1,870.91, 255.85 um below the keep-out. Row 5 of the
-west column stands 30.43 um above row 4, the gap between rows 2 and 3, and channel C, 140 um high,
-runs from its pin edge to the core's north edge and opens on the logic region at its east end. The
-columns leave 2,426.88 - 2 x 685.49 = 1,055.90 um between them. The south SRAM is centered in that
-gap at x = (2,426.88 - 685.49) / 2 = 870.70 um, or 870.72 um on the site grid. Between the halos two
-corridors of 175 um remain (x 690.49 to 865.72 um and x 1,561.21 to 1,735.96 um), through which
-vertical routes pass and the south pads reach the logic region. The south SRAM's pins face up into
-open logic at the height of channel A, which global placement keeps at the channels' 35% cell
-density over the macro's width, and both channels A open on the logic region as with 8 channels.
-Every halo stays clear of the others and of the keep-out, and a larger core only widens these
-clearances. A macro turned by 90 degrees was not chosen, because its Metal4 supply pins would then
-run parallel to the Metal5 straps that are meant to cross them (section 4.1).
+Channels 0 to 4 take the west rows from south to north, channels 5 to 8 the east rows and channel
+9 the south SRAM. The east column stands flush with the core's east edge (2,451.84 - 685.49 =
+1,766.35 um, or 1,765.92 um on the site grid) and ends at y 1,870.91, 282.31 um below the
+keep-out. Row 5 of the west column stands 30.43 um above row 4, the gap between rows 2 and 3, and
+channel C, 166.5 um high, runs from its pin edge to the core's north edge and opens on the logic
+region at its east end. The columns leave 1,765.92 - 685.49 = 1,080.43 um between them. The south
+SRAM is centered in that gap at (2,451.84 - 685.49) / 2 = 883.18 um, or 883.20 um on the site grid.
+Between the halos two corridors of about 187 um remain (x 690.49 to 878.20 um and x 1,573.69 to
+1,760.92 um), through which vertical routes pass and the south pads reach the logic region. Global
+placement holds the channels' 35% cell density in channel A over both columns and the south SRAM,
+in channel B over both columns and in channel C over the west column. A macro turned by 90 degrees
+was not chosen, because its Metal4 supply pins would then run parallel to the Metal5 straps that
+are meant to cross them (section 4.1).
 
-The pad lists stay as they are. On the 3,227 um die the north host pads start at x 1,665 um, east
-of the middle at 1,613.5 um, and the monitor pads (x 2,601 and 2,718 um) stay over the keep-out,
-which spans x 2,527 to 2,827 um in die coordinates.
+The pad lists stay as they are. On the 3,254 um die the north host pads start at x 1,637 um, east
+of the middle at 1,627 um, and the monitor pads (x 2,581 and 2,699 um) stay over the keep-out,
+which spans x 2,552.16 to 2,852.16 um in die coordinates.
 
-The ten-channel placement is derived here and has not been run through the flow, whose floorplan
-script places two equal columns.
+With 6 channels the columns hold rows 1 to 3 of the eight-channel table, the east column at x
+1,341.12 um, and row 3's pins face up into channel B, which has no row above it. The floorplan
+stage counts 367,833 um2 of cells, so the 52% core would be 1,937.9 um and the die 2,740 um. The
+east edge's 27 pad positions would then have a pitch of 77 um, less than the 80 um I/O cell. The
+pad ring therefore sets the outline: a pitch of 81 um, which keeps a 1 um filler between the
+abutting supply pads, needs a pad row of 2,187 um, a core of 2,027 um (2,027.04 x 2,026.08 um) and
+a die of 2,828 um. The starting utilization is then 47.5%, outside the 50% to 54% of section 3.1.
+It returns to 52% only if two host pads move from the east edge to the north or south edge.
+
+The placed figures of run R13 are given in the following table (place stage, slow corner, mode
+func, ideal clocks). The overflow is that of a global route of the placed database with the
+routing stage's settings, before the clock tree.
+
+====================== ======== ======== ========
+Channels               8        10       6
+====================== ======== ======== ========
+Die side, um           3,006    3,254    2,828
+Starting utilization   52.3%    52.0%    47.5%
+Placed utilization     54.7%    54.2%    50.0%
+Placed cell area, um2  544,235  621,241  468,917
+Setup WNS, ns          +0.095   +0.112   +0.306
+Setup TNS, ns          0        0        0
+Global-route overflow  0        0        0
+====================== ======== ======== ========
+
+The ten- and six-channel builds are not signed off. Their clock trees, routing, power grid
+currents and IR drop, and their testbench runs were not made, and the released design has eight
+channels.
 
 4 Power Grid
 ============

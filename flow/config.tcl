@@ -112,6 +112,81 @@ set ::sram_channels {
 }
 set ::channel_density 0.35
 
+# ----------------------------------------------------------------------------
+# SRAM places by channel count
+# ----------------------------------------------------------------------------
+# Each SRAM in channel order as core x, y and orientation, and each channel
+# as the x of the SRAM whose width it spans and its y range. Eight channels
+# take the columns and rows above.
+set ::channels [expr {[info exists ::env(CHANNELS)] ? $::env(CHANNELS) : 8}]
+switch -- $::channels {
+  8 {
+    set ::sram_places {}
+    foreach column_x $::sram_columns {
+      foreach row $::sram_rows {
+        lappend ::sram_places [list $column_x {*}$row]
+      }
+    }
+    set ::channel_places {}
+    foreach channel $::sram_channels {
+      foreach column_x $::sram_columns {
+        lappend ::channel_places [list $column_x {*}$channel]
+      }
+    }
+  }
+  10 {
+    # Core of 2,452 um for 483,454 um2 of cells and ten SRAMs at 52%. Five
+    # rows stand in the west column and four in the east one, since a fifth
+    # east row would reach into the keep-out. The tenth SRAM stands at the
+    # south edge of the logic region, centered between the columns, with
+    # its pins up at the height of channel A.
+    set ::core_side 2452
+    set ::sram_places {
+      {0       37.8    MX}
+      {0       555.66  R0}
+      {0       971.46  MX}
+      {0       1485.54 R0}
+      {0       1901.34 MX}
+      {1765.92 37.8    MX}
+      {1765.92 555.66  R0}
+      {1765.92 971.46  MX}
+      {1765.92 1485.54 R0}
+      {883.2   37.8    MX}
+    }
+    set ::channel_places {
+      {0       423  556}
+      {1765.92 423  556}
+      {883.2   423  556}
+      {0       1357 1486}
+      {1765.92 1357 1486}
+      {0       2287 2453}
+    }
+  }
+  6 {
+    # The 52% core of 1,938 um leaves the east pad row a pitch of 77 um,
+    # below the 80 um pad cell. The core is widened until that pitch is
+    # 81 um, so that a filler still parts the abutting supply pads.
+    set ::core_side 2027
+    set ::sram_places {
+      {0       37.8   MX}
+      {0       555.66 R0}
+      {0       971.46 MX}
+      {1341.12 37.8   MX}
+      {1341.12 555.66 R0}
+      {1341.12 971.46 MX}
+    }
+    set ::channel_places {
+      {0       423  556}
+      {1341.12 423  556}
+      {0       1357 1486}
+      {1341.12 1357 1486}
+    }
+  }
+  default {
+    error "no SRAM floorplan for $::channels channels"
+  }
+}
+
 # ============================================================================
 # Routing layers and tracks
 # ============================================================================

@@ -172,20 +172,15 @@ proc snap {value step} {
 }
 
 set srams [channel_srams]
-if {[llength $srams] != 2 * [llength $::sram_rows]} {
-  error "[llength $srams] SRAMs found, the floorplan has room for [expr {2 * [llength $::sram_rows]}]"
+if {[llength $srams] != [llength $::sram_places]} {
+  error "[llength $srams] SRAMs found, the floorplan of $::channels channels has room for [llength $::sram_places]"
 }
-set index 0
-foreach column_x $::sram_columns {
-  foreach row $::sram_rows {
-    lassign $row row_y orientation
-    set inst [lindex $srams $index]
-    set x [expr {$core_x0 + [snap $column_x $::site_width]}]
-    set y [expr {$core_y0 + [snap $row_y $::row_height]}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-    $inst setPlacementStatus FIRM
-    incr index
-  }
+foreach inst $srams place $::sram_places {
+  lassign $place column_x row_y orientation
+  set x [expr {$core_x0 + [snap $column_x $::site_width]}]
+  set y [expr {$core_y0 + [snap $row_y $::row_height]}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
 }
 
 # ============================================================================
@@ -211,13 +206,11 @@ foreach name $::keepout_routing {
 cut_rows -halo_width_x $::sram_halo -halo_width_y $::sram_halo
 
 set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
-foreach channel $::sram_channels {
-  lassign $channel low high
-  foreach column_x $::sram_columns {
-    set region [list [expr {$core_x0 + $column_x}] [expr {$core_y0 + $low}] \
-      [expr {$core_x0 + $column_x + $sram_width}] [expr {$core_y0 + $high}]]
-    create_blockage -region $region -max_density [expr {$::channel_density * 100}]
-  }
+foreach channel $::channel_places {
+  lassign $channel column_x low high
+  set region [list [expr {$core_x0 + $column_x}] [expr {$core_y0 + $low}] \
+    [expr {$core_x0 + $column_x + $sram_width}] [expr {$core_y0 + $high}]]
+  create_blockage -region $region -max_density [expr {$::channel_density * 100}]
 }
 
 # ============================================================================

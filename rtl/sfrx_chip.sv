@@ -2,7 +2,9 @@
 // sfrx_chip.sv : chip top, pad ring and core
 // ============================================================================
 
-module sfrx_chip (
+module sfrx_chip #(
+  parameter int CHANNELS = 8
+) (
   input  logic        lane_clk,
   input  logic [15:0] lane_data,
   input  logic [1:0]  lane_k,
@@ -123,7 +125,7 @@ module sfrx_chip (
   // Core
   // --------------------------------------------------------------------------
   sfrx_core #(
-    .CHANNELS (8)
+    .CHANNELS (CHANNELS)
   ) u_core (
     .core_clk   (core_clk_core),
     .lane_clk   (lane_clk_core),

@@ -30,6 +30,8 @@ R10   af78605 whole sign-off    +0.252    0.000 +0.095   0        0       649,14
 R10b  f76c49f whole sign-off    +0.252    0.000 +0.095   0        0       649,147    34,469
 R11   41566c5 ECO (own)         +0.090    -      +0.041   0        0       -          -
 R12   e8f5fd2 whole sign-off    -0.019   -0.019 +0.033   0        0       649,191    34,562
+R13a  500b507 detailed place    +0.112    0.000 -        0        -       621,241    33,611
+R13b  500b507 detailed place    +0.306    0.000 -        0        -       468,917    25,050
 ===== ======= ================ ======= ======== ======= ======== ===== ========== =========
 
 R02 to R04 ran on the RTL of commit 6d7c3b8 with the placement, tree and routing scripts of

@@ -308,46 +308,42 @@ incr checked
 # SRAMs
 # ============================================================================
 set srams [channel_srams]
-if {[llength $srams] != 2 * [llength $::sram_rows]} {
-  miss "SRAMs: [llength $srams] found, planned [expr {2 * [llength $::sram_rows]}]"
+if {[llength $srams] != [llength $::sram_places]} {
+  miss "SRAMs: [llength $srams] found, planned [llength $::sram_places]"
 }
-set index 0
-foreach column_x $::sram_columns {
-  foreach row $::sram_rows {
-    lassign $row row_y orientation
-    if {$index >= [llength $srams]} {
-      break
-    }
-    set inst [lindex $srams $index]
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] - [$core xMin]) / double($dbu)}]
-    set y [expr {([$box yMin] - [$core yMin]) / double($dbu)}]
-    if {abs($x - $column_x) > $::site_width || abs($y - $row_y) > $::row_height} {
-      miss "SRAMs: [$inst getName] at ([format %.1f $x], [format %.1f $y]) in the core, planned ($column_x, $row_y)"
-    }
-    if {[$inst getOrient] ne $orientation} {
-      miss "SRAMs: [$inst getName] is [$inst getOrient], planned $orientation"
-    }
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
-      miss "SRAMs: [$inst getName] is not fixed"
-    }
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-      miss "SRAMs: [$inst getName] leaves the core"
-    }
-    incr index
+foreach inst $srams place $::sram_places {
+  if {$inst eq "" || $place eq ""} {
+    break
+  }
+  lassign $place column_x row_y orientation
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] - [$core xMin]) / double($dbu)}]
+  set y [expr {([$box yMin] - [$core yMin]) / double($dbu)}]
+  if {abs($x - $column_x) > $::site_width || abs($y - $row_y) > $::row_height} {
+    miss "SRAMs: [$inst getName] at ([format %.1f $x], [format %.1f $y]) in the core, planned ($column_x, $row_y)"
+  }
+  if {[$inst getOrient] ne $orientation} {
+    miss "SRAMs: [$inst getName] is [$inst getOrient], planned $orientation"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    miss "SRAMs: [$inst getName] is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    miss "SRAMs: [$inst getName] leaves the core"
   }
 }
 
-# Pins face a channel: the pin edge of each SRAM borders one of them
+# Pins face a channel: the pin edge of each SRAM borders one over its width
 foreach inst $srams {
   set box [$inst getBBox]
   set pin_y [expr {[$inst getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
   set facing 0
-  foreach channel $::sram_channels {
-    lassign $channel low high
+  foreach channel $::channel_places {
+    lassign $channel column_x low high
     set low [expr {[$core yMin] + round($low * $dbu) - round($::row_height * $dbu)}]
     set high [expr {[$core yMin] + round($high * $dbu) + round($::row_height * $dbu)}]
-    if {$pin_y >= $low && $pin_y <= $high} {
+    set x [expr {[$core xMin] + round($column_x * $dbu)}]
+    if {abs([$box xMin] - $x) <= round($::site_width * $dbu) && $pin_y >= $low && $pin_y <= $high} {
       set facing 1
     }
   }
