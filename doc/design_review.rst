@@ -129,8 +129,9 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
      - At 10 channels the rows abut back to back, the channels narrow to 120 um and the south
        strip to 100 um, for a stack of 2,387 um.
      - floorplan run at 10 channels, needed only if the count is set to 10
-     - open: not run, ``CHANNELS`` stays 8. This stack reaches into the keep-out in the east
-       column, and R19 replaces it.
+     - replaced by R19: this stack reaches into the keep-out in the east column. The
+       arrangement of R19 was placed in run R13 (``CHANNELS=10``), with no global-route
+       overflow and +0.112 ns of placed setup slack; not routed or signed off.
    * - R10
      - A CRC-good, in-sequence frame for a disabled channel was refused, NACKed and replayed for
        ever, and since E never advanced every other channel stalled too. A channel at or above
@@ -236,10 +237,12 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
      - medium
      - Five rows in the west column, four in the east column at the 8-channel rows and the tenth
        SRAM at the south edge of the logic region, centered between the columns, with its pins
-       up. Two corridors of 175 um remain beside it. The core stays at 2,427 um and 52.0%, since
-       five rows in the east column would need a core of 2,699 um at 42%.
-     - floorplan run at 10 channels, part of the hand-off work
-     - open: a derivation only (section 3.5), not run, ``CHANNELS`` stays 8
+       up. Two corridors of about 187 um remain beside it. The floorplan stage derives a core of
+       2,452 um (52.0%) and a die of 3,254 um from the ten-channel netlist.
+     - floorplan run at 10 channels through placement and a global route
+     - passes through placement: run R13 placed it with 54.2% placed utilization, no
+       global-route overflow and +0.112 ns of setup slack (slow corner, ideal clocks). Not
+       routed or signed off; the released design stays at 8 channels
    * - M1
      - A frame with a bad CRC drew NACK(E) while ``host_stop`` held it back. The far end timed out
        and resent the frame, which was accepted, so the far end received the NACK after the ACK,
