@@ -59,9 +59,10 @@ help:
 	@echo "  cts                      clock trees and repair, $(BUILD)/7_cts.odb"
 	@echo "  groute                   SRAM diodes, global route, repair, fill, $(BUILD)/8_groute.odb"
 	@echo "  route                    detailed route, $(BUILD)/8_route.odb"
-	@echo "  eco                      hold and antenna repair on extracted wires, final.odb, final.def"
+	@echo "  eco                      two rounds of repair on extracted wires, final.odb, final.def"
 	@echo "  gds                      layout with seal ring and fill, $(BUILD)/final.gds"
-	@echo "  signoff                  every stage to GDS, then the sign-off command and own-checks"
+	@echo "  handoff                  GDS, LEF, Liberty, netlist, SPEF, SDC, pinout and current reports, $(HANDOFF)"
+	@echo "  signoff                  every stage to GDS, the hand-off views, then the sign-off command and own-checks"
 	@echo "  own-checks               the project's own sign-off scripts"
 	@echo "  run-table                stage figures of the run, $(BUILD)/reports/run_table.txt"
 	@echo "Checks:"
@@ -129,7 +130,7 @@ $(BUILD)/6_place.odb: $(BUILD)/6_place.md5
 cts:    $(BUILD)/7_cts.odb
 groute: $(BUILD)/8_groute.odb
 route:  $(BUILD)/8_route.odb
-eco:    $(BUILD)/9_eco.odb
+eco:    $(BUILD)/10_eco.odb
 gds:    $(BUILD)/final.gds
 
 STAGE_TCL := $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/parasitics.tcl $(FLOW_COMMON) $(SDC_FILES)
@@ -162,20 +163,31 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.md5
 	$(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/8_route.log > /dev/null
 	$(call corner_reports,route,$@,extract)
 
-# The ECO database is written three times: the stage checkpoint, and
-# final.odb with its DEF for sign-off and the layout
-# The ECO repairs on sign-off's own extraction of the routed database. The
-# parasitics check itself may fail there (it judges the final database); the
-# ECO stops if a SPEF is missing.
-ROUTE_PARASITICS := $(BUILD)/route_signoff/parasitics
+# Two ECO rounds, each on sign-off's own extraction of the database before
+# it. The first writes the stage checkpoint; the second also writes
+# final.odb with its DEF for sign-off and the layout. The parasitics check
+# itself may fail on either (it judges the final database); the ECO stops if
+# a SPEF is missing.
+define eco_round
+signoff run $(SIGNOFF_CONFIG) --only parasitics -j 8 -D chip=$(BUILD) -D database=$(2) \
+  --out $(BUILD)/$(2)_signoff > $(LOGS)/$(2)_signoff.log 2>&1 || true
+ECO_ROUND=$(1) ECO_PARASITICS=$(BUILD)/$(2)_signoff/parasitics $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 \
+  | tee $(LOGS)/$(3).log > /dev/null
+endef
+
 $(BUILD)/9_eco.md5: $(BUILD)/8_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/report_corner.tcl $(STAGE_TCL) FORCE
 	@$(stamp)
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.md5
 	@mkdir -p $(LOGS)
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -j 8 -D chip=$(BUILD) -D database=8_route \
-	  --out $(BUILD)/route_signoff > $(LOGS)/route_signoff.log 2>&1 || true
-	ROUTE_PARASITICS=$(ROUTE_PARASITICS) $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log > /dev/null
+	$(call eco_round,1,8_route,9_eco)
 	$(call corner_reports,eco,$@,extract)
+
+$(BUILD)/10_eco.md5: $(BUILD)/9_eco.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/report_corner.tcl $(STAGE_TCL) FORCE
+	@$(stamp)
+$(BUILD)/10_eco.odb: $(BUILD)/10_eco.md5
+	@mkdir -p $(LOGS)
+	$(call eco_round,2,9_eco,10_eco)
+	$(call corner_reports,eco2,$@,extract)
 
 # Layout: the DEF streamed with the kit's layouts, then the kit's seal ring
 # and top-metal fill, then the own Metal1 to Metal5 fill and the own Activ
@@ -187,7 +199,7 @@ KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT     := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
 DIE_SIDE     = $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(BUILD)/final.def)
 
-$(BUILD)/final.md5: $(BUILD)/9_eco.odb $(FLOW_DIR)/gds.py $(FLOW_DIR)/fill_metal.py $(FLOW_DIR)/fill_feol.py FORCE
+$(BUILD)/final.md5: $(BUILD)/10_eco.odb $(FLOW_DIR)/gds.py $(FLOW_DIR)/fill_metal.py $(FLOW_DIR)/fill_feol.py FORCE
 	@$(stamp)
 $(BUILD)/final.gds: $(BUILD)/final.md5
 	@mkdir -p $(LOGS)
@@ -251,7 +263,7 @@ flow-ci:
 run-table:
 	@cd $(BUILD)/reports && { \
 	  printf "%-6s %9s %10s %9s %9s %7s %10s %10s\n" stage "WNS (ns)" "TNS (ns)" "hold (ns)" overflow DRC "area um2" instances; \
-	  for stage in place cts route eco; do \
+	  for stage in place cts route eco eco2; do \
 	    [ -f figures_$$stage.txt ] || continue; \
 	    awk -v stage=$$stage ' \
 	      FILENAME ~ /^figures/ { value[$$1] = $$2 } \
@@ -285,14 +297,21 @@ SIGNOFF_FLAGS ?=
 POWER_SOURCES := signoff/sfrx_chip.sources.toml
 
 .PHONY: power-sources
-power-sources: $(BUILD)/9_eco.odb
+power-sources: $(BUILD)/10_eco.odb
 	@mkdir -p $(LOGS)
 	SOURCES_DB=$(BUILD)/final.odb SOURCES_OUT=$(POWER_SOURCES) $(OPENROAD) scripts/power_sources.tcl 2>&1 \
 	  | tee $(LOGS)/power_sources.log | grep "^power_sources"
 
+# The hand-off views are built first, so that sign-off compares them with
+# the committed copies
+include scripts/handoff.mk
+
+handoff: power-sources
+
 signoff: $(BUILD)/final.gds power-sources
 	@mkdir -p $(LOGS)
 	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory sram-enable-check SRAM_CHECK_MODELS=$(OWN_SIGNOFF)/bench/models.sv || status=1; \

@@ -6,8 +6,15 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/config.tcl
 source $::env(FLOW_DIR)/timing.tcl
 
+# The first round repairs the routed database and changes the clock tree;
+# the second repairs setup and hold again on sign-off's extraction of the
+# first round's result, since the first round's new clock nets had no
+# parasitics and moved the arrivals once routed (run R12 lost 0.28 ns at
+# one endpoint). The second round leaves the clock tree as it is.
 set build $::env(BUILD)
-open_corners_stage $build/8_route.odb
+set round $::env(ECO_ROUND)
+set stage [dict get {1 eco 2 eco2} $round]
+open_corners_stage $build/[dict get {1 8_route 2 9_eco} $round].odb
 set_layer_parasitics
 set ::test_pins_free 1
 set ::clock_tree_built 1
@@ -28,14 +35,14 @@ set reports $build/reports
 # sign-off judges. Extracting in this session would also change the wires
 # that are routed again below.
 foreach corner {slow fast} {
-  set spef [glob -nocomplain $::env(ROUTE_PARASITICS)/${corner}_*.spef]
+  set spef [glob -nocomplain $::env(ECO_PARASITICS)/${corner}_*.spef]
   if {[llength $spef] != 1} {
-    error "expected one $corner SPEF in $::env(ROUTE_PARASITICS), found [llength $spef]"
+    error "expected one $corner SPEF in $::env(ECO_PARASITICS), found [llength $spef]"
   }
   read_spef -corner $corner [lindex $spef 0]
 }
-report_corner_summary $reports/eco_before_summary.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_electrical.rpt
+report_corner_summary $reports/${stage}_before_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_before_electrical.rpt
 
 # ============================================================================
 # Electrical, setup and hold repair
@@ -57,163 +64,166 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# ----------------------------------------------------------------------------
-# Clock fanout
-# ----------------------------------------------------------------------------
-# Run R12's tree held two clock buffers over the library's fanout of 8: the
-# spi_sclk root drove 32 buffers of the tree's last level, and a copied
-# clock-gate leaf made a ninth load on its parent. A copied leaf over the
-# limit is merged back into the nearest leaf on the same net; any other
-# clock net over it has its loads split, by position, behind new buffers.
-set ::clock_max_fanout 8
-
-proc input_loads {net} {
-  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-}
-proc distance {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-set merged 0
-set split 0
 set fanout_reroute {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [$net isSpecial]} {
-    continue
+if {$round == 1} {
+  # ----------------------------------------------------------------------------
+  # Clock fanout
+  # ----------------------------------------------------------------------------
+  # Run R12's tree held two clock buffers over the library's fanout of 8: the
+  # spi_sclk root drove 32 buffers of the tree's last level, and a copied
+  # clock-gate leaf made a ninth load on its parent. A copied leaf over the
+  # limit is merged back into the nearest leaf on the same net; any other
+  # clock net over it has its loads split, by position, behind new buffers.
+  set ::clock_max_fanout 8
+
+  proc input_loads {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   }
-  set source [$driver getInst]
-  if {![regexp {^(clkbuf_|clock_gate_leaf_)} [$source getName]]} {
-    continue
+  proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
   }
-  set loads [input_loads $net]
-  while {[llength $loads] > $::clock_max_fanout} {
-    set copy ""
-    foreach iterm $loads {
-      if {[string match clock_gate_leaf_* [[$iterm getInst] getName]]} {
-        set copy [$iterm getInst]
+  set merged 0
+  set split 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set source [$driver getInst]
+    if {![regexp {^(clkbuf_|clock_gate_leaf_)} [$source getName]]} {
+      continue
+    }
+    set loads [input_loads $net]
+    while {[llength $loads] > $::clock_max_fanout} {
+      set copy ""
+      foreach iterm $loads {
+        if {[string match clock_gate_leaf_* [[$iterm getInst] getName]]} {
+          set copy [$iterm getInst]
+          break
+        }
+      }
+      if {$copy eq ""} {
         break
       }
+      set nearest ""
+      foreach iterm $loads {
+        set other [$iterm getInst]
+        if {$other ne $copy && [string match sg13g2_buf_* [[$other getMaster] getName]]
+            && ($nearest eq "" || [distance $copy $other] < [distance $copy $nearest])} {
+          set nearest $other
+        }
+      }
+      set target [[$nearest findITerm X] getNet]
+      set copy_net [[$copy findITerm X] getNet]
+      foreach iterm [input_loads $copy_net] {
+        $iterm disconnect
+        $iterm connect $target
+      }
+      lappend fanout_reroute $net $target
+      odb::dbInst_destroy $copy
+      odb::dbNet_destroy $copy_net
+      incr merged
+      set loads [input_loads $net]
     }
-    if {$copy eq ""} {
-      break
-    }
-    set nearest ""
-    foreach iterm $loads {
-      set other [$iterm getInst]
-      if {$other ne $copy && [string match sg13g2_buf_* [[$other getMaster] getName]]
-          && ($nearest eq "" || [distance $copy $other] < [distance $copy $nearest])} {
-        set nearest $other
+    if {[llength $loads] > $::clock_max_fanout} {
+      set groups [expr {([llength $loads] + $::clock_max_fanout - 1) / $::clock_max_fanout}]
+      set size [expr {([llength $loads] + $groups - 1) / $groups}]
+      set sorted [lsort -command {apply {{a b} {
+        lassign [$a getAvgXY] found ax ay
+        lassign [$b getAvgXY] found bx by
+        expr {$ax == $bx ? $ay - $by : $ax - $bx}}}} $loads]
+      for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+        set group [lrange $sorted $first [expr {$first + $size - 1}]]
+        set x 0
+        set y 0
+        foreach iterm $group {
+          lassign [$iterm getAvgXY] found load_x load_y
+          incr x $load_x
+          incr y $load_y
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $::cts_root_buffer -net [get_nets [$net getName]] \
+          -load_pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+          -buffer_name eco_clock_fanout_$split -net_name eco_clock_fanout_net_$split \
+          -location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]]
+        incr split
       }
     }
-    set target [[$nearest findITerm X] getNet]
-    set copy_net [[$copy findITerm X] getNet]
-    foreach iterm [input_loads $copy_net] {
-      $iterm disconnect
-      $iterm connect $target
-    }
-    lappend fanout_reroute $net $target
-    odb::dbInst_destroy $copy
-    odb::dbNet_destroy $copy_net
-    incr merged
-    set loads [input_loads $net]
   }
-  if {[llength $loads] > $::clock_max_fanout} {
-    set groups [expr {([llength $loads] + $::clock_max_fanout - 1) / $::clock_max_fanout}]
-    set size [expr {([llength $loads] + $groups - 1) / $groups}]
-    set sorted [lsort -command {apply {{a b} {
-      lassign [$a getAvgXY] found ax ay
-      lassign [$b getAvgXY] found bx by
-      expr {$ax == $bx ? $ay - $by : $ax - $bx}}}} $loads]
-    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
-      set group [lrange $sorted $first [expr {$first + $size - 1}]]
-      set x 0
-      set y 0
-      foreach iterm $group {
-        lassign [$iterm getAvgXY] found load_x load_y
-        incr x $load_x
-        incr y $load_y
+  puts "clock fanout: $merged copied leaves merged, $split buffers added"
+
+  # ----------------------------------------------------------------------------
+  # Early clock pins
+  # ----------------------------------------------------------------------------
+  # The tree's SRAM balancing works on estimated wires. Routed, the SRAM clock
+  # pins of the west column's lower rows came 0.25 ns ahead of the registers'
+  # median (run R11), the whole of core_clk's skew. Each clock net whose pins
+  # are further ahead than the tolerance gets buffers in front of them, one for
+  # each step of a buffer's delay, before any other repair. The buffers go in
+  # after global routing has started its incremental mode, which routes only
+  # the nets that change from then on (run R12's first ECO left one unrouted).
+  set registers {}
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend registers [get_property $pin arrival_max_rise]
+    }
+  }
+  set median [lindex [lsort -real $registers] [expr {[llength $registers] / 2}]]
+  set candidates {}
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend candidates [list $pin $::early_sink_tolerance]
+    }
+  }
+  foreach sram [channel_srams] {
+    foreach name $::sram_clock_pins {
+      lappend candidates [list [get_pins [$sram getName]/$name] $::sram_balance_tolerance]
+    }
+  }
+  set early [dict create]
+  set lead [dict create]
+  foreach entry $candidates {
+    lassign $entry pin tolerance
+    set ahead [expr {$median - [get_property $pin arrival_max_rise]}]
+    if {$ahead > $tolerance} {
+      set net [[[sta::sta_to_db_pin $pin] getNet] getName]
+      dict lappend early $net $pin
+      if {![dict exists $lead $net] || $ahead > [dict get $lead $net]} {
+        dict set lead $net $ahead
       }
-      set dbu [$block getDbUnitsPerMicron]
-      insert_buffer -buffer_cell $::cts_root_buffer -net [get_nets [$net getName]] \
-        -load_pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
-        -buffer_name eco_clock_fanout_$split -net_name eco_clock_fanout_net_$split \
-        -location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]]
-      incr split
     }
   }
-}
-puts "clock fanout: $merged copied leaves merged, $split buffers added"
-
-# ----------------------------------------------------------------------------
-# Early clock pins
-# ----------------------------------------------------------------------------
-# The tree's SRAM balancing works on estimated wires. Routed, the SRAM clock
-# pins of the west column's lower rows came 0.25 ns ahead of the registers'
-# median (run R11), the whole of core_clk's skew. Each clock net whose pins
-# are further ahead than the tolerance gets buffers in front of them, one for
-# each step of a buffer's delay, before any other repair. The buffers go in
-# after global routing has started its incremental mode, which routes only
-# the nets that change from then on (run R12's first ECO left one unrouted).
-set registers {}
-foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-  if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend registers [get_property $pin arrival_max_rise]
-  }
-}
-set median [lindex [lsort -real $registers] [expr {[llength $registers] / 2}]]
-set candidates {}
-foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-  if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend candidates [list $pin $::early_sink_tolerance]
-  }
-}
-foreach sram [channel_srams] {
-  foreach name $::sram_clock_pins {
-    lappend candidates [list [get_pins [$sram getName]/$name] $::sram_balance_tolerance]
-  }
-}
-set early [dict create]
-set lead [dict create]
-foreach entry $candidates {
-  lassign $entry pin tolerance
-  set ahead [expr {$median - [get_property $pin arrival_max_rise]}]
-  if {$ahead > $tolerance} {
-    set net [[[sta::sta_to_db_pin $pin] getNet] getName]
-    dict lappend early $net $pin
-    if {![dict exists $lead $net] || $ahead > [dict get $lead $net]} {
-      dict set lead $net $ahead
+  set balance_buffers 0
+  dict for {net pins} $early {
+    set count [expr {max(1, min(3, round([dict get $lead $net] / $::clock_buffer_step)))}]
+    set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
+    set location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] \
+      [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
+    set target $net
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell $::sram_balance_buffer -net [get_nets $target] -load_pins $pins \
+        -buffer_name eco_clock_balance_$balance_buffers -net_name eco_clock_net_$balance_buffers \
+        -location $location
+      set target eco_clock_net_$balance_buffers
+      incr balance_buffers
     }
   }
+  puts [format "early clock pins: %d nets, %d buffers, register median %.3f ns" \
+    [dict size $early] $balance_buffers $median]
 }
-set balance_buffers 0
-dict for {net pins} $early {
-  set count [expr {max(1, min(3, round([dict get $lead $net] / $::clock_buffer_step)))}]
-  set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
-  set location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] \
-    [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
-  set target $net
-  for {set step 0} {$step < $count} {incr step} {
-    insert_buffer -buffer_cell $::sram_balance_buffer -net [get_nets $target] -load_pins $pins \
-      -buffer_name eco_clock_balance_$balance_buffers -net_name eco_clock_net_$balance_buffers \
-      -location $location
-    set target eco_clock_net_$balance_buffers
-    incr balance_buffers
-  }
-}
-puts [format "early clock pins: %d nets, %d buffers, register median %.3f ns" \
-  [dict size $early] $balance_buffers $median]
-
-
 
 repair_design -slew_margin $::eco_electrical_margin -cap_margin $::eco_electrical_margin \
   -max_utilization $::place_max_utilization
-repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 \
+# The second round aims only above the rerouting's noise, so that it
+# changes few cells
+set setup_margin [expr {$round == 1 ? $::eco_setup_margin : 0.10}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -max_utilization $::place_max_utilization
 repair_timing -hold -hold_margin $::route_hold_margin -max_utilization $::place_max_utilization \
   -max_buffer_percent $::cts_hold_buffer_percent
-report_corner_summary $reports/eco_repaired_summary.rpt
+report_corner_summary $reports/${stage}_repaired_summary.rpt
 
 # Only new and resized cells move when they are legalized. Every net on a
 # cell whose master or connections changed (buffering, pin swaps, removed
@@ -273,11 +283,11 @@ proc destroy_trunk_wires {} {
   puts "$count clock trunk nets to be routed afresh"
 }
 destroy_trunk_wires
-file delete -force $reports/eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -allow_congestion
-puts "[dict size $rerouted] nets routed again, overflow [global_route_overflow $reports/eco_congestion.rpt]"
+file delete -force $reports/${stage}_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt -allow_congestion
+puts "[dict size $rerouted] nets routed again, overflow [global_route_overflow $reports/${stage}_congestion.rpt]"
 
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
 
 # Every signal net with two or more pins must have come out with a wire
 proc unrouted_nets {} {
@@ -300,15 +310,15 @@ if {[llength $unrouted]} {
 # ============================================================================
 # Each round adds diodes where check_antennas still finds a violation and
 # routes their nets again
-set round 0
-while {[check_antennas -report_file $reports/eco_antennas.rpt] > 0 && $round < 3} {
+set antenna_round 0
+while {[check_antennas -report_file $reports/${stage}_antennas.rpt] > 0 && $antenna_round < 3} {
   repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_ratio_margin
   destroy_trunk_wires
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  incr round
+  detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+  incr antenna_round
 }
-set antenna_nets [check_antennas -report_file $reports/eco_antennas.rpt]
-puts "antenna violations left: $antenna_nets nets after $round rounds"
+set antenna_nets [check_antennas -report_file $reports/${stage}_antennas.rpt]
+puts "antenna violations left: $antenna_nets nets after $antenna_round rounds"
 
 # ============================================================================
 # Fill and the final database
@@ -317,18 +327,22 @@ filler_placement $::fill_cells
 global_connect
 check_placement -verbose
 
-write_stage $build/9_eco.odb
-write_stage $build/final.odb
-write_def $build/final.def.tmp
-file rename -force $build/final.def.tmp $build/final.def
+if {$round == 1} {
+  write_stage $build/9_eco.odb
+} else {
+  write_stage $build/10_eco.odb
+  write_stage $build/final.odb
+  write_def $build/final.def.tmp
+  file rename -force $build/final.def.tmp $build/final.def
+}
 
 # ============================================================================
 # Reports
 # ============================================================================
-set channel [open $reports/eco_drc.rpt]
+set channel [open $reports/${stage}_drc.rpt]
 set drc_markers [regexp -all -line {^violation type} [read $channel]]
 close $channel
 
 set overflow [odb::dbIntProperty_find $block global_route_overflow]
-write_figures eco [dict create \
+write_figures $stage [dict create \
   gr_overflow [expr {$overflow eq "NULL" ? "-" : [$overflow getValue]}] drc_markers $drc_markers]

@@ -220,3 +220,60 @@ to_ns    = "window_to_ns"
 # Feed points: one for each core supply pad, where the pad's own strap to the
 # core ring meets its rail. scripts/power_sources.tcl writes them from the
 # routed database into the included sources file before each sign-off run.
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# make handoff builds them from the final database, and make handoff-commit
+# copies them into handoff/ with each closing run
+[[rebuilt]]
+committed = "handoff/sfrx_chip.pinout.csv"
+built     = "build/handoff/sfrx_chip.pinout.csv"
+
+[[rebuilt]]
+committed = "handoff/sfrx_chip.pinout.rst"
+built     = "build/handoff/sfrx_chip.pinout.rst"
+
+[[rebuilt]]
+committed = "handoff/sfrx_chip.lef"
+built     = "build/handoff/sfrx_chip.lef"
+
+[[rebuilt]]
+committed = "handoff/sfrx_chip.slow.lib"
+built     = "build/handoff/sfrx_chip.slow.lib"
+
+[[rebuilt]]
+committed = "handoff/sfrx_chip.typ.lib"
+built     = "build/handoff/sfrx_chip.typ.lib"
+
+[[rebuilt]]
+committed = "handoff/sfrx_chip.fast.lib"
+built     = "build/handoff/sfrx_chip.fast.lib"
+
+[[rebuilt]]
+committed = "handoff/sfrx_chip.func.sdc"
+built     = "build/handoff/sfrx_chip.func.sdc"
+
+[[rebuilt]]
+committed = "handoff/sfrx_chip.shift.sdc"
+built     = "build/handoff/sfrx_chip.shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/sfrx_chip.bist.sdc"
+built     = "build/handoff/sfrx_chip.bist.sdc"
+
+[[rebuilt]]
+committed = "handoff/sfrx_chip.em_sustained.rpt"
+built     = "build/handoff/sfrx_chip.em_sustained.rpt"
+
+[[rebuilt]]
+committed = "handoff/sfrx_chip.em_bist.rpt"
+built     = "build/handoff/sfrx_chip.em_bist.rpt"
+
+[[rebuilt]]
+committed = "handoff/sfrx_chip.clock_trunk.rpt"
+built     = "build/handoff/sfrx_chip.clock_trunk.rpt"
+
+[[rebuilt]]
+committed = "handoff/sfrx_chip.ir.rpt"
+built     = "build/handoff/sfrx_chip.ir.rpt"
