@@ -19,63 +19,60 @@ section 3.1). Port behaviour and registers are specified in the Goji-SFRX Interf
 2 Pinout
 ========
 
-The pads are placed by edge as in the following table. The exact pad order is set by the pad
-placement script ``flow/floorplan.tcl``, and its result is handed over as the pinout. Each edge has
-room for 29 pads at the 80 um pitch between its corner cells. The script divides the 2,366 um row
-of each edge evenly among the positions of its pad list, empty positions included, so the pitch is
-87 to 107 um and the host pads of the north edge stay in its east half. The pinout table of the
-Goji-SFRX Interface Specification gives each pad's edge and position.
+The chip has 88 pads: 23 on the west edge, 24 on the south edge, 27 on the east edge and 14 on the
+north edge. The host bus has 41 pads (``host_clk``, ``host_data[31:0]``, ``host_chan[3:0]``,
+``host_eop``, ``host_side``, ``host_valid`` and ``host_stop``). Of these, 23 stand on the east edge,
+10 in the east half of the south edge and 8 in the east half of the north edge, so the FPGA should
+sit to the east of the chip and the SerDes to the west. The pad cells are listed in the following
+table.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 60 30
+============================================== ===== ==========================================
+Pad cell                                       Pads  Use
+============================================== ===== ==========================================
+``sg13g2_IOPadIn``                             27    every input
+``sg13g2_IOPadOut16mA``                        40    host outputs, ``host_clk`` included
+``sg13g2_IOPadOut4mA``                         1     ``spi_miso``
+``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``       5 + 5 core supply
+``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``   4 + 4 I/O supply
+``sg13g2_IOPadAnalog``                         2     monitor pads, not connected, no bond pad
+============================================== ===== ==========================================
 
-   * - Edge
-     - Pads
-     - Supplies
-   * - West
-     - lane: ``lane_clk``, ``lane_data[15:0]``, ``lane_k[1:0]``
-     - 1 VDD/VSS pair, 1 IOVDD/IOVSS pair
-   * - South
-     - ``core_clk``, ``rst_n``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``,
-       ``scan_en``, ``test_mode``, host pads in the east half
-     - 2 VDD/VSS pairs, 1 IOVDD/IOVSS pair
-   * - East
-     - host pads, ``host_clk`` and ``host_stop`` among them
-     - 1 VDD/VSS pair, 1 IOVDD/IOVSS pair
-   * - North
-     - host pads in the east half, two monitor pads beside the keep-out
-     - 1 VDD/VSS pair, 1 IOVDD/IOVSS pair
+The pinout is written from the final database by the hand-off step, as a CSV file and as the
+table below. The pads of the west and east edges are numbered from south to north, and those of
+the south and north edges from west to east. Coordinates are die coordinates in um with the origin
+at the southwest corner of the die. The bond pads of the signal and supply pads stand 125 um
+further out than the pad cells' centres, on TopMetal2.
 
-The host bus has 41 pads (``host_clk``, ``host_data[31:0]``, ``host_chan[3:0]``, ``host_eop``,
-``host_side``, ``host_valid`` and ``host_stop``). Of these, 23 stand on the east edge, 10 in the east
-half of the south edge and 8 in the east half of the north edge, so the FPGA should sit to the east
-of the chip and the SerDes to the west.
+.. include:: ../handoff/sfrx_chip.pinout.rst
 
 3 Supplies
 ==========
 
-The supplies are listed in the following table. The core currents come from sign-off's power runs
-of the routed chip at the typical corner (1.2 V, 25 C): the sustained workload's measurement window
-and the BIST's full march. The I/O currents are estimates from the pad loads.
+The supplies are listed in the following table. The currents come from sign-off's power runs of
+the final database at the typical corner (1.2 V, 25 C): the sustained workload's measurement window
+and the BIST's full march (run R14, hand-off step).
 
 =========== ========================= ===== ===================================================
 Supply      Voltage                   Pads  Current
 =========== ========================= ===== ===================================================
-VDD, VSS    1.20 V (1.08 to 1.32 V)   5 + 5 34 mA (41.4 mW) in operation, 53 mA (63.5 mW) during the
-                                            BIST; each pad's strap to the core ring is sized
-                                            for 32.4 mA
-IOVDD,      3.3 V (3.0 to 3.6 V)      4 + 4 about 19 mA with random data at the full host rate,
-IOVSS                                       up to 37 mA if every host bit toggles in every word
+VDD, VSS    1.20 V (1.08 to 1.32 V)   5 + 5 34.5 mA (41.4 mW) in operation, 52.9 mA (63.5 mW)
+                                            during the BIST
+IOVDD,      3.3 V (3.0 to 3.6 V)      4 + 4 73.3 mW in the pads in operation with 10 pF on each
+IOVSS                                       host output (about 22 mA at 3.3 V), 23.1 mW during
+                                            the BIST
 =========== ========================= ===== ===================================================
 
-The static drop on VDD and VSS, fed at the supply pads, is 0.32% in operation and 0.41%
-during the BIST (run R12). Each VDD and VSS pad is joined to the core ring by a 20 um strap of
-its own, with TopVia2 arrays where it changes layer.
+Each VDD and VSS pad is joined to the core ring by a 20 um strap of its own, with TopVia2 arrays of
+50 to 90 cuts where it changes layer. The static drop on VDD and VSS, fed at the supply pads, is
+0.32% (3.8 mV) in operation and 0.41% (4.9 mV) during the BIST. The worst supply segment carries
+38.6% of the allowed current (a Metal1 rail) in operation and 36.5% during the BIST, and the worst
+pad strap 13.7 mA, 10.2% of the allowed current. The allowed current is 42% of the technology's DC
+limit (60% derating, of which 70% is used). The hand-off reports give the worst segment of each
+layer and via level with its place.
 
-The I/O figures come from 10 pF on each host output. A data output that toggles in every host cycle
-dissipates 2.9 mW (10 pF x 3.3 V squared x 26.5 MHz), and ``host_clk`` 5.8 mW. All inputs and
-outputs are 3.3 V CMOS levels.
+The pad power rises with the host data's toggle rate. A data output that toggles in every host
+cycle dissipates 2.9 mW (10 pF x 3.3 V squared x 26.5 MHz), and ``host_clk`` 5.8 mW. All inputs
+and outputs are 3.3 V CMOS levels.
 
 4 Clocks
 ========
@@ -102,7 +99,42 @@ data comes out of the hold margin.
 The lane and SPI clocks are asynchronous to ``core_clk``. ``host_stop`` is asynchronous and may be
 driven from any FPGA clock.
 
-5 Reset Sequence
+5 Pin Timing
+============
+
+The Liberty model of the hand-off gives the chip's ports in mode ``func``, one file per corner,
+with sign-off's extraction of the final database. It has no board driver on the inputs, so each
+arc starts at the pad. ``host_clk`` is an output arc from the falling edge of ``core_clk``, like
+the host data from its rising edge, so the host bus is timed at the FPGA from the two arcs. The
+main arcs at 10 pF are given in the following table (ns, from the clock pin's edge).
+
+===================================== ==================== =============== ============== ==============
+Arc                                   Clock edge           Slow            Typical        Fast
+===================================== ==================== =============== ============== ==============
+``host_clk`` out                      ``core_clk`` falling 7.98 to 8.51    4.69 to 5.22   3.06 to 3.49
+``host_data`` out                     ``core_clk`` rising  6.67 to 8.99    3.93 to 5.52   2.64 to 3.72
+other host outputs                    ``core_clk`` rising  6.64 to 7.31    3.91 to 4.52   2.62 to 3.11
+``spi_miso`` out                      ``spi_sclk`` rising  11.10 to 11.31  6.75 to 7.06   4.60 to 4.81
+``lane_data``, ``lane_k`` setup       ``lane_clk`` rising  2.07 at worst   1.22 at worst  0.74 at worst
+``lane_data``, ``lane_k`` hold        ``lane_clk`` rising  0.06 at worst   0.09 at worst  0.09 at worst
+``spi_mosi`` setup, hold              ``spi_sclk`` rising  2.18, -1.37     1.28, -0.78    0.77, -0.47
+``spi_cs_n`` setup, hold              ``spi_sclk`` rising  3.17, -1.75     1.86, -0.98    1.10, -0.55
+===================================== ==================== =============== ============== ==============
+
+The host outputs and ``host_clk`` leave the chip from the same ``core_clk`` but on opposite edges,
+so their relation at the FPGA follows from the two arcs and the board's matched routing (section 4).
+At the slow corner ``host_clk`` rises 12.70 to 13.23 ns after the rising ``core_clk`` edge that
+launches a word (half a period of 4.717 ns plus its arc), while the word settles 6.67 to 8.99 ns
+after that edge. The capture edge for each word is given in the Goji-SFRX Interface
+Specification. The lane
+inputs arrive 0.8 to 4.5 ns after ``lane_clk``, which leaves 3.4 ns of setup margin and 0.7 ns of
+hold margin at the slow corner. The model also carries setup and hold arcs of ``lane_data[7:0]``
+against ``core_clk`` and ``spi_sclk``. These pads are the scan inputs, and the scan data pins of the
+chains' first registers keep their checks in the library with ``scan_en`` held low, so these arcs
+do not apply in normal operation. ``host_stop``, ``rst_n`` and the test pins are asynchronous, and
+their arcs in the model are those of their first synchronizer stages.
+
+6 Reset Sequence
 ================
 
 The chip is brought out of reset in the following steps.
@@ -121,7 +153,7 @@ would be counted as errors and could draw NACK requests. Holding ``host_stop`` h
 configuration keeps back the 16 FCT_REQ words per enabled channel that the chip requests after every
 reset, so the far end gets no tokens before the channels are set up.
 
-6 SPI Bring-up
+7 SPI Bring-up
 ==============
 
 The SPI master uses mode 0. A write is 6 bytes (2 header bytes and 4 data bytes), and a read is 7
@@ -178,7 +210,7 @@ wanted SLOT_ENABLE and BIST_CHECK bits.
 Every counter (0x008 to 0x00F, and FRAMES_GOOD, FRAMES_BAD and FAR_CREDITS of each channel) is zero
 after reset and is cleared by a write of any value.
 
-7 BIST Use
+8 BIST Use
 ==========
 
 The memory BIST tests every channel SRAM with a march C- in about 97 us. It may only run with the
@@ -200,7 +232,16 @@ The credit counts are kept, so the tokens held by the far end stay valid. Items 
 sent while the lane was in reset were never acknowledged, and it replays them after its own time-out
 or after the NACK that the next gap draws.
 
-8 Keep-out for the Monitor
+The march was run on the final netlist by sign-off's gate simulation: the bench run ``bist``
+(seed 8) on the netlist that sign-off exports from the final database, with the kit's cells and the
+SRAM model and without delays, at the 9.434 ns core period, from three random starts and from all
+ones. Timing in mode ``bist`` is judged by sign-off's static timing at every corner. The run starts
+each march by an SPI write to CONTROL. With BIST_CHECK every one of the eight fail flags is set by
+one march, and the passing march keeps STATUS busy until 40 cycles before one march length
+(10 x 1,024 operations, 96.6 us) and then reports done with all eight flags clear, so the eight
+SRAMs are tested in parallel. The run's summary lines are kept with the release run's records.
+
+9 Keep-out for the Monitor
 ==========================
 
 A square of 300 x 300 um at the core's northeast corner is reserved for the process monitor and
@@ -214,26 +255,44 @@ and can supply the monitor. The TopMetal1 straps stop at its edge. The two monit
 edge beside it and are not connected in this design. The core ring on TopMetal1 and TopMetal2 runs
 between them and the keep-out, so their connection passes under the ring on Metal1 to Metal5.
 
-9 Hand-off Views
-================
+10 Hand-off Views
+=================
 
-The hand-off views are listed in the following table. They are built by make from a clean checkout
-with the installed tools.
+The hand-off views are listed in the following table. ``make handoff`` builds them into
+``build/handoff`` from the final database, and ``make signoff`` builds them before the sign-off
+command runs. The small text views are also committed in ``handoff/``, each with a first line that
+names its generator and run, and sign-off compares them with the ones just built. The GDS, the
+netlist and the SPEF files are not committed; their sizes and SHA-256 sums from the release run are
+kept with the run records.
 
-=================== ===================================================================
-View                Content
-=================== ===================================================================
-GDS                 the whole chip with seal ring and metal fill
-LEF                 abstract of the chip with its pads and blockages
-Liberty             timing model of the chip ports at the slow, typical and fast corners
-Netlist             gate-level Verilog of ``sfrx_chip`` with pads and SRAMs
-SPEF                parasitics of the routed chip at maximum, nominal and minimum RC
-SDC                 constraints for the modes ``func``, ``shift`` and ``bist``
-Pinout              pad order and coordinates
-Reports             supply electromigration, clock-trunk current and static IR drop
-=================== ===================================================================
+======================================== ==========================================================
+View                                     Content
+======================================== ==========================================================
+``sfrx_chip.gds``                        the whole chip with seal ring and fill, the layout that
+                                         sign-off judged
+``sfrx_chip.lef``                        abstract of the chip: outline, one pin on each bond pad
+                                         (TopMetal2), obstructions over the die on every layer
+``sfrx_chip.{slow,typ,fast}.lib``        timing model of the ports in mode ``func`` at the slow,
+                                         typical and fast corners (section 5)
+``sfrx_chip.v``                          gate-level netlist with pads and SRAMs as instances; fill,
+                                         tap, decap and antenna diode cells are left out, tie cells
+                                         stay
+``sfrx_chip.{max,nom,min}.spef``         sign-off's extraction at the slow, typical and fast
+                                         corners
+``sfrx_chip.{func,shift,bist}.sdc``      constraints of each mode, written flat on the final
+                                         netlist
+``sfrx_chip.pinout.{csv,rst}``           pinout (section 2)
+``sfrx_chip.em_{sustained,bist}.rpt``    supply current density of both windows, worst segment of
+                                         each layer and via level with its place, current and share
+``sfrx_chip.clock_trunk.rpt``            charging current of each clock trunk segment from the pad
+                                         to the first buffer level
+``sfrx_chip.ir.rpt``                     static IR drop of VDD and VSS in both windows
+======================================== ==========================================================
 
-10 Open Items
+The LEF's obstructions cover the whole die on every layer and so overlap the bond-pad pins on
+TopMetal2. The Liberty model names the chip's cell area, not the die area.
+
+11 Open Items
 =============
 
 The state at commit e8f5fd2 is given in the following table. Run R12 is ``make signoff``
