@@ -213,8 +213,8 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
        core ring, with a TopVia2 array at the pad rail and at the ring.
      - current-density report of the sustained and BIST windows, with the pad-to-ring straps and
        their via arrays
-     - passes: in run R12 the worst pad strap carries 13.4 mA in the BIST window, 10.0% of the
-       allowed current, and its TopVia2 array 6.4%
+     - passes: in run R15 the worst pad strap carries 13.7 mA in the BIST window, 10.2% of the
+       allowed current, and its TopVia2 array 6.5%
    * - R18
      - Section 3.2 said that the pads of each edge are spread evenly over its row. Read that way,
        the 14 north pads stand 169 um apart, and ``host_data[31]``, ``host_chan[0]`` and

@@ -550,9 +550,9 @@ next to a pad is sized for the same current. The minimum sizes for 32.4 mA at th
 =================================== ============ ============ =========================================
 Part of a pad connection            Limit (42%)  Minimum      Measured
 =================================== ============ ============ =========================================
-TopMetal2 strap or ring segment     6.72 mA/um   4.9 um wide  13.4 mA on 20 um, 10.0% (R12, BIST)
-TopMetal1 strap or ring segment     6.3 mA/um    5.2 um wide  11.6 mA on 20 um, 9.2% (R12, BIST)
-TopVia2 array                       4.2 mA/cut   8 cuts       0.27 mA/cut of 50, 6.4% (R12, BIST)
+TopMetal2 strap or ring segment     6.72 mA/um   4.9 um wide  13.7 mA on 20 um, 10.2% (R15, BIST)
+TopMetal1 strap or ring segment     6.3 mA/um    5.2 um wide  10.7 mA on 20 um, 8.5% (R15, BIST)
+TopVia2 array                       4.2 mA/cut   8 cuts       0.27 mA/cut of 50, 6.5% (R15, BIST)
 TopVia1 array, where used           0.588 mA/cut 56 cuts      not used by the pad straps
 =================================== ============ ============ =========================================
 
@@ -820,8 +820,10 @@ microsecond sent by the far end, and buffer occupancy must stop growing over its
 10 Status
 =========
 
-The chip has been built to GDS and judged by the sign-off command in every mode and corner (run
-record R12 Closing runs). It is not signed off: one endpoint misses setup by 0.019 ns at the slow
-corner, and one pad strap's via arrays break TopVia2 width and spacing, which the flow fixes since.
+The chip has been built to GDS and judged by the sign-off command in every mode and corner in the
+release run R15 (run record R14 and R15: Second ECO Round, Release). Every check passes but the
+routing top-layer count, which reads the signal bond pads on TopMetal2 and is a fault of the
+command, so the chip is not signed off. Setup has +0.310 ns of slack and hold +0.033 ns at the slow
+corner.
 The power and current figures of section 4.3 are measured at the typical corner in the sustained
 and BIST windows, and the SRAM figures rest on the macro's Liberty model.
