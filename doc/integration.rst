@@ -50,7 +50,7 @@ further out than the pad cells' centres, on TopMetal2.
 
 The supplies are listed in the following table. The currents come from sign-off's power runs of
 the final database at the typical corner (1.2 V, 25 C): the sustained workload's measurement window
-and the BIST's full march (run R14, hand-off step).
+and the BIST's full march (runs R14 and R15, hand-off step).
 
 =========== ========================= ===== ===================================================
 Supply      Voltage                   Pads  Current
@@ -65,7 +65,7 @@ IOVSS                                       host output (about 22 mA at 3.3 V), 
 Each VDD and VSS pad is joined to the core ring by a 20 um strap of its own, with TopVia2 arrays of
 50 to 90 cuts where it changes layer. The static drop on VDD and VSS, fed at the supply pads, is
 0.32% (3.8 mV) in operation and 0.41% (4.9 mV) during the BIST. The worst supply segment carries
-38.6% of the allowed current (a Metal1 rail) in operation and 36.5% during the BIST, and the worst
+38.5% of the allowed current (a Metal1 rail) in operation and 36.5% during the BIST, and the worst
 pad strap 13.7 mA, 10.2% of the allowed current. The allowed current is 42% of the technology's DC
 limit (60% derating, of which 70% is used). The hand-off reports give the worst segment of each
 layer and via level with its place.

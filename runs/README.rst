@@ -30,8 +30,10 @@ R10   af78605 whole sign-off    +0.252    0.000 +0.095   0        0       649,14
 R10b  f76c49f whole sign-off    +0.252    0.000 +0.095   0        0       649,147    34,469
 R11   41566c5 ECO (own)         +0.090    -      +0.041   0        0       -          -
 R12   e8f5fd2 whole sign-off    -0.019   -0.019 +0.033   0        0       649,191    34,562
-R13a  500b507 detailed place    +0.112    0.000 -        0        -       621,241    33,611
-R13b  500b507 detailed place    +0.306    0.000 -        0        -       468,917    25,050
+R13a  3a33bb1 detailed place    +0.112    0.000 -        0        -       621,241    33,611
+R13b  3a33bb1 detailed place    +0.306    0.000 -        0        -       468,917    25,050
+R14   fb4086f whole sign-off    +0.310    0.000 +0.033   0        0       649,207    34,563
+R15   1c5ba16 whole sign-off    +0.310    0.000 +0.033   0        0       649,207    34,563
 ===== ======= ================ ======= ======== ======= ======== ===== ========== =========
 
 R02 to R04 ran on the RTL of commit 6d7c3b8 with the placement, tree and routing scripts of
@@ -63,6 +65,14 @@ own extraction (setup slow, hold fast). R12 is the closing run (r05_closing.rst)
 4bcdc16 built to the routed database, the ECO and later stages built again at e8f5fd2, judged with
 ``signoff run --record``.
 
+R13a and R13b place ten and six channels with the flow of commit 3a33bb1 (built before that commit
+from the same files), with a global route of the placed database for the overflow figure
+(r13_channel_counts.rst). R14 rebuilt R12's build from the power grid with the flow of commit
+fb4086f, whose ECO runs in two rounds. R15 is the release run: a fresh clone with an empty build
+folder, built through the ECO at fb4086f and signed off at 1c5ba16, whose changes from fb4086f are
+the hand-off views, the IR feed points, the pending list and documents (r15_release.rst). Its final
+database equals R14's byte for byte, and so do all its sign-off figures.
+
 2 Records
 ==========
 
@@ -74,3 +84,10 @@ own extraction (setup slow, hold fast). R12 is the closing run (r05_closing.rst)
   checks in run R10b, taken unchanged from its log with grep.
 * r05_closing.rst: the closing runs R11 and R12, supply pads, keep-out, clock tree, extraction
   correlation and the BIST enable fix.
+* r13_channel_counts.rst: the ten- and six-channel outlines through placement, R13a and R13b.
+* r15_release.rst: the second ECO round, the preview run R14 and the release run R15.
+* r15/signoff_lines.txt, r15/own_checks.txt and r15/worst_paths.txt: the summary lines of sign-off
+  and of the own checks in run R15 and its worst paths, taken from its logs and reports;
+  r15/handoff_sums.txt: sizes and SHA-256 sums of the hand-off views; r15/bist_final_netlist.txt:
+  the summary lines of the BIST bench run on the final netlist; r15/release_lines.txt: the
+  summary lines of the sign-off command with ``--release`` on R15's build.

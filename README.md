@@ -6,126 +6,117 @@ two K flags per cycle of the 100 MHz recovered clock, checks frames with CRC-16 
 sequence numbers, holds data frames per virtual channel in eight 1024 x 32 two-port SRAMs, and drains
 them to a 32-bit host bus at 53 MHz with ACK, NACK and flow-control requests as sideband words. The
 core runs at 106 MHz. Registers and the memory BIST are reached over SPI. The chip is one flat level,
-`sfrx_chip`, with 88 pads.
+`sfrx_chip`, with 88 pads on a 3,006 um die.
 
-![Routed layout, run R12](runs/layout.png)
+![Routed layout, run R15](runs/layout.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the routed DEF of run R12, without fill
+The picture is drawn by `scripts/layout_picture.py` from the final DEF of run R15, without fill
 cells: standard cells coloured by unit (clock-tree and repair cells in grey), the SRAMs outlined,
-the top-metal straps faint and the keep-out hatched at the northeast. The logic sits between the
-two SRAM columns. `runs/density.png` (by `scripts/density_picture.py`) shows the standard-cell area
-per 20 um bin of the same run.
+the top-metal straps faint and the keep-out hatched at the northeast. `runs/density.png` (by
+`scripts/density_picture.py`) shows the standard-cell area per 20 um bin of the same run.
 
-The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the review
-findings in `doc/design_review.rst` and notes for chip integration in `doc/integration.rst`.
+## Targets and results
 
-## Status
+Release 1.0 is commit `1c5ba16`; the commits after it change only documents and run records. Its
+figures come from run **R15**: a fresh clone with an empty build folder, built through the ECO at
+commit `fb4086f` and brought forward to `1c5ba16` (hand-off views, IR feed points, pending list and
+documents only), then `make signoff SIGNOFF_FLAGS=--record`, which also builds the hand-off views
+(release notes in `doc/release.rst`, run record in `runs/r15_release.rst`). The verdict of that
+run is
 
-**RTL freeze** was declared at commit `6a32f3e`. The RTL has changed once since, with a failing test as
-its reason: the BIST controller now raises `BIST_EN` one cycle earlier (commit `6dae9ba`), because
-the SRAM enable check of design review R4 found the march's first write in the cycle after the
-change. That netlist holds 426,515 um2 of standard cells without synthesis buffers and the eight
-SRAMs 2,113,338 um2. A square core at 52% starting utilization is 2,210.1 um on a side, and with the
-400 um margin per side the die is 3,010.1 um on a side. The floorplan keeps the 2,205 um core and
-3,006 um die of the specification (section 3.1), 9,036,036 um2 against the freeze's goal of at most
-9,060,100 um2, at a starting utilization of 52.3%.
+    SIGNOFF OPEN sfrx_chip (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
 
-The closing run **R12** is `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
-`4bcdc16` with an empty build folder, built to the routed database. Its ECO stage and every later
-stage were built again in a second clone of commit `e8f5fd2` from that routed database, after the
-first sign-off of the layout found two clock pins over the fanout limit and one ECO net without a
-wire; make's content stamps rebuilt only the stages whose inputs had changed. Sign-off judged it
-with the pending list of commit `d71cc40`, which did not yet hold the setup rows. Its verdict is
+and `signoff run signoff/sfrx_chip.toml --release` on the same build gives
 
-    SIGNOFF FAIL sfrx_chip (not signed off): 27 passed; failed: slack; open: routing, drc; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF FAIL sfrx_chip (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
 
-The chip is **not signed off**. Every check passes but three. The slow corner's setup misses by
-0.019 ns on one endpoint in modes func and bist. The DRC finds 15 TopVia2 cuts (TV2.a, TV2.b) where one
-pad strap's via array overlaps a stripe's; `flow/pdn.tcl` is fixed since (commit `d71cc40`) but
-R12's layout predates the fix. The routing top layer is a fault of the command (`tool:`). Figures
-below are R12's unless a row names another run.
+The chip is **not signed off**. Every check passes but one: sign-off counts the 68 signal bond pads
+on TopMetal2 as nets above Metal5, a fault of the command (`tool:` in `signoff/pending`), for which
+the own check `signal-layers` stands in and passes. The release bars allow no open item, so that
+item fails there. The current-density figures are shares of the
+allowed current, which is 70% of the 60%-derated LEF DC limit, with the share of the LEF limit
+itself beside them. Every figure in the following table is R15's unless the row names a bench run.
 
-The targets are listed in the following table. The current-density figures are shares of the
-allowed current, which is 70% of the 60%-derated LEF DC limit, with the share of the LEF DC limit
-itself beside them.
-
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Core clock, setup, slow corner | 9.434 ns, slack >= 0 | -0.019 ns on 1 of 11,390 endpoints (func and bist); shift +17.53 ns | R12 | missed, see pending |
-| Hold, every mode and corner | >= 0 | +0.033 ns (slow, host_chan[0] output); +0.084 ns (fast) | R12 | met |
-| Slew, capacitance, fanout | Liberty and SDC | none over | R12 | met |
-| Clock insertion delay, core_clk | <= 3.5 ns (plan's margin 3.0) | 2.563 to 3.039 ns over all 4,683 sinks with the SRAM clock pins (slow, own check); sign-off latency 2.118 ns | R12 | met, above the plan's margin |
-| Clock skew, core_clk | <= 0.6 ns (plan's margin 0.45) | 0.476 ns (slow, own check; 0.557 in R10); sign-off skew 0.238 ns | R12 | met, above the plan's margin |
-| Flow's extraction against sign-off's | within 0.1 ns | setup -0.089 against -0.019 ns, hold +0.004 against +0.033 ns (slow) | R12 | met |
-| Global-route overflow, router markers, opens | 0 | 0, 0, none | R12 | met |
-| DRC (kit decks, density included) | clean | 30 markers: TV2.a and TV2.b, 15 TopVia2 cuts at u_pad_vss_4 | R12 | missed, fixed in pdn.tcl since, see pending |
-| LVS | clean | clean | R12 | met |
-| Antennas | clean | clean | R12 | met |
-| Signal routing layers | Metal1 to Metal5 | highest routed layer Metal5 (own check `signal-layers`); sign-off counts the 68 bond pads on TopMetal2 | R12 | met by the own check; sign-off item `tool:` |
-| Keep-out, nothing below TopMetal2 | empty | 0 shapes (own check `keepout-gds` on the final GDS) | R12 | met |
-| Link throughput of the sustained run | >= 49.5 Mwords/s | 50.0 | bench `workload` | met |
-| Retry latency | <= 20 core cycles | 13.6 | bench `retry` | met |
-| Memory BIST on the final netlist | passes | passes (sign-off gate simulation) | R12 | met |
-| SRAM enables around BIST_EN | quiet one cycle before and after | passes in `bist` and `hazards` | R12 | met |
-| Scan shift through 8 chains | every chain | 8 chains shift on the final netlist (775, 380 and 117 registers) | R12 | met |
-| Four-state reset, control outputs | known after reset | all 6 known, on RTL and on the final netlist | R12 | met |
-| Static IR drop, sustained window | <= 1.6% | 0.32% (3.8 mV), fed at the 10 supply pads (114.7 mW, 73.3 mW of it in the pads) | R12 | met |
-| Static IR drop, BIST window | <= 1.6% | 0.41% (4.9 mV), fed at the pads (86.6 mW, 23.1 mW in the pads) | R12 | met |
-| Grid current density | < 100% of the allowed current | Metal1 rail 38.6% (16.2% of the LEF limit) sustained, 36.5% in the BIST window | R12 | met |
-| Pad straps and their vias | < 100% of the allowed current | TopMetal2 10.0%, TopMetal1 9.2%, TopVia2 6.4% in the BIST window (13.4 mA on one strap) | R12 | met |
-| Clock trunk charging current | < 100% of the allowed current | 24.8% (10.4% of the LEF limit) at worst, lane_clk on Metal3 | R12 | met |
-| Starting utilization | 52% | 52.3% (core 2,205 um, die 3,006 um) | R12 | met |
-| Die area | <= 9,060,100 um2 | 9,036,036 um2 | R12 | met |
-| Pads | 88 | 88 (86 bond pads; the 2 unconnected monitor pads have none) | R12 | met |
-| Instances | about 31,000 | 27,185 at synthesis, 34,562 placed | R12 | met |
-| Mutants | 26/30 and 14/20 | 27/30 and 19/20 | R12 | met |
-| Coverage | 90% lines and branches | 100% and 99.3% | R12 | met |
-
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| Core clock, setup, slow corner | 9.434 ns, slack >= 0 | +0.310 ns (func and bist); shift +17.525 ns | met |
+| Hold, every mode and corner | >= 0 | +0.033 ns (slow, `host_chan[0]` output); +0.084 ns (fast) | met |
+| Slew, capacitance, fanout | Liberty and SDC | none over | met |
+| Clock insertion delay, core_clk | <= 3.5 ns (plan's margin 3.0) | 2.563 to 3.039 ns over all 4,683 sinks with the SRAM clock pins (slow, own check); sign-off latency 2.118 ns | met, above the plan's margin |
+| Clock skew, core_clk | <= 0.6 ns (plan's margin 0.45) | 0.476 ns (slow, own check); sign-off skew 0.238 ns | met, above the plan's margin |
+| Flow's extraction against sign-off's | within 0.1 ns | setup +0.238 against +0.310 ns, hold +0.004 against +0.033 ns (slow) | met |
+| Global-route overflow, router markers, opens | 0 | 0, 0, none | met |
+| DRC (kit decks, density included) | clean | clean | met |
+| LVS | clean | clean | met |
+| Antennas | clean | clean | met |
+| Signal routing layers | Metal1 to Metal5 | highest routed layer Metal5 (own check `signal-layers`); sign-off counts the 68 bond pads on TopMetal2 | met by the own check; sign-off item `tool:` |
+| Keep-out, nothing below TopMetal2 | empty | 0 shapes (own check `keepout-gds`) | met |
+| Link throughput of the sustained run | >= 49.5 Mwords/s | 50.0 | met (bench `workload`) |
+| Retry latency | <= 20 core cycles | 13.6 | met (bench `retry`) |
+| Memory BIST on the final netlist | passes | passes (sign-off's gate simulation of bench run `bist`) | met |
+| SRAM enables around BIST_EN | quiet one cycle before and after | passes in `bist` and `hazards` | met |
+| Scan shift through 8 chains | every chain | 8 chains shift on the final netlist | met |
+| Four-state reset, control outputs | known after reset | all 6 known, on RTL and on the final netlist | met |
+| Static IR drop, sustained window | <= 1.6% | 0.32% (3.8 mV), fed at the 10 supply pads (114.7 mW, 73.3 mW of it in the pads) | met |
+| Static IR drop, BIST window | <= 1.6% | 0.41% (4.9 mV), fed at the pads (86.6 mW, 23.1 mW in the pads) | met |
+| Grid current density | < 100% of the allowed current | Metal1 rail 38.5% (16.2% of the LEF limit) sustained, 36.5% in the BIST window | met |
+| Pad straps and their vias | < 100% of the allowed current | TopMetal2 10.2%, TopMetal1 8.5%, TopVia2 6.5% in the BIST window (13.7 mA on one strap) | met |
+| Clock trunk charging current | < 100% of the allowed current | 24.8% (10.4% of the LEF limit) at worst, lane_clk on Metal3 | met |
+| Starting utilization | 52% | 52.3% (core 2,205 um, die 3,006 um) | met |
+| Die area | <= 9,060,100 um2 | 9,036,036 um2 | met |
+| Pads | 88 | 88 (86 bond pads; the 2 unconnected monitor pads have none) | met |
+| Instances | about 31,000 | 27,185 at synthesis, 34,563 placed | met |
+| Mutants | 26/30 and 14/20 | 27/30 and 19/20 | met |
+| Coverage | 90% lines and branches | 100% and 99.3% | met |
+| Hand-off views rebuilt equal to the committed ones | equal | 13 of 13 | met |
 
 ## Closed and open
 
-Closed (run R12 unless named):
+Closed in this release:
 
-* Supply pads. Each VDD and VSS pad has its own 20 um strap to the core ring with TopVia2 arrays
-  (50 to 90 cuts), and sign-off's IR run is fed at the pads from points that
-  `scripts/power_sources.tcl` writes from the database into `signoff/sfrx_chip.sources.toml`. The
-  current-density check judges the straps and their vias in both windows.
-* Keep-out. Every fill step leaves it empty below TopMetal2 and cells keep a 1 um halo.
-  `scripts/check_keepout_gds.py` passes on the final GDS.
-* Signal layers. `scripts/check_signal_layers.tcl` stands in for sign-off's top-layer count and
-  passes. No signal or clock wire, via or pin is above Metal5 but the ports' bond pads and the pad
-  cells' pins.
-* Extraction correlation. The flow's extraction now scales capacitance per corner as sign-off
-  does. After the ECO it reads setup -0.089 ns (sign-off -0.019 ns) and hold +0.004 ns
-  (sign-off +0.033 ns) at the slow corner. In R10 it read +0.639 ns against sign-off's +0.252 ns.
-* Clock fanout. The ECO holds every clock net to the library's fanout of 8.
-* Review rows. R4, M1, M2 and M5 to M8 have their tests (bench run `hazards`, the bound SRAM enable
-  check), and R17 to R19 enter the review of the changed plan.
-* Layout and density pictures without fill, in `runs/`.
+* Setup. The ECO now runs in two rounds. The second repairs on sign-off's extraction of the first
+  round's database and leaves the clock tree alone, so the clock changes of the first round no
+  longer cost the path that run R12 missed by 0.019 ns. R15 meets setup with +0.310 ns.
+* Pad strap TopVia2 spacing. The grid keeps each pad's strap clear of its own net's stripes and
+  stops on overlapping via arrays. R15's DRC is clean.
+* Hand-off views. `make handoff` builds the GDS, LEF, Liberty at three corners, netlist, SPEF at
+  three RC corners, the SDC of each mode, the pinout and the supply and clock-trunk current and IR
+  reports from the final database. The small text views are committed in `handoff/`, and sign-off
+  compares them with each new build.
+* Memory BIST on the final netlist. Sign-off's gate simulation runs bench run `bist` on the netlist
+  of the final database without delays, from three random starts and from all ones. The run
+  starts the march over SPI, sets all eight fail flags in one march with BIST_CHECK, and ends the
+  passing march after one march length with all eight flags clear (summary lines in
+  `runs/r15/bist_final_netlist.txt`).
+* Other channel counts. The flow takes `CHANNELS` (8 unless set). Ten channels (five SRAMs west,
+  four east, the tenth at the south edge of the logic region, die 3,254 um) and six channels (die
+  2,828 um) were placed and globally routed with no overflow in run R13 (`runs/r13_channel_counts.rst`).
+  These runs are not signed off; the released design has eight channels.
 
 Open:
 
-* Setup at the slow corner: -0.019 ns on one endpoint, listed in `signoff/pending`. The ECO repairs
-  on the extraction of the routed database, and the clock changes and rerouting that follow take
-  that path 0.28 ns; a repair pass on the final extraction is still to be added.
-* TV2.a and TV2.b at `u_pad_vss_4`, listed in `signoff/pending`. Fixed in `flow/pdn.tcl`, which now
-  also stops on overlapping via arrays, but the layout has not been rebuilt since.
-* Clock-tree margin. The own check reads 0.476 ns of `core_clk` skew and insertion up to 3.039
-  ns at the slow corner, within the limits of 0.6 and 3.5 ns but above the plan's margin of 0.45 and
-  3.0 ns. One gated branch (channel 5, queue entry 7) is clocked last: its leaf buffer was left far
-  from its gate when the leaf was split. The same flow on run R11's routed database reached 0.403
-  and 2.968 ns.
-* Routing top layer: sign-off counts each port's bond pad on TopMetal2 as a net above Metal5. The
-  row in `signoff/pending` starts with `tool:`, and the own signal-layer check stands in.
-* R9 and R19: the ten-channel floorplan is derived on paper (specification, section 3.5) and not
-  run.
+* Routing top layer: sign-off counts each signal port's bond pad on TopMetal2 as a net above Metal5
+  (tried again with signoff 1.6d in runs R14 and R15). The row in `signoff/pending` starts with
+  `tool:`, and the own check `signal-layers` stands in.
+* Clock-tree margin. The own check reads 0.476 ns of `core_clk` skew and insertion up to 3.039 ns
+  at the slow corner, within the limits of 0.6 and 3.5 ns but above the plan's margin of 0.45 and
+  3.0 ns. One gated branch (channel 5, queue entry 7) is clocked last, because its leaf buffer was
+  left far from its gate when the leaf was split.
+* The six-channel outline starts at 47.5% utilization, below the plan's 52%, because the east pad
+  row sets its die; not signed off, like the ten-channel one.
 
 Noticed and left alone: the logic packs into a block of about 830 x 1,100 um between the SRAM
-columns (placement density 0.60), leaving the core around it nearly empty; the ECO still routes the
-trunk nets afresh, which moved the extremes of the clock arrivals by less than 0.02 ns in R10; the
-SRAM enable check is built with the pad and SRAM models that sign-off's bench run writes, because
-the sign-off bench refuses a bench that reaches inside the design; bench mutants that change only
-scan or test-mode behaviour cannot be caught with those inputs held at 0 (listed in `tb/README.rst`).
+columns (placement density 0.60), leaving the core around it nearly empty; the ECO routes the trunk
+nets afresh in each round; the SRAM enable check is built with the pad and SRAM models that
+sign-off's bench run writes, because the sign-off bench refuses a bench that reaches inside the
+design; bench mutants that change only scan or test-mode behaviour cannot be caught with those
+inputs held at 0 (listed in `tb/README.rst`); the Liberty model carries setup and hold arcs of the
+scan inputs `lane_data[7:0]` against `core_clk` and `spi_sclk`, which do not apply in normal
+operation.
+
+The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the review
+findings in `doc/design_review.rst`, notes for chip integration in `doc/integration.rst` and the
+release notes in `doc/release.rst`.
 
 ## Tools
 
@@ -147,8 +138,10 @@ floorplan and scan check, and the SRAM enable check of design review R4. Other t
 | Target | Result |
 |---|---|
 | `make synth` .. `make place` | flow stages, checkpoints in `build/chip/` |
-| `make cts`, `make groute`, `make route`, `make eco`, `make gds` | clock tree, global and detailed routing, ECO repair, GDS with seal ring and fill |
-| `make signoff` | every stage from a clean checkout, the IR feed points (`power-sources`), `signoff run`, the own checks and the SRAM enable check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make cts`, `make groute`, `make route`, `make eco`, `make gds` | clock tree, global and detailed routing, two ECO rounds, GDS with seal ring and fill |
+| `make gplace CHANNELS=10` (or 6) | another channel count, for floorplan studies; only 8 is signed off |
+| `make handoff` | the hand-off views in `build/handoff/` from the final database; `make handoff-commit` copies the small text views into `handoff/` |
+| `make signoff` | every stage from a clean checkout, the IR feed points (`power-sources`), the hand-off views, `signoff run`, the own checks and the SRAM enable check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | current density (grid and pad straps), clock trunks, clock tree, scan shift, four-state reset, signal layers, keep-out in the GDS, floorplan |
 | `make own-selftests` | each own check on a planted fault, which it must report |
 | `make sram-enable-check` | the bound SRAM enable assertions in the bench runs `bist` and `hazards` |
