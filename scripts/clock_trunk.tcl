@@ -95,6 +95,55 @@ foreach net $host_nets {
   lappend trunks [list host_clk $net]
 }
 
+# With TRUNK_FOLLOW=1 an input clock's trunk goes on through each buffer or
+# inverter that is the only load of a trunk net, antenna diodes aside, up to
+# the first net that fans out. For core_clk these are the nets of the tree
+# stage's root, trunk and tap buffers. Without it, as for the hand-off
+# report, a trunk is the pad's net alone.
+set follow [expr {[info exists ::env(TRUNK_FOLLOW)] && $::env(TRUNK_FOLLOW)}]
+proc only_buffer_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {![regexp {^sg13g2_(buf|clkbuf|inv|clkinv)} [[$inst getMaster] getName]]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  fail "[$inst getName] on a clock trunk has no output"
+}
+if {$follow} {
+  set followed {}
+  foreach trunk $trunks {
+    lappend followed $trunk
+    lassign $trunk clock net
+    if {$clock eq "host_clk"} {
+      continue
+    }
+    for {set level 0} {$level < 16} {incr level} {
+      set net [only_buffer_load $net]
+      if {$net eq "" || $net eq "NULL"} {
+        break
+      }
+      lappend followed [list $clock $net]
+    }
+    if {$level == 16} {
+      fail "the $clock trunk runs through 16 single buffers without fanning out"
+    }
+  }
+  set trunks $followed
+}
+
 set routed 0
 foreach trunk $trunks {
   lassign $trunk clock net
@@ -415,6 +464,7 @@ puts $report ""
 puts $report [format "%-9s %-40s %-9s %7s %9s %9s %9s %6s  %s" clock net layer size "load pF" "mA" "limit mA" use where]
 
 set worst [dict create]
+set worst_net [dict create]
 foreach trunk $trunks {
   lassign $trunk clock net
   if {$routed} {
@@ -439,6 +489,9 @@ foreach trunk $trunks {
     set share [expr {$current / $limit}]
     puts $report [format "%-9s %-40s %-9s %7s %9.4f %9.4f %9.4f %5.1f%%  %s" $clock [$net getName] $layer $size \
       $charge $current $limit [expr {100 * $share}] $where]
+    if {![dict exists $worst_net [$net getName]] || $share > [lindex [dict get $worst_net [$net getName]] 0]} {
+      dict set worst_net [$net getName] [list $share $current $limit $layer $size $clock $charge [llength $segments]]
+    }
     if {![dict exists $worst $clock] || $share > [lindex [dict get $worst $clock] 0]} {
       dict set worst $clock [list $share $current $limit $layer $size [$net getName] $charge [llength $segments]]
     }
@@ -458,6 +511,14 @@ foreach clock {core_clk lane_clk spi_sclk host_clk} {
   puts [format "clock_trunk %-8s %5.1f MHz: worst %.4f mA against %.4f mA (%.1f%%) on %s %s of %s (%d segments), %.3f pF beyond (%s)" \
     $clock [expr {[dict get $frequency $clock] * 1e-6}] $current $limit [expr {100 * $share}] $layer $size $net $count \
     $charge $source]
+}
+if {$follow} {
+  foreach trunk $trunks {
+    set name [[lindex $trunk 1] getName]
+    lassign [dict get $worst_net $name] share current limit layer size clock charge count
+    puts [format "clock_trunk net %-8s %-32s worst %.4f mA against %.4f mA (%.1f%%) on %s %s, %.3f pF beyond" \
+      $clock $name $current $limit [expr {100 * $share}] $layer $size $charge]
+  }
 }
 foreach miss $misses {
   puts "MISS $miss"

@@ -29,9 +29,9 @@ XPROP_NETLIST ?= $(if $(wildcard $(OWN_FINAL_NETLIST)),$(OWN_FINAL_NETLIST),$(BU
 TREE_CORNERS := slow typ fast
 TREE_MODES   := func shift bist
 
-OWN_CHECKS    := em-grid em-grid-bist clock-trunk clock-tree clock-tree-signoff scan-shift xprop-reset xprop-reset-netlist \
+OWN_CHECKS    := em-grid em-grid-bist clock-trunk clock-trunk-tree clock-tree clock-tree-signoff scan-shift xprop-reset xprop-reset-netlist \
                  floorplan-routed signal-layers keepout-gds
-OWN_SELFTESTS := em-grid-selftest clock-trunk-selftest clock-tree-selftest scan-shift-selftest xprop-reset-selftest \
+OWN_SELFTESTS := em-grid-selftest clock-trunk-selftest clock-trunk-tree-selftest clock-tree-selftest scan-shift-selftest xprop-reset-selftest \
                  signal-layers-selftest keepout-gds-selftest
 
 # Each check's log is kept, its summary lines are shown and its own exit
@@ -60,6 +60,13 @@ em-grid-bist: bist-power
 clock-trunk:
 	@$(call own_run,FLOW_DIR=$(OWN_FLOW_DIR) ALLOW_ESTIMATE=$(OWN_ALLOW_ESTIMATE) TRUNK_DB=$(OWN_DB) TRUNK_SDC=constraints/sfrx_chip.func.sdc \
 	  TRUNK_REPORT=$(OWN_BUILD)/clock_trunk.rpt $(OWN_OPENROAD) scripts/clock_trunk.tcl,clock_trunk,clock_trunk|CLOCK TRUNK)
+
+# The same check on each input clock's trunk followed through its single
+# buffers to the first net that fans out: for core_clk the tree stage's
+# root, trunk and tap nets
+clock-trunk-tree:
+	@$(call own_run,FLOW_DIR=$(OWN_FLOW_DIR) ALLOW_ESTIMATE=$(OWN_ALLOW_ESTIMATE) TRUNK_FOLLOW=1 TRUNK_DB=$(OWN_DB) \
+	  TRUNK_SDC=constraints/sfrx_chip.func.sdc TRUNK_REPORT=$(OWN_BUILD)/clock_trunk_tree.rpt $(OWN_OPENROAD) scripts/clock_trunk.tcl,clock_trunk_tree,clock_trunk|CLOCK TRUNK)
 
 # One session for each corner and mode. The first mode of a corner extracts
 # its SPEF and the others read it.
@@ -176,6 +183,23 @@ clock-trunk-selftest: $(BUILD)/6_place.odb
 	  echo "clock_trunk passed registers hung on the core_clk pad"; exit 1; fi
 	@grep -m 3 "^MISS core_clk" $(OWN_CASES)/clock_trunk.log
 	@echo "clock_trunk fails on the unbuffered core_clk trunk, as it must"
+
+# The core_clk pad's net passes once a buffer stands between it and the
+# registers (lane_clk's registers still hang on its pad in this placed
+# database); the followed check must find the registers behind that buffer
+clock-trunk-tree-selftest: clock-trunk-selftest
+	FLOW_DIR=$(OWN_FLOW_DIR) SOURCE_DB=$(OWN_CASES)/trunk_unbuffered.odb BAD_DB=$(OWN_CASES)/trunk_one_buffer.odb \
+	  $(OWN_OPENROAD) tests/cases/trunk_one_buffer.tcl > $(OWN_CASES)/trunk_one_buffer.log 2>&1
+	-FLOW_DIR=$(OWN_FLOW_DIR) ALLOW_ESTIMATE=1 TRUNK_DB=$(OWN_CASES)/trunk_one_buffer.odb TRUNK_SDC=constraints/sfrx_chip.func.sdc \
+	  TRUNK_REPORT=$(OWN_CASES)/clock_trunk_pad.rpt $(OWN_OPENROAD) scripts/clock_trunk.tcl > $(OWN_CASES)/clock_trunk_pad.log 2>&1
+	@grep -q "^clock_trunk core_clk" $(OWN_CASES)/clock_trunk_pad.log
+	@if grep "^MISS core_clk" $(OWN_CASES)/clock_trunk_pad.log; then \
+	  echo "clock_trunk without following already misses on core_clk"; exit 1; fi
+	@if FLOW_DIR=$(OWN_FLOW_DIR) ALLOW_ESTIMATE=1 TRUNK_FOLLOW=1 TRUNK_DB=$(OWN_CASES)/trunk_one_buffer.odb TRUNK_SDC=constraints/sfrx_chip.func.sdc \
+	  TRUNK_REPORT=$(OWN_CASES)/clock_trunk_tree.rpt $(OWN_OPENROAD) scripts/clock_trunk.tcl > $(OWN_CASES)/clock_trunk_tree.log 2>&1; then \
+	  echo "clock_trunk with TRUNK_FOLLOW passed registers behind one buffer"; exit 1; fi
+	@grep -m 3 "^MISS core_clk" $(OWN_CASES)/clock_trunk_tree.log
+	@echo "clock_trunk with TRUNK_FOLLOW fails on the registers behind one buffer, as it must"
 
 clock-tree-selftest: $(BUILD)/6_place.odb
 	@mkdir -p $(OWN_CASES)
