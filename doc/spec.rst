@@ -689,12 +689,23 @@ falling edge brings the divider nearest to the median.
 5.4 Measurement
 ---------------
 
-Insertion delay and skew are measured over every sink with the arrivals of a static timing run. Two
-extractions are used, and they disagree. Sign-off's own extraction, which its timing uses, gives the
-clock nets of 200 um and longer 0.136 fF per um at the slow corner. The kit's magic rules, which the
-project's clock-tree check uses by default, give two to three times that capacitance, so that the
-same tree reads up to 0.5 ns later there, and the registers behind the clock gates most of all.
-Both figures are reported against the targets, and a miss on either is listed as open.
+Insertion delay and skew are measured over every sink with the arrivals of a static timing run, and
+the targets of section 5.1 are judged on sign-off's own extraction, which all of the chip's timing
+uses (``make clock-tree-signoff``). The project's clock-tree check also extracts with the kit's
+magic-derived OpenRCX rules (``make clock-tree``) and reports those figures beside the targets as a
+pessimistic bound, held to the limits only.
+
+The two extractions give the clock nets of 200 um and longer 0.136 and two to three times that
+capacitance per um at the slow corner. The difference lies in the same-layer coupling. On Metal2 to
+Metal5 the magic-derived rules couple a minimum-width wire to its neighbour with 1.96 to 2.07 times
+the sidewall capacitance of the kit's magic extraction deck from which they are derived, at every
+spacing from 0.21 to 2.1 um; on Metal3 at 0.21 um they give 0.448 fF per um where the deck gives
+37.679 aF / (0.21 - 0.045) um, or 0.228 fF per um (``scripts/compare_rcx_rules.py``). Each
+neighbour is thus counted about twice. An isolated wire has about the same capacitance in both.
+Sign-off's rules give 0.118 fF per um at 0.21 um and none beyond it, where the capacitance goes to
+ground instead, so crosstalk between wires further apart is not modelled. Both rule sets have
+tables for the minimum width only, so the 0.4 um trunk wires (section 4.5) are charged the
+resistance of a 0.2 um wire, and both read the trunks' wire delay high.
 
 6 Test
 ======
