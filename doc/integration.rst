@@ -50,12 +50,12 @@ further out than the pad cells' centres, on TopMetal2.
 
 The supplies are listed in the following table. The currents come from sign-off's power runs of
 the final database at the typical corner (1.2 V, 25 C): the sustained workload's measurement window
-and the BIST's full march (runs R14 and R15, hand-off step).
+and the BIST's full march (run R20, release 1.1, hand-off step).
 
 =========== ========================= ===== ===================================================
 Supply      Voltage                   Pads  Current
 =========== ========================= ===== ===================================================
-VDD, VSS    1.20 V (1.08 to 1.32 V)   5 + 5 34.5 mA (41.4 mW) in operation, 52.9 mA (63.5 mW)
+VDD, VSS    1.20 V (1.08 to 1.32 V)   5 + 5 33.0 mA (39.6 mW) in operation, 51.5 mA (61.8 mW)
                                             during the BIST
 IOVDD,      3.3 V (3.0 to 3.6 V)      4 + 4 73.3 mW in the pads in operation with 10 pF on each
 IOVSS                                       host output (about 22 mA at 3.3 V), 23.1 mW during
@@ -64,9 +64,9 @@ IOVSS                                       host output (about 22 mA at 3.3 V), 
 
 Each VDD and VSS pad is joined to the core ring by a 20 um strap of its own, with TopVia2 arrays of
 50 to 90 cuts where it changes layer. The static drop on VDD and VSS, fed at the supply pads, is
-0.32% (3.8 mV) in operation and 0.41% (4.9 mV) during the BIST. The worst supply segment carries
-38.5% of the allowed current (a Metal1 rail) in operation and 36.5% during the BIST, and the worst
-pad strap 13.7 mA, 10.2% of the allowed current. The allowed current is 42% of the technology's DC
+0.31% (3.7 mV) in operation and 0.40% (4.8 mV) during the BIST. The worst supply segment carries
+34.4% of the allowed current (a Metal1 rail) in operation and 33.6% during the BIST, and the worst
+pad strap 13.3 mA, 9.9% of the allowed current. The allowed current is 42% of the technology's DC
 limit (60% derating, of which 70% is used). The hand-off reports give the worst segment of each
 layer and via level with its place.
 
@@ -106,28 +106,29 @@ The Liberty model of the hand-off gives the chip's ports in mode ``func``, one f
 with sign-off's extraction of the final database. It has no board driver on the inputs, so each
 arc starts at the pad. ``host_clk`` is an output arc from the falling edge of ``core_clk``, like
 the host data from its rising edge, so the host bus is timed at the FPGA from the two arcs. The
-main arcs at 10 pF are given in the following table (ns, from the clock pin's edge).
+main arcs at 10 pF are given in the following table (ns, from the clock pin's edge), from the
+models of run R20.
 
 ===================================== ==================== =============== ============== ==============
 Arc                                   Clock edge           Slow            Typical        Fast
 ===================================== ==================== =============== ============== ==============
-``host_clk`` out                      ``core_clk`` falling 7.98 to 8.51    4.69 to 5.22   3.06 to 3.49
-``host_data`` out                     ``core_clk`` rising  6.67 to 8.99    3.93 to 5.52   2.64 to 3.72
-other host outputs                    ``core_clk`` rising  6.64 to 7.31    3.91 to 4.52   2.62 to 3.11
-``spi_miso`` out                      ``spi_sclk`` rising  11.10 to 11.31  6.75 to 7.06   4.60 to 4.81
-``lane_data``, ``lane_k`` setup       ``lane_clk`` rising  2.07 at worst   1.22 at worst  0.74 at worst
-``lane_data``, ``lane_k`` hold        ``lane_clk`` rising  0.06 at worst   0.09 at worst  0.09 at worst
-``spi_mosi`` setup, hold              ``spi_sclk`` rising  2.18, -1.37     1.28, -0.78    0.77, -0.47
-``spi_cs_n`` setup, hold              ``spi_sclk`` rising  3.17, -1.75     1.86, -0.98    1.10, -0.55
+``host_clk`` out                      ``core_clk`` falling 7.52 to 8.04    4.42 to 4.93   2.89 to 3.31
+``host_data`` out                     ``core_clk`` rising  6.49 to 8.79    3.84 to 5.39   2.58 to 3.63
+other host outputs                    ``core_clk`` rising  6.73 to 7.19    3.95 to 4.43   2.63 to 3.04
+``spi_miso`` out                      ``spi_sclk`` rising  11.08 to 11.29  6.74 to 7.05   4.60 to 4.81
+``lane_data``, ``lane_k`` setup       ``lane_clk`` rising  2.20 at worst   1.29 at worst  0.78 at worst
+``lane_data``, ``lane_k`` hold        ``lane_clk`` rising  0.16 at worst   0.14 at worst  0.13 at worst
+``spi_mosi`` setup, hold              ``spi_sclk`` rising  1.50, -0.71     0.87, -0.38    0.50, -0.20
+``spi_cs_n`` setup, hold              ``spi_sclk`` rising  3.30, -1.89     1.93, -1.06    1.14, -0.59
 ===================================== ==================== =============== ============== ==============
 
 The host outputs and ``host_clk`` leave the chip from the same ``core_clk`` but on opposite edges,
 so their relation at the FPGA follows from the two arcs and the board's matched routing (section 4).
-At the slow corner ``host_clk`` rises 12.70 to 13.23 ns after the rising ``core_clk`` edge that
-launches a word (half a period of 4.717 ns plus its arc), while the word settles 6.67 to 8.99 ns
+At the slow corner ``host_clk`` rises 12.24 to 12.76 ns after the rising ``core_clk`` edge that
+launches a word (half a period of 4.717 ns plus its arc), while the word settles 6.49 to 8.79 ns
 after that edge. The capture edge for each word is given in the Goji-SFRX Interface
-Specification. The lane inputs arrive 0.8 to 4.5 ns after ``lane_clk``, which leaves 3.4 ns of
-setup margin and 0.7 ns of hold margin at the slow corner. ``host_stop``, ``rst_n`` and the test
+Specification. The lane inputs arrive 0.8 to 4.5 ns after ``lane_clk``, which leaves 3.3 ns of
+setup margin and 0.6 ns of hold margin at the slow corner. ``host_stop``, ``rst_n`` and the test
 pins are asynchronous, and their arcs in the model are those of their first synchronizer stages.
 
 The pads ``lane_data[7:0]`` are also the scan inputs, and each drives the scan data pin (SCD) of
@@ -138,7 +139,7 @@ every scan register disabled, because SCD is never captured in mode ``func``. Th
 of the lane ports in both models are listed in the following table, at every corner alike.
 
 ==================================== ============ ======================================= =========================
-Port                                 Chain clock  Release 1.0                             Run R16
+Port                                 Chain clock  Release 1.0                             Releases 1.0.1 and 1.1
 ==================================== ============ ======================================= =========================
 ``lane_data[0]``                     ``core_clk`` setup, hold: ``lane_clk``, ``core_clk`` setup, hold: ``lane_clk``
 ``lane_data[1]``                     ``core_clk`` setup, hold: ``lane_clk``, ``core_clk`` setup, hold: ``lane_clk``
@@ -153,9 +154,10 @@ Port                                 Chain clock  Release 1.0                   
 
 Every arc against ``lane_clk`` is kept. The hold arc of ``lane_data[6]`` came from the first
 register of the ``lane_clk`` chain in release 1.0 and now comes from its capture register, which
-moves it from -0.34 to -0.65 ns (rising data, slow corner). It stays below the worst lane hold
-arc of the table above, and every other arc is unchanged. The hand-off has no timing model of scan
-shift.
+moved it from -0.34 to -0.65 ns in release 1.0.1 (rising data, slow corner), below the worst lane
+hold arc, while every other arc kept its value. The values follow the layout: in release 1.1 the
+hold arc of ``lane_data[6]`` is -1.41 ns, and the worst lane hold arc is that of ``lane_data[13]``,
++0.16 ns. The hand-off has no timing model of scan shift.
 
 6 Reset Sequence
 ================
@@ -339,30 +341,29 @@ two builds of one commit give the same SHA-256 sums.
 11 Open Items
 =============
 
-The state of release 1.0.1 is given in the following table. Run R16 is ``make signoff`` from a
-fresh clone, with the layout of release 1.0 (run R15) byte for byte; its figures are in the
-project's README, the release notes and the run records.
+The state of release 1.1 is given in the following table. Run R20 is ``make signoff`` from a
+fresh clone; its figures are in the project's README, the release notes and the run records.
 
 =========================================== =====================================================
 Item                                        State
 =========================================== =====================================================
 RTL, testbench and protocol models          frozen RTL with the BIST enable fix; every testbench
                                             run passes, models pass
-Synthesis to GDS                            R16, every stage, seal ring and fill
-Timing in all modes and corners             R16: setup +0.310 ns, hold +0.033 ns (slow)
-Electromigration, clock trunks, IR drop     R16: own checks and sign-off's IR pass
-DRC, LVS and antennas                       R16: clean
-BIST and scan simulation on the netlist     R16: sign-off's gate simulation and the own scan
+Synthesis to GDS                            R20, every stage, seal ring and fill
+Timing in all modes and corners             R20: setup +0.284 ns, hold +0.080 ns (slow)
+Electromigration, clock trunks, IR drop     R20: own checks and sign-off's IR pass
+DRC, LVS and antennas                       R20: clean
+BIST and scan simulation on the netlist     R20: sign-off's gate simulation and the own scan
                                             shift pass
 Hand-off views                              built by ``make handoff``, the committed views equal
-                                            R16's, the LEF check passes
+                                            R20's, the LEF check passes
 Routing top layer                           open: sign-off counts the bond pads on TopMetal2, a
                                             fault of the command; the own check stands in
-Clock tree against the specification        open: the own check reads 0.476 ns skew and 3.039 ns
-                                            insertion against targets of 0.3 and 2.5 ns (2.449
-                                            and 0.280 ns on sign-off's extraction), within the
-                                            limits
-Scan chain ends                             open: chain 4's scan input runs 3,530 um across the
-                                            die to its first register
+Clock tree against the specification        met on sign-off's extraction (2.373 ns insertion,
+                                            0.229 ns skew, slow); the kit's magic-derived rules
+                                            read 2.901 and 0.405 ns, listed open in release 1.1
+Scan chain ends                             open for chains 5, 6 and 7: the ``host_clk`` divider
+                                            and the ``lane_clk`` and ``spi_sclk`` flops stand far
+                                            from their pads
 Sign-off verdict                            not signed off, see the release notes
 =========================================== =====================================================

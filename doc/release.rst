@@ -1,27 +1,26 @@
 .. ============================================================================
-.. release.rst : release notes of Goji-SFRX 1.0.1
+.. release.rst : release notes of Goji-SFRX 1.1
 .. ============================================================================
 
-=============================
-Goji-SFRX 1.0.1 Release Notes
-=============================
+===========================
+Goji-SFRX 1.1 Release Notes
+===========================
 
 1 Release
 =========
 
-Release 1.0.1 of Goji-SFRX, the SpaceFibre receiver chip in IHP SG13G2, is commit 9d51716. It keeps
-the layout of release 1.0 and corrects the hand-off views, the GDS stream and the reports. It holds
-the RTL, the testbench, the constraints of the modes ``func``, ``shift`` and ``bist``, the flow from
-synthesis to GDS with its two ECO rounds, the sign-off configuration and the hand-off views of the
-final database.
+Release 1.1 of Goji-SFRX, the SpaceFibre receiver chip in IHP SG13G2, is commit e13b974. It changes
+the eight-channel layout: the ``core_clk`` tree's trunk and branches are drawn from the floorplan
+and balanced in the tree stage, and the scan chains are stitched from their pins. The RTL, the
+testbench and the constraints are those of release 1.0.1.
 
-The release run is R16. A fresh clone of commit 4369792, the last commit of release 1.0, was built
-with an empty build folder through the second ECO round (``make eco``). Its final DEF and database
-are byte-identical to those of the 1.0 release run R15 (compared with ``cmp``). The clone was then
-brought forward to commit 9d51716, whose changes touch no flow stage before the GDS, and
-``make signoff SIGNOFF_FLAGS=--record`` built the GDS and the hand-off views and ran the sign-off
-command, the own checks, the path-group and scan-net reports and the SRAM enable check. The commits
-after 9d51716 change only the documents and run records. Its verdict is
+The release run is R20. A fresh clone of commit ab96497 was built with an empty build folder through
+the second ECO round (``make eco``), and its hand-off views were committed as e13b974. The clone was
+brought forward to e13b974, whose other changes are the specification, the list of pending items
+and the hand-off run's name, so make's content stamps kept every stage. ``make signoff
+SIGNOFF_FLAGS=--record`` then built the GDS and the hand-off views, ran the sign-off command, the
+own checks, the path-group and scan-net reports and the SRAM enable check, and renewed
+``runs/signoff.csv``. Its verdict is
 
 ::
 
@@ -35,82 +34,127 @@ and the sign-off command with the release bars, run once on the same build, give
 
 The chip is not signed off. The only item that fails is the routing top-layer count, which the
 sign-off command takes from the signal ports' bond pads on TopMetal2 (section 6). It is open in the
-sign-off run and fails under the release bars, which allow no open item.
+sign-off run and fails under the release bars, which allow no open item. The commits after e13b974
+change documents, run records and reports, not the layout (section 8).
 
-2 Changes since 1.0
-===================
+2 Changes since 1.0.1
+=====================
 
-The changes are listed in the following table. None of them changes the layout.
+The changes are listed in the following table.
 
 ==================================== ===========================================================
 Change                               Effect
 ==================================== ===========================================================
-LEF abstract                         TopMetal2 is obstructed around an opening at each bond-pad
-                                     pin, 2 um wider than the pin, the layer's minimum spacing.
-                                     The other layers stay obstructed from 70 to 2,936 um.
-LEF check in ``make handoff``        ``scripts/check_handoff_lef.tcl`` fails where an obstruction
-                                     on a pin's layer overlaps the pin or comes closer than the
-                                     layer's spacing, and where the abstract does not read back
-                                     into a fresh OpenROAD database without a warning. The 1.0
-                                     abstract fails with 86 faults, one for each bond-pad pin.
-Liberty area                         9,036,036 um2, the die, from the final database's die box.
-                                     The 1.0 models carried 5,934,191 um2, the sum of the leaf
-                                     cells' Liberty areas.
-Liberty scan-data arcs               The functional models lose the setup and hold arcs of
-                                     ``lane_data[7:0]`` against ``core_clk`` and ``spi_sclk``. The
-                                     scan registers' SCD checks are disabled in the model's
-                                     session, and every ``lane_clk`` arc stays.
-GDS stream                           The writers of ``flow/gds.py``, ``flow/fill_metal.py`` and
-                                     ``flow/fill_feol.py`` put no time stamps into the library and
-                                     structure records. Runs R14 and R15 had streamed equal DEFs to
-                                     files 1,896 bytes apart, all in those records.
-SPEF header                          The hand-off SPEF takes the committer date of the checked-out
-                                     commit in its ``*DATE`` line instead of the extraction's time.
-Worst path per group                 ``scripts/path_groups.tcl``, run by ``make signoff``, gives the
-                                     worst setup and hold path of each path group and crossing
-                                     bound on sign-off's own libraries, database, extraction and SDC
-                                     (section 4).
-Scan nets                            ``scripts/scan_nets.tcl``, run by ``make signoff``, measures
-                                     each chain's scan-in and scan-out wire.
-Mutant survivors                     ``tb/README.rst`` lists all four survivors of the draw with
-                                     what each changes.
+``core_clk`` top levels from the     ``flow/clock_top.tcl`` finds the clock pad, the SRAM clock
+floorplan                            pins, the clock gates and the registers by query and draws
+                                     a root buffer at the pad, a trunk of 1,490 um with one more
+                                     buffer to a tap at the centre of the SRAM clock pins, and
+                                     eight branches from the tap: two column arms with a leaf per
+                                     SRAM and a branch per gap, two gate branches and four
+                                     register quadrants (the specification, section 5.2).
+Balance in the tree stage            ``flow/cts.tcl`` moves late sinks up, splits nets over the
+                                     fanout limit, balances the branch means with delay buffers
+                                     and puts early sinks behind a delay buffer, on a wire
+                                     estimate of 1.29 ohm and 0.136 fF per um taken from
+                                     sign-off's extraction of the long clock nets (the
+                                     specification, section 5.3). Each clock gate drives its
+                                     registers through buffers of at most 8 registers.
+ECO                                  The clock fanout split is shared with the tree stage. When
+                                     rebuffering stops on a net whose global route it cannot
+                                     rebuild (RSZ-0074), setup repair runs again with sizing and
+                                     pin swaps only.
+Scan chains from their pins          ``flow/scan_stitch.tcl`` starts each chain at the flop
+                                     nearest its scan-input pad and ends it at the flop nearest
+                                     its scan-output pad (the specification, section 6.1).
+Clock-tree check on sign-off's RC    ``make clock-tree-signoff`` runs ``scripts/clock_tree.tcl``
+                                     on sign-off's own extraction, and both clock-tree checks
+                                     print their figures against the specification's targets.
+Hand-off views                       Rebuilt from R20's final database (section 5).
 ==================================== ===========================================================
 
-3 Reproducible Views
-====================
+3 Clock Tree and Scan Chains, Before and After
+==============================================
 
-The final DEF, byte-identical in R15 and R16, was streamed three times with the layout scripts of
-release 1.0.1: by R16's ``make signoff`` and, from R15's copy, in two other build folders. The SPEF
-of each RC corner was copied from two sign-off extractions of R16's final database made at
-different times. The sums are given in the following table.
+The figures of release 1.0.1 (run R16, the layout of release 1.0) and of release 1.1 (run R20) are
+given in the following table. Insertion delay and skew are those of ``scripts/clock_tree.tcl`` over
+all 4,683 ``core_clk`` sinks with the 32 SRAM clock pins, on sign-off's extraction and with the
+kit's magic-derived extraction rules. The mean arrival, skew and clock slew in sign-off's report are
+its own figures. Slack, power and the hold-buffer count are sign-off's or the flow's figures of the
+final database.
 
-================================ ===================================================================
-File                             SHA-256
-================================ ===================================================================
-GDS, R16 build                   29697f29e65335e8c216c7495256dc1d45fd5cb96178de77fcdb7d479cc4e4db
-GDS, build folders A and B       29697f29e65335e8c216c7495256dc1d45fd5cb96178de77fcdb7d479cc4e4db
-SPEF max, two extractions        f17dea9e2ce5e3d69b10d1e8248eafcfbf7b85415371ad3d77f24a69d3a78923
-SPEF nom, two extractions        8442b5dbebab19a6e61af2de81efaf6eafe6ce0be403a2fad94b4453a9e31979
-SPEF min, two extractions        5b573276408e1596a755b048b6f687199f083b0671b6119058df9e767e8d9499
-================================ ===================================================================
+============================================== ================= =================
+Measurement                                    R16 (1.0.1)       R20 (1.1)
+============================================== ================= =================
+Insertion, slow, sign-off's extraction (ns)    2.169 to 2.449    2.144 to 2.373
+Skew, slow, sign-off's extraction (ns)         0.280             0.229
+Insertion, typical, sign-off's extraction      1.398 to 1.585    1.366 to 1.514
+Skew, typical, sign-off's extraction           0.187             0.148
+Insertion, fast, sign-off's extraction         0.959 to 1.086    0.922 to 1.030
+Skew, fast, sign-off's extraction              0.127             0.108
+Insertion, slow, magic-derived rules           2.563 to 3.039    2.496 to 2.901
+Skew, slow, magic-derived rules                0.476             0.405
+Insertion, typical, magic-derived rules        1.621 to 1.940    1.580 to 1.849
+Skew, typical, magic-derived rules             0.320             0.269
+Insertion, fast, magic-derived rules           1.078 to 1.293    1.034 to 1.222
+Skew, fast, magic-derived rules                0.215             0.188
+Sign-off's mean arrival, slow (ns)             2.118             2.042
+Sign-off's clock skew figure, slow (ns)        0.238             0.218
+Sign-off's worst clock slew (ps)               122.8             87.9
+Setup, slow, func and bist (ns)                +0.310            +0.284
+Hold, every mode and corner (ns)               +0.033            +0.080
+Hold buffers                                   389               239
+Clock power, sustained window (mW)             20.89             19.18
+Clock power, BIST window (mW)                  20.90             19.19
+Trunk current, worst ``core_clk`` trunk net    17.9% (net4893)   62.6% (tap net)
+Scan-in wire, all chains, routed (um)          14,478            6,283
+Longest scan-in wire, routed (um)              3,530 (chain 4)   3,298 (chain 6)
+Scan-out wire, all chains, routed (um)         15,790            10,774
+Longest scan-out wire, routed (um)             2,844 (chain 5)   2,917 (chain 5)
+Cell area (um2)                                649,207           621,764
+Placed instances                               34,563            34,034
+============================================== ================= =================
+
+The trunk currents are shares of the allowed current (42% of the LEF's DC value) at 1.32 V and the
+clock's frequency, on the kit's magic-derived maximum RC, from ``scripts/clock_trunk.tcl`` followed
+through the single buffers from each pad (``make clock-trunk-tree``, added after the release
+commit and run on both final databases, ``runs/r20/clock_trunk_tree.txt``). In R20 the
+``core_clk`` trunk is the pad's net (2.6%), the root buffer's net (8.3%), the trunk buffer's net
+(13.4%) and the tap's net, which charges 0.752 pF of branches through a single-cut Via2 (62.6%).
+In R16 it was the pad's net (10.7%) and the first tree net (17.9%). ``lane_clk``'s worst trunk
+segment reads 25.1% in R20 and 24.8% in R16.
+
+On sign-off's extraction the R20 tree meets the specification's targets of 2.5 ns insertion and
+0.3 ns skew at every corner. With the kit's magic-derived rules it misses them at the slow corner,
+at 2.901 ns and 0.405 ns; release 1.1 lists this as the own pending item ``clock_tree_targets``.
+The latest sinks on those rules are the registers behind the clock gates and the gap registers,
+whose nets carry the most coupled wire. Both are within the requirements' limits of 3.5 and 0.6 ns.
+Section 8 gives the comparison of the two rule sets that followed the release.
+
+The first ECO round, which works on sign-off's extraction, split no clock net and put 4 early clock
+pins behind a delay buffer; the second left the tree alone. The trunk nets are still routed afresh
+in each ECO round: keeping them was tried in run R17, and the second round's detailed router then
+stopped with DRT-0206 on 28 trunk nets (``runs/r17_r20_clock_tree.rst``).
+
+The scan-shift simulation of all eight chains on the final netlist passes (own check
+``scan-shift``), and the shift mode's setup slack is +17.544 ns.
 
 4 Results
 =========
 
-The targets of the requirements and of the specification are compared with run R16 in the
-following table. Every figure equals run R15's.
+The targets of the requirements and of the specification are compared with run R20 in the
+following table.
 
 =========================================== ============================ =================================
-Target                                      Limit                        R16
+Target                                      Limit                        R20
 =========================================== ============================ =================================
-Setup, slow corner, modes func and bist     slack >= 0 at 9.434 ns       +0.310 ns (+0.324 ns core_clk)
-Setup, mode shift                           slack >= 0                   +17.525 ns
-Hold, every mode and corner                 slack >= 0                   +0.033 ns (slow), +0.084 ns (fast)
+Setup, slow corner, modes func and bist     slack >= 0 at 9.434 ns       +0.284 ns
+Setup, mode shift                           slack >= 0                   +17.544 ns
+Hold, every mode and corner                 slack >= 0                   +0.080 ns (shift, slow), +0.082 ns (fast)
 Slew, capacitance, fanout                   Liberty and SDC              none over
-``core_clk`` insertion, own check           2.5 ns target, 3.5 ns limit  2.563 to 3.039 ns
-``core_clk`` insertion, sign-off's RC       2.5 ns target, 3.5 ns limit  2.169 to 2.449 ns
-``core_clk`` skew, own check                0.3 ns target, 0.6 ns limit  0.476 ns
-``core_clk`` skew, sign-off's RC            0.3 ns target, 0.6 ns limit  0.280 ns
+``core_clk`` insertion, sign-off's RC       2.5 ns target, 3.5 ns limit  2.144 to 2.373 ns
+``core_clk`` skew, sign-off's RC            0.3 ns target, 0.6 ns limit  0.229 ns
+``core_clk`` insertion, magic-derived rules 2.5 ns target, 3.5 ns limit  2.496 to 2.901 ns
+``core_clk`` skew, magic-derived rules      0.3 ns target, 0.6 ns limit  0.405 ns
 Global-route overflow, router markers       0                            0, 0
 DRC, LVS, antennas                          clean                        clean
 Signal routing layers                       Metal1 to Metal5             Metal5 (own check)
@@ -118,79 +162,78 @@ Keep-out below TopMetal2                    empty                        0 shape
 Link throughput, sustained run              49.5 Mwords/s                50.0 Mwords/s
 Retry latency                               20 core cycles               13.6 cycles
 Memory BIST on the final netlist            passes                       passes
-Static IR drop, sustained and BIST          1.6%                         0.32% and 0.41%
-Supply current density                      100% of the allowed current  38.5% (Metal1 rail)
-Pad straps and their vias                   100% of the allowed current  10.2% (TopMetal2, BIST window)
-Clock trunk charging current                100% of the allowed current  24.8% (``lane_clk``, Metal3)
+Static IR drop, sustained and BIST          1.6%                         0.31% and 0.40%
+Supply current density                      100% of the allowed current  34.4% (Metal1 rail)
+Pad straps and their vias                   100% of the allowed current  9.9% (TopMetal2, BIST window)
+Clock trunk charging current                100% of the allowed current  62.6% (``core_clk`` tap net, Via2)
 Die area                                    9,060,100 um2                9,036,036 um2
 Starting utilization                        52%                          52.3%
-Instances                                   about 31,000                 27,185 synthesized, 34,563 placed
-Power, sustained window (typical)           none                         114.7 mW, 73.3 mW of it in pads
+Instances                                   about 31,000                 27,185 synthesized, 34,034 placed
+Power, sustained window (typical)           none                         112.9 mW, 73.3 mW of it in pads
+Power, BIST window (typical)                none                         84.9 mW, 23.1 mW of it in pads
 Mutants killed                              26/30 and 14/20              27/30 and 19/20
 Coverage, lines and branches                90%                          100% and 99.3%
 =========================================== ============================ =================================
 
 The worst setup path of each path group at the slow corner is given in the following table, from
-``scripts/path_groups.tcl`` on sign-off's timing inputs. Modes func and bist give the same figures.
-The group of the crossing bounds in sign-off's report is led by a scan-data path, which carries
-no data in these modes because ``scan_en`` holds the scan multiplexers on D. It stays timed, since
-the release changes no constraint. A false path to the SCD pins would need a proof that every SCE
-pin is held at 0 by the case analysis in modes func and bist.
+``scripts/path_groups.tcl`` on sign-off's timing inputs (``runs/r20/path_groups.txt``). Modes func
+and bist give the same figures.
 
 =========================================== ========== ==================================================
 Group                                       Slack (ns) Start and end
 =========================================== ========== ==================================================
-``core_clk`` to ``core_clk``                +0.324     ``u_drain_scheduler.delay2_select_q[2]_reg`` to
-                                                       ``data_word_q[3]_reg/D``
-``lane_clk`` to ``core_clk`` bound, SCD     +0.310     ``lane_data[4]`` to ``gen_channel[6]``
-                                                       ``.u_channel_buffer.read_data_q[22]_reg/SCD``
-``lane_clk`` to ``core_clk`` bound, D       +7.382     ``u_lane_fifo.storage_q[225]_reg`` to
+``core_clk`` to ``core_clk``                +0.284     ``u_drain_scheduler.delay2_select_q[3]_reg`` to
+                                                       ``data_word_q[23]_reg/D``
+``lane_clk`` to ``core_clk`` bound, SCD     +1.818     ``lane_data[1]`` to ``gen_channel[0]``
+                                                       ``.u_channel_buffer.read_data_q[1]_reg/SCD``
+``lane_clk`` to ``core_clk`` bound, D       +7.357     ``u_lane_fifo.storage_q[117]_reg`` to
                                                        ``u_lane_fifo.read_data[9]_reg/D``
-``spi_sclk`` to ``core_clk`` bound          +8.128     ``u_spi_slave.hold_addr_q[0]_reg`` to
-                                                       ``u_spi_slave.reg_addr_q[0]_reg/D``
-``core_clk`` to ``lane_clk`` bound          +7.060     ``rst_n`` to ``u_lane_reset_sync.stage1_q_reg``
-``core_clk`` to ``spi_sclk`` bound,         +5.414     ``rst_n`` to ``u_spi_slave.hold_addr_q[11]_reg``
+``spi_sclk`` to ``core_clk`` bound          +8.168     ``u_spi_slave.hold_addr_q[5]_reg`` to
+                                                       ``u_spi_slave.reg_addr_q[5]_reg/D``
+``core_clk`` to ``lane_clk`` bound          +7.193     ``rst_n`` to ``u_lane_reset_sync.stage1_q_reg``
+``core_clk`` to ``spi_sclk`` bound,         +5.574     ``rst_n`` to ``u_spi_slave.hold_data_q[11]_reg``
 ``host_stop`` and ``rst_n`` bound
-Host outputs                                +4.089     ``u_host_tx.host_data_q[7]_reg`` to ``host_data[7]``
-SPI, ``spi_sclk`` to ``spi_sclk``           +17.525    ``u_spi_slave.miso_q[31]_reg`` to ``spi_miso``
-Lane inputs                                 +2.823     ``lane_data[1]`` to
-                                                       ``u_lane_capture.sample_data_q[1]_reg/D``
+Host outputs                                +3.850     ``u_host_tx.host_data_q[7]_reg`` to ``host_data[7]``
+SPI, ``spi_sclk`` to ``spi_sclk``           +17.545    ``u_spi_slave.miso_q[31]_reg`` to ``spi_miso``
+Lane inputs                                 +2.695     ``lane_data[2]`` to
+                                                       ``u_lane_capture.sample_data_q[2]_reg/D``
 =========================================== ========== ==================================================
 
 5 Hand-off Views
 ================
 
-The views are listed in the following table with their sizes and SHA-256 sums from run R16. The
-small text views are committed in ``handoff/`` and equal the ones that R16 built, which sign-off
-checked. The GDS, the netlist and the SPEF files are built by ``make handoff`` and not committed.
+The views are listed in the following table with their sizes and SHA-256 sums from run R20. The
+small text views are committed in ``handoff/`` and equal the ones that R20 built, which sign-off
+checked (``rebuilt``, 13 of 13). The GDS, the netlist and the SPEF files are built by ``make
+handoff`` and not committed.
 
 ============================== ============ ================================================================
 View                                  Bytes SHA-256
 ============================== ============ ================================================================
-``sfrx_chip.gds``               291,011,152 29697f29e65335e8c216c7495256dc1d45fd5cb96178de77fcdb7d479cc4e4db
-``sfrx_chip.v``                   5,029,423 63587224168f7923d83fc773b119706bff075f41cbeea9c51e73b7f04f91de68
-``sfrx_chip.max.spef``           39,965,258 f17dea9e2ce5e3d69b10d1e8248eafcfbf7b85415371ad3d77f24a69d3a78923
-``sfrx_chip.nom.spef``           39,965,255 8442b5dbebab19a6e61af2de81efaf6eafe6ce0be403a2fad94b4453a9e31979
-``sfrx_chip.min.spef``           39,965,258 5b573276408e1596a755b048b6f687199f083b0671b6119058df9e767e8d9499
-``sfrx_chip.lef``                    16,369 939bbae3616aef66dbc18df4010adf4db5fcff8270b84cfa263c2ab251c434e5
-``sfrx_chip.slow.lib``               56,724 d3865904507044d0222221af2c23328f231bd39e2711e91ae0119293d1501eb3
-``sfrx_chip.typ.lib``                56,710 989ab00ef8cefea501cd98d7c034897472d70d43fa59a2230c4e47b163c05eaf
-``sfrx_chip.fast.lib``               56,722 055165a735620b4106472cbcf1d21e3db1b2e7dc48b058c6748aed3a2564629e
-``sfrx_chip.func.sdc``               26,076 0e5d951810b948e0f98ce0822ff0e2238768cb8bf05caedf8708be0ce077fbee
-``sfrx_chip.shift.sdc``              20,775 6e9e2da7279e9881abde9eb5830b44c7ff99b58c2975cdff54a9da3d68344fec
-``sfrx_chip.bist.sdc``               26,076 231607623934f45ee0bc7b86f1850e7a7b25d403ed41c2daf26546220aa426e7
-``sfrx_chip.pinout.csv``             10,787 0491287d7e7011495b321507aec75d6a95c2c918692273c8ff2538711e1d466b
-``sfrx_chip.pinout.rst``             13,323 a3468b01ed9bec3064f69e0f4d9d7991c26d506d80abde690cafdff1380736a2
-``sfrx_chip.em_sustained.rpt``        2,045 66102a46359e94f0e723f57f4ad89b4b6a889a41ae382510aa27d2d55602e60d
-``sfrx_chip.em_bist.rpt``             2,033 3bdd9786288ad58e19ce9eab2b911f1735fedb7706f51e006453dc2594e04e9d
-``sfrx_chip.clock_trunk.rpt``        10,576 974a8062f8e42e41c8892a22bca56605e9f5833d366839e9b7517bf950f99714
-``sfrx_chip.ir.rpt``                    836 71fdf854194e5fc8684511287aa1b5646ee984c5182aa4b47e422de8bc11d9a0
+``sfrx_chip.gds``               290,022,830 72e4963a494f21504a8566809cfba52cf860b716e4f1b7422dd50002f84ce502
+``sfrx_chip.v``                   4,857,257 e4e3c29fd8f440f5d3abac9d0032e74a30af64808d352f8cdd77de5b1eeb1a54
+``sfrx_chip.max.spef``           38,693,719 c57e684510cf7db67eb7e25d94656b87348b9e5977a30465bf52b17f80987c24
+``sfrx_chip.nom.spef``           38,693,716 a624d6f96d6ba00138382075d9a45cb508047a246cc2f241cf97acd94c645284
+``sfrx_chip.min.spef``           38,693,719 c9917326074dad56192934a147696f47ed067459246a9c77837ac7ae6db3f16d
+``sfrx_chip.lef``                    16,369 94322732eae0fb65d21d1554def99eafc5c1d39405dda1afd710aadfbcf63924
+``sfrx_chip.slow.lib``               56,726 a61cb7e4992d3afba4d5569a3c93c155121c7bdb86d6e72e80539709565d5a47
+``sfrx_chip.typ.lib``                56,708 8d3aa5aa94a980473199ef1bb073ca7946d9c54e68d83ee54007caa1b650bd43
+``sfrx_chip.fast.lib``               56,721 80a5e31265e41c59a7b7930eabca941c88c3d2478458e1e911f6872a1aae4d9e
+``sfrx_chip.func.sdc``               26,076 db12b05a2617adf5d624140ab068b245202e52fc7875e4e06ab1095070215e18
+``sfrx_chip.shift.sdc``              20,775 cfc167caaf19006eb64c9300601dac889ab4a5337d2eb455d45718cd17ff56f5
+``sfrx_chip.bist.sdc``               26,076 38e9e8a340d6a8c7fdcdfd3975e1d759164218994cbbf436f7775519faa7fcb1
+``sfrx_chip.pinout.csv``             10,787 04e11d5798d720c2ddfc89cd5d2ced5702cbd70c31b342be5e882d054b97c870
+``sfrx_chip.pinout.rst``             13,323 712067286cf7fdc20d683aa5363ba4eece18e0df31559da4c96e08286bef80ef
+``sfrx_chip.em_sustained.rpt``        2,045 7b1e5e15cda9c7bd2035f31e43ac93285dddab09a524617153b9fa8bf0ea10d1
+``sfrx_chip.em_bist.rpt``             2,036 cd1e8c7ce317450eb8bcc060caa5ab5bdad35b60c1709074ac40709871e18371
+``sfrx_chip.clock_trunk.rpt``         9,701 84455b09f98f217a0100d60be3ca728c3df48206132450ba74cd24b7b873973d
+``sfrx_chip.ir.rpt``                    775 4b1f2c78537993138c41e270e9c0191505bf56d108cdbea1eae68e89b421052a
 ============================== ============ ================================================================
 
 6 Pending Items
 ===============
 
-The sign-off configuration's pending list holds the following item.
+The pending list of release 1.1 holds the following items.
 
 ======================================== ==========================================================
 Item                                     Reason
@@ -199,7 +242,11 @@ Item                                     Reason
                                          Metal5, each a signal port whose pin it reads on the
                                          port's bond pad, which the kit draws on TopMetal2. No
                                          routed signal wire or via is above Metal5. The own check
-                                         ``signal-layers`` stands in and passes in R16.
+                                         ``signal-layers`` stands in and passes in R20.
+``clock_tree_targets`` (own)             The own clock-tree check with the kit's magic-derived
+                                         rules reads 2.901 ns and 0.405 ns at the slow corner,
+                                         over the specification's targets; on sign-off's
+                                         extraction the same script reads 2.373 ns and 0.229 ns.
 ======================================== ==========================================================
 
 7 Open and Not Covered
@@ -207,15 +254,15 @@ Item                                     Reason
 
 The following items are open or not covered by the release.
 
-* The specification's clock-tree targets. The own check, which extracts with the kit's rules,
-  reads ``core_clk`` insertion delay of 2.563 to 3.039 ns and 0.476 ns of skew at the slow corner,
-  against targets of 2.5 and 0.3 ns. The same script on sign-off's extraction reads 2.169 to 2.449
-  ns and 0.280 ns. The requirements' limits of 3.5 and 0.6 ns hold in both. The next release
-  takes up the tree.
-* Scan chain ends. The longest scan input is chain 4, 3,530 um routed from the west-edge pad
-  ``lane_data[4]`` to its first register in channel 6, and the longest scan output chain 5, 2,844
-  um. The next release that changes the eight-channel layout orders the chain heads and tails from
-  their pins.
+* Routing top layer (section 6).
+* Clock-tree targets on the magic-derived rules (section 6 and section 8).
+* Scan chain ends. Chains 5, 6 and 7 keep long end wires: chain 6's scan input ``lane_data[6]``
+  also reaches the lane capture flops (3,298 um routed against 1,479 um pin to pin), chain 5 ends
+  at the ``host_clk`` divider, and the ``lane_clk`` and ``spi_sclk`` flops stand far from their
+  pads.
+* The flow's extraction against sign-off's. The flow's worst setup endpoint after the second ECO
+  round reads +0.11 ns, 0.17 ns below sign-off's worst of +0.284 ns (the project's own target is
+  0.1 ns). Its cause is not analysed; the flow errs on the safe side.
 * Other channel counts. Ten and six channels were placed and globally routed (run R13), but not
   routed, simulated or signed off.
 * The process monitor and temperature diode. The keep-out is left for them, and the two monitor
@@ -225,3 +272,20 @@ The following items are open or not covered by the release.
 * The I/O supply current, which sign-off's power run estimates from the pad models and 10 pF on
   each host output, not from a board model.
 * Silicon. No part has been built or measured.
+
+8 After the Release Commit
+==========================
+
+The commits after e13b974 change no flow stage and no hand-off view.
+
+* ``make clock-trunk-tree`` follows each input clock's trunk through its single buffers, so that
+  the ``core_clk`` root, trunk and tap nets are checked as trunks (section 3). Its self-test puts
+  one buffer between the ``core_clk`` pad and its registers. The hand-off report keeps the pads'
+  nets alone, and its body on R20's database is unchanged.
+* ``scripts/compare_rcx_rules.py`` compares the same-layer coupling of the two extraction rule
+  sets. On Metal2 to Metal5 the kit's magic-derived OpenRCX rules give 1.96 to 2.07 times the
+  sidewall capacitance of the kit's magic deck from which they are derived, at every spacing from
+  0.21 to 2.1 um (``runs/rcx_rules.txt``): a wire's coupling to each neighbour is counted about
+  twice. The specification's section 5.4 now judges the clock-tree targets on sign-off's
+  extraction and keeps the magic-derived figures as a pessimistic bound held to the limits, and
+  the own pending row ``clock_tree_targets`` is removed on main. Release 1.1 itself lists it.

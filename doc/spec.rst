@@ -910,10 +910,10 @@ microsecond sent by the far end, and buffer occupancy must stop growing over its
 =========
 
 The chip has been built to GDS and judged by the sign-off command in every mode and corner in the
-release run R16 of release 1.0.1 (run record R16: Release 1.0.1, Same Layout), whose layout is that
-of release 1.0 byte for byte. Every check passes but the
-routing top-layer count, which reads the signal bond pads on TopMetal2 and is a fault of the
-command, so the chip is not signed off. Setup has +0.310 ns of slack and hold +0.033 ns at the slow
-corner.
+release run R20 of release 1.1 (run record R17 to R20: core_clk Tree from the Floorplan), a fresh
+clone with the clock tree of section 5 and the scan chains of section 6.1. Every check passes but
+the routing top-layer count, which reads the signal bond pads on TopMetal2 and is a fault of the
+command, so the chip is not signed off. Setup has +0.284 ns of slack at the slow corner, and hold
++0.080 ns at worst over every mode and corner.
 The power and current figures of section 4.3 are measured at the typical corner in the sustained
 and BIST windows, and the SRAM figures rest on the macro's Liberty model.

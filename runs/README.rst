@@ -38,7 +38,7 @@ R16   9d51716 whole sign-off    +0.310    0.000 +0.033   0        0       649,20
 R17   d70feee ECO (stopped)     -        -      -        0        -       -          -
 R18   9b29f3f whole sign-off    +0.243    0.000 +0.076   0        0       616,629    -
 R19   9b29f3f ECO (stopped)     -        -      -        -        -       -          -
-R20   e13b974 sign-off (part)   +0.284    0.000 +0.080   0        -       -          -
+R20   e13b974 whole sign-off    +0.284    0.000 +0.080   0        0       621,764    34,034
 ===== ======= ================ ======= ======== ======= ======== ===== ========== =========
 
 R02 to R04 ran on the RTL of commit 6d7c3b8 with the placement, tree and routing scripts of
@@ -80,8 +80,9 @@ database equals R14's byte for byte, and so do all its sign-off figures. R16, th
 1.0.1, is a fresh clone of commit 4369792 built through the ECO and brought forward to 9d51716
 before ``make signoff``; its final DEF and database equal R15's byte for byte. R17 and R18 ran the
 working tree of the commits listed (the tree from the floorplan), R18 with a preview sign-off that
-failed on the clock gates' fanout and slew; R19 was stopped in its first ECO round. R20 is a fresh
-clone of ab96497 brought forward to e13b974; its sign-off had not ended when the table was written.
+failed on the clock gates' fanout and slew; R19 was stopped in its first ECO round. R20, the release
+run of 1.1, is a fresh clone of ab96497 built through the ECO and brought forward to e13b974 before
+``make signoff`` (r17_r20_clock_tree.rst).
 
 2 Records
 ==========
@@ -105,4 +106,10 @@ clone of ab96497 brought forward to e13b974; its sign-off had not ended when the
   check. r16/ holds its summary lines of sign-off, ``--release`` and the own checks, the worst path
   of each path group, the scan-in and scan-out wire of each chain and the hand-off view sums.
 * r17_r20_clock_tree.rst: the ``core_clk`` tree from the floorplan and the scan chains from their
-  pins, runs R17 to R20, with the figures before and after; r20/layout.png: R20's layout picture.
+  pins, runs R17 to R20, with the figures before and after, and the verdicts of R20, the release
+  run of 1.1; r20/layout.png: R20's layout picture. r20/ also holds the summary lines of sign-off,
+  ``--release`` and the own checks, the worst path of each path group, the scan-in and scan-out
+  wire of each chain, the hand-off view sums and the trunk currents of R16 and R20 followed through
+  their buffers (clock_trunk_tree.txt).
+* rcx_rules.txt: same-layer coupling of sign-off's extraction rules and of the kit's
+  magic-derived rules beside the kit's magic deck, by ``scripts/compare_rcx_rules.py``.

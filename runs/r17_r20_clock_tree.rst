@@ -158,40 +158,35 @@ An attempt that buffered each clock gate's output without splitting it and balan
 only once (tree stage only, folder ``sfrx-d13``) read 0.297 ns of skew on the estimate against
 0.183 ns without; balancing again after the early sinks brought it to 0.273 ns, which R20 uses.
 
-R20's ``make signoff`` had not ended when this record was written. The sign-off command had
-printed these items (times left out), and was still running the rest:
+4 Release Run R20
+=================
+
+``make signoff SIGNOFF_FLAGS=--record`` on R20 at e13b974 was stopped once by the end of a working
+session, after the DRC item but before the verdict, and was run again on the same build folder, in
+which make's content stamps kept every stage and hand-off view. The sign-off command's summary lines
+are in ``r20/signoff_lines.txt`` and its verdict was
 
 ::
 
-   PASS  lock         2 of 2 items passed
-   N/A   frozen       the configuration freezes nothing
-   PASS  rebuilt      13 of 13 items passed
-   PASS  design       14 of 14 items passed
-   PASS  size         2 of 2 items passed
-   PASS  structure    7 of 7 items passed
-   PASS  placement    3 of 3 items passed
-   PASS  antenna      1 of 1 items passed
-   PASS  bench        17 of 17 items passed
-   PASS  crossings    16 of 16 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  parasitics   3 of 3 items passed
-   PASS  electrical   28 of 28 items passed
-   PASS  slack        63 of 63 items passed
-   PASS  grid         11 of 11 items passed
-   PASS  corners      15 of 15 items passed
-   PASS  constrained  26 of 26 items passed
-   PASS  clocks       33 of 33 items passed
-   PASS  exceptions   3 of 3 items passed
-   PASS  sdc          31 of 31 items passed
-   PASS  macros       7 of 7 items passed
-   PASS  coverage     3 of 3 items passed
-   PASS  gatesim      24 of 24 items passed
-   PASS  power        5 of 5 items passed
-   OPEN  routing      5 of 6 items passed
-   PASS  mutants      2 of 2 items passed
-   PASS  ir           2 of 2 items passed
-   PASS  rtl          6 of 6 items passed
-   PASS  lvs          26 of 26 items passed
+   SIGNOFF OPEN sfrx_chip (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
 
-The ``--release`` run on R20's build was not started in this session, and the release notes still
-describe release 1.0.1.
+Every own check, the path-group and scan-net reports and the SRAM enable check passed
+(``r20/own_checks.txt``). ``--record`` wrote the new figures into ``runs/signoff.csv``: setup
++0.284 ns, hold +0.080 ns, cell area 621,764 um2, wire 2,376,836 um, power 112.9 mW. The sign-off
+command with the release bars, run once on the same build with its own output folder while the own
+checks ran, gave (``r20/release_lines.txt``)
+
+::
+
+   SIGNOFF FAIL sfrx_chip (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
+
+Sign-off's own clock figures moved as follows from R16 to R20: mean ``core_clk`` arrival at the slow
+corner 2.118 to 2.042 ns, its clock skew figure 0.238 to 0.218 ns, the worst clock slew 122.8 to
+87.9 ps, and the clock power of the sustained window 20.89 to 19.18 mW (BIST window 20.90 to
+19.19 mW).
+
+The trunk currents were measured after the release commit with ``scripts/clock_trunk.tcl``
+followed through the single buffers from each pad (``make clock-trunk-tree``, commit 7eb488d), on
+R16's and R20's final databases (``r20/clock_trunk_tree.txt``). R20's ``core_clk`` tap net charges
+0.752 pF of branches through a single-cut Via2, 62.6% of the allowed current; R16's first tree net
+read 17.9%.
