@@ -13,8 +13,8 @@ Goji-SFRX receives one SpaceFibre lane from a SerDes as 16 data bits and two K f
 ``lane_clk`` cycle. It checks the frames and control words of the far end, stores data frames per
 virtual channel, and delivers data, broadcasts and link requests to a payload FPGA over a 32-bit
 host bus with a forwarded clock. An SPI slave gives access to the registers and starts the memory
-BIST. ``CHANNELS`` is the number of virtual channels, 8 in this design (the RTL accepts 6 to 10). E
-is the receiver's expected sequence number.
+BIST. ``CHANNELS`` is the number of virtual channels, 8 in this design and 10 in its ten-channel
+derivative (section 7.4). The RTL accepts 6 to 10. E is the receiver's expected sequence number.
 
 Everything here is seen at the pins. Internal timing is given only where it bounds what the pins
 show.
@@ -657,8 +657,8 @@ While the core is in reset, writes are ignored and reads return 0.
 The registers are 32 bits wide at 12-bit word addresses and are listed in the following table.
 Unmapped addresses read 0 and ignore writes. Bits not listed read 0 and ignore writes. Writes to
 read-only registers are ignored, and a write of any value to a counter clears it. The index n runs
-from 0 to ``CHANNELS`` - 1, and addresses for higher n are unmapped. The reset value of ID is given
-for 8 channels.
+from 0 to ``CHANNELS`` - 1, and addresses for higher n are unmapped. The reset values of ID and
+CHAN_ENABLE are given for 8 channels, and section 7.4 gives them for 10.
 
 =============== ================== ======= ============ ===============================================
 Address         Name               Access  Reset        Fields
@@ -757,6 +757,36 @@ of section 4.2.
      - FCTs for channel n accepted under rule 2d
 
 A frame aborted by a lane reset is not counted.
+
+7.4 Ten channels
+----------------
+
+The ten-channel derivative (``CHANNELS`` = 10) keeps every address, field and rule of this
+section. The values that follow from the channel count are listed in the following table, beside
+those of the eight-channel chip.
+
+=================== ================================ ================================ ================================
+Item                Where                            8 channels                       10 channels
+=================== ================================ ================================ ================================
+ID                  0x000, [7:0]                     0x5F520108                       0x5F52010A
+CHAN_ENABLE         0x003, reset value               0x000000FF, bits 7 to 0          0x000003FF, bits 9 to 0
+STATUS              BIST_FAIL[n], bit 16 + n         bits 23 to 16                    bits 25 to 16
+CREDIT_LIMIT[n]     0x010 + n                        0x010 to 0x017                   0x010 to 0x019
+CHAN_SCHED[n]       0x020 + n                        0x020 to 0x027                   0x020 to 0x029
+CHAN_STATUS[n]      0x030 + n                        0x030 to 0x037                   0x030 to 0x039
+FRAMES_GOOD[n]      0x040 + n                        0x040 to 0x047                   0x040 to 0x049
+FRAMES_BAD[n]       0x050 + n                        0x050 to 0x057                   0x050 to 0x059
+FAR_CREDITS[n]      0x060 + n                        0x060 to 0x067                   0x060 to 0x069
+Unmapped n          0x010 to 0x06F                   n = 8 to 15                      n = 10 to 15
+SLOT_TABLE[i]       [3:0], a channel that matches    0 to 7                           0 to 9
+=================== ================================ ================================ ================================
+
+On the host bus, ``host_chan`` codes 8 and 9 are data words of channels 8 and 9 (section 5.2), and
+code 15 stays the broadcast code. The sideband words that name a channel, FCT_REQ and FAR_FCT, carry
+codes 0 to 9 in ``host_chan``. An SDF or FCT for channel 8 or 9 is in range, and one for channel 10
+or above falls under rule 2b. After ``rst_n`` the chip requests 16 tokens for each of the ten
+channels, 160 FCT_REQ words in all. The memory BIST runs on the ten SRAMs in parallel and takes the
+same time as at eight.
 
 8 Memory BIST
 =============
