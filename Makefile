@@ -11,13 +11,20 @@ export PDK_ROOT   ?= /opt/pdk
 export FLOW_HOME  ?= /opt/orfs/flow
 export PYTHON_EXE ?= /opt/eda/bin/python3
 
-TOP    := sfrx_chip
-DESIGN := design.json
-BUILD  ?= build/chip
-LOGS   := $(BUILD)/logs
+TOP := sfrx_chip
 
-# Channel count of the build; only 8 is signed off, 6 and 10 are placed
+# Channel count of the build. Each count has its own design description,
+# sign-off configuration and build folder; 8 is the chip, 10 its derivative.
 CHANNELS ?= 8
+VARIANT  := $(if $(filter-out 8,$(CHANNELS)),_c$(CHANNELS))
+NAME     := $(TOP)$(VARIANT)
+DESIGN   := design$(VARIANT).json
+BUILD    ?= build/chip$(VARIANT)
+LOGS     := $(BUILD)/logs
+
+ifeq ($(wildcard $(DESIGN)),)
+$(error no design description $(DESIGN) for $(CHANNELS) channels)
+endif
 
 export TOP BUILD CHANNELS
 export FLOW_DIR := flow
@@ -26,7 +33,9 @@ export SDC      := constraints/$(TOP).func.sdc
 # Sources named by the design description
 RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["inc"]))')
-export RTL_FILES RTL_INCLUDES
+RTL_DEFINES  := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")).get("defines") or {}; \
+                  print(" ".join(f"{k}={v}" for k, v in d.items()))')
+export RTL_FILES RTL_INCLUDES RTL_DEFINES
 
 YOSYS    := yosys -q
 OPENROAD := openroad -no_init -exit
@@ -284,7 +293,7 @@ run-table:
 # either one's failure fails the target.
 include scripts/own.mk
 
-SIGNOFF_CONFIG := signoff/sfrx_chip.toml
+SIGNOFF_CONFIG := signoff/$(NAME).toml
 
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)
@@ -294,7 +303,7 @@ SIGNOFF_FLAGS ?=
 
 # The IR feed points are written from the routed database into the sources
 # file that the configuration includes (committed with each closing run)
-POWER_SOURCES := signoff/sfrx_chip.sources.toml
+POWER_SOURCES := signoff/$(NAME).sources.toml
 
 .PHONY: power-sources
 power-sources: $(BUILD)/10_eco.odb
@@ -335,7 +344,7 @@ model-selftest:
 # ----------------------------------------------------------------------------
 # The function checks run on the sources alone; the early run holds the
 # placed database's constraints to the specification's limits in every mode.
-CI_OUT := build/ci
+CI_OUT := build/ci$(VARIANT)
 
 .PHONY: ci ci-function ci-early
 ci-function:
@@ -348,7 +357,7 @@ ci-early: $(BUILD)/5_gplace.odb
 # assertions reach inside the design, which the sign-off bench refuses, so
 # they are built apart, with the pad and SRAM models that the bench run wrote.
 SRAM_CHECK_MODELS ?= $(CI_OUT)/function/bench/models.sv
-SRAM_CHECK_BUILD  := build/sram_checks
+SRAM_CHECK_BUILD  := build/sram_checks$(VARIANT)
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
 
 .PHONY: sram-enable-check
@@ -357,13 +366,13 @@ sram-enable-check:
 	@mkdir -p $(SRAM_CHECK_BUILD)
 	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --timescale 1ns/1ps --top-module sfrx_tb -Mdir $(SRAM_CHECK_BUILD)/obj -j 4 \
-	  $(SRAM_CHECK_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/sram_enable_checks.sv > $(SRAM_CHECK_BUILD)/build.log 2>&1
+	  $(addprefix -D,$(RTL_DEFINES)) $(SRAM_CHECK_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/sram_enable_checks.sv > $(SRAM_CHECK_BUILD)/build.log 2>&1
 	for run in "bist +seed=8" "hazards +seed=12"; do \
 	  $(SRAM_CHECK_BUILD)/obj/Vsfrx_tb +test=$${run% *} $${run#* } +period_ns=9.434 \
 	    > $(SRAM_CHECK_BUILD)/$${run% *}.log 2>&1 || { grep -m 3 "Error" $(SRAM_CHECK_BUILD)/$${run% *}.log; \
 	    echo "SRAM ENABLE CHECK FAIL: $${run% *}"; exit 1; }; \
 	  grep -q "^BENCH PASS" $(SRAM_CHECK_BUILD)/$${run% *}.log || { echo "SRAM ENABLE CHECK FAIL: $${run% *} did not pass"; exit 1; }; \
 	done
-	@echo "SRAM ENABLE CHECK PASS: bist and hazards runs, 4 assertions on 8 SRAMs"
+	@echo "SRAM ENABLE CHECK PASS: bist and hazards runs, 4 assertions on $(CHANNELS) SRAMs"
 
 ci: ci-function flow-ci ci-early check-floorplan-selftest sram-enable-check handoff-lef-selftest

@@ -19,9 +19,8 @@ foreach lib [concat $::stdcell_slow_lib $::io_slow_lib $::sram_slow_lib] {
 }
 
 set slang_args [list --top $top -D SYNTHESIS --ignore-assertions]
-set channels [expr {[info exists ::env(CHANNELS)] ? $::env(CHANNELS) : 8}]
-if {$channels != 8} {
-  lappend slang_args -G CHANNELS=$channels
+foreach define [split $::env(RTL_DEFINES)] {
+  if {$define ne ""} { lappend slang_args -D $define }
 }
 foreach dir [split $::env(RTL_INCLUDES)] {
   if {$dir ne ""} { lappend slang_args -I $dir }

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sfrx_chip #(
-  parameter int CHANNELS = 8
+  parameter int CHANNELS = sfrx_pkg::CHANNELS
 ) (
   input  logic        lane_clk,
   input  logic [15:0] lane_data,

@@ -2,11 +2,17 @@
 // sfrx_pkg.sv : shared constants, codes and CRC functions
 // ============================================================================
 
+// Channel count of the build, 8 unless the design description defines it
+`ifndef SFRX_CHANNELS
+  `define SFRX_CHANNELS 8
+`endif
+
 package sfrx_pkg;
 
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
+  localparam int CHANNELS        = `SFRX_CHANNELS;
   localparam int CHANNEL_MAX     = 10;
   localparam int SEQ_WIDTH       = 8;
   localparam int FRAME_MAX_WORDS = 64;

@@ -9,10 +9,10 @@ export PDK_ROOT   ?= /opt/pdk
 export FLOW_HOME  ?= /opt/orfs/flow
 
 BUILD            ?= build/chip
-HANDOFF          ?= build/handoff
-HANDOFF_RUN      ?= R20
-HANDOFF_COMMIT   ?= handoff
-HANDOFF_CONFIG   ?= signoff/sfrx_chip.toml
+HANDOFF          ?= build/handoff$(VARIANT)
+HANDOFF_RUN      ?= $(if $(VARIANT),R21,R20)
+HANDOFF_COMMIT   ?= handoff$(subst _,/,$(VARIANT))
+HANDOFF_CONFIG   ?= signoff/$(NAME).toml
 HANDOFF_OPENROAD ?= openroad -no_init -exit
 
 HANDOFF_DB     := $(BUILD)/final.odb

@@ -51,11 +51,13 @@ def main():
         try:
             design = json.loads(pathlib.Path(arguments.design).read_text())
             sources = [str(pathlib.Path(arguments.rtl_root) / name) for name in design["files"]]
+            defines = [f"-D{name}={value}" for name, value in (design.get("defines") or {}).items()]
         except (OSError, ValueError, KeyError) as error:
             fail(f"cannot read the file list of {arguments.design}: {error}")
         label = "RTL"
     else:
         sources = [arguments.netlist]
+        defines = []
         label = f"netlist {arguments.netlist}"
     for name in sources + [str(TESTBENCH)]:
         if not pathlib.Path(name).is_file():
@@ -72,7 +74,7 @@ def main():
         bondpad = build / "bondpad_70x70.v"
         bondpad.write_text("module bondpad_70x70 (inout pad);\nendmodule\n")
         sources.append(str(bondpad))
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-o", str(image), "-s", "xprop_reset_tb",
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", *defines, "-o", str(image), "-s", "xprop_reset_tb",
                str(TESTBENCH)] + sources + kit_models()
     try:
         compiled = subprocess.run(command, capture_output=True, text=True, timeout=arguments.timeout)

@@ -3,12 +3,17 @@
 // ============================================================================
 `timescale 1ns/1ps
 
+// Channel count of the design under test, as the design description defines it
+`ifndef SFRX_CHANNELS
+  `define SFRX_CHANNELS 8
+`endif
+
 package sfrx_tb_pkg;
 
   // --------------------------------------------------------------------------
   // Sizes
   // --------------------------------------------------------------------------
-  localparam int CHANNELS      = 8;
+  localparam int CHANNELS      = `SFRX_CHANNELS;
   localparam int FRAME_MAX     = 64;
   localparam int BUFFER_WORDS  = 1024;
   localparam int QUEUE_DEPTH   = 16;

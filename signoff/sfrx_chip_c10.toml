@@ -1,0 +1,69 @@
+# ---------------------------------------------------------------------------
+# sfrx_chip_c10.toml - sign-off configuration of the ten-channel derivative
+# ---------------------------------------------------------------------------
+include = ["signoff/sfrx_chip_c10.limits.toml", "signoff/sfrx_chip_c10.sources.toml", "signoff/sfrx_chip.common.toml"]
+design  = "design_c10.json"
+patience = 4
+
+[vars]
+chip          = "build/chip_c10"
+database      = "final"
+activity      = "test=workload,seed=1"
+activity_mode = "func"
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# make handoff builds them from the final database, and make handoff-commit
+# copies them into handoff/c10/ with each closing run
+[[rebuilt]]
+committed = "handoff/c10/sfrx_chip.pinout.csv"
+built     = "build/handoff_c10/sfrx_chip.pinout.csv"
+
+[[rebuilt]]
+committed = "handoff/c10/sfrx_chip.pinout.rst"
+built     = "build/handoff_c10/sfrx_chip.pinout.rst"
+
+[[rebuilt]]
+committed = "handoff/c10/sfrx_chip.lef"
+built     = "build/handoff_c10/sfrx_chip.lef"
+
+[[rebuilt]]
+committed = "handoff/c10/sfrx_chip.slow.lib"
+built     = "build/handoff_c10/sfrx_chip.slow.lib"
+
+[[rebuilt]]
+committed = "handoff/c10/sfrx_chip.typ.lib"
+built     = "build/handoff_c10/sfrx_chip.typ.lib"
+
+[[rebuilt]]
+committed = "handoff/c10/sfrx_chip.fast.lib"
+built     = "build/handoff_c10/sfrx_chip.fast.lib"
+
+[[rebuilt]]
+committed = "handoff/c10/sfrx_chip.func.sdc"
+built     = "build/handoff_c10/sfrx_chip.func.sdc"
+
+[[rebuilt]]
+committed = "handoff/c10/sfrx_chip.shift.sdc"
+built     = "build/handoff_c10/sfrx_chip.shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/c10/sfrx_chip.bist.sdc"
+built     = "build/handoff_c10/sfrx_chip.bist.sdc"
+
+[[rebuilt]]
+committed = "handoff/c10/sfrx_chip.em_sustained.rpt"
+built     = "build/handoff_c10/sfrx_chip.em_sustained.rpt"
+
+[[rebuilt]]
+committed = "handoff/c10/sfrx_chip.em_bist.rpt"
+built     = "build/handoff_c10/sfrx_chip.em_bist.rpt"
+
+[[rebuilt]]
+committed = "handoff/c10/sfrx_chip.clock_trunk.rpt"
+built     = "build/handoff_c10/sfrx_chip.clock_trunk.rpt"
+
+[[rebuilt]]
+committed = "handoff/c10/sfrx_chip.ir.rpt"
+built     = "build/handoff_c10/sfrx_chip.ir.rpt"
