@@ -82,40 +82,83 @@ set ys [lmap iterm $sram_pins {lindex [$iterm getAvgXY] 2}]
 set tap_x [microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
 set tap_y [microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 
-# The inner edges of the two SRAM columns
+# The inner edges of the two SRAM columns, which stand flush with the core's
+# west and east sides. An SRAM on neither side stands off the columns and
+# gets a branch of its own.
+set core [$block getCoreArea]
+set site [expr {round($::site_width * $dbu)}]
 set west_edge 0
 set east_edge [microns [[$block getDieArea] xMax]]
+set free_srams {}
 foreach sram [channel_srams] {
   set box [$sram getBBox]
-  if {[microns [$box xMax]] < $tap_x} {
+  if {[$box xMin] <= [$core xMin] + $site} {
     set west_edge [expr {max($west_edge, [microns [$box xMax]])}]
-  } else {
+  } elseif {[$box xMax] >= [$core xMax] - $site} {
     set east_edge [expr {min($east_edge, [microns [$box xMin]])}]
+  } else {
+    lappend free_srams $sram
   }
 }
 
 # ============================================================================
 # Trunk
 # ============================================================================
-# From the pad the trunk runs east along the core's south edge, below the
-# west column, to the tap's column, and then north to the tap, with a buffer
-# every trunk segment
-set core_y [expr {[microns [[$block getCoreArea] yMin]] + 10.0}]
-set corner_x $tap_x
-set length [expr {abs($corner_x - $pad_x) + abs($tap_y - $core_y)}]
+# From the pad the trunk runs east along the core's south edge to the tap's
+# column, and then north to the tap, with a buffer every trunk segment. Where
+# an SRAM stands in the tap's column, the trunk goes north in the free
+# corridor beside it that keeps the trunk shortest, and then across to the
+# tap.
+set core_y [expr {[microns [$core yMin]] + 10.0}]
+set halo [expr {round($::sram_halo * $dbu)}]
+set blocked {}
+foreach sram [channel_srams] {
+  set box [$sram getBBox]
+  if {[microns [$box yMin]] < $tap_y && [microns [$box yMax]] > $core_y} {
+    lappend blocked [list [microns [expr {[$box xMin] - $halo}]] [microns [expr {[$box xMax] + $halo}]]]
+  }
+}
+set corridors {}
+set from [microns [$core xMin]]
+foreach span [lsort -real -index 0 $blocked] {
+  lassign $span low high
+  if {$low > $from} {
+    lappend corridors [list $from $low]
+  }
+  set from [expr {max($from, $high)}]
+}
+if {$from < [microns [$core xMax]]} {
+  lappend corridors [list $from [microns [$core xMax]]]
+}
+set corner_x {}
+foreach corridor $corridors {
+  lassign $corridor low high
+  set x [expr {$tap_x >= $low && $tap_x <= $high ? $tap_x : ($low + $high) / 2}]
+  set detour [expr {abs($x - $pad_x) + abs($tap_x - $x)}]
+  if {$corner_x eq "" || $detour < $best} {
+    set corner_x $x
+    set best $detour
+  }
+}
+
+set run [expr {abs($corner_x - $pad_x)}]
+set rise [expr {abs($tap_y - $core_y)}]
+set length [expr {$run + $rise + abs($tap_x - $corner_x)}]
 set segments [expr {max(1, int(ceil($length / $::clock_trunk_segment)))}]
 set step [expr {$length / $segments}]
 
 set net [tree_buffer core_clk_root $pad_net $pad_x $core_y]
 for {set index 1} {$index < $segments} {incr index} {
   set along [expr {$index * $step}]
-  set run [expr {abs($corner_x - $pad_x)}]
   if {$along <= $run} {
     set x [expr {$pad_x + ($corner_x > $pad_x ? $along : -$along)}]
     set y $core_y
-  } else {
+  } elseif {$along <= $run + $rise} {
     set x $corner_x
     set y [expr {$core_y + $along - $run}]
+  } else {
+    set x [expr {$corner_x + ($tap_x > $corner_x ? 1 : -1) * ($along - $run - $rise)}]
+    set y $tap_y
   }
   set net [tree_buffer core_clk_trunk_$index $net $x $y]
 }
@@ -153,8 +196,13 @@ proc half_of {iterm} {
 }
 
 set column_srams [dict create]
+set free_pins {}
 foreach iterm $sram_pins {
-  dict lappend column_srams [side_of $iterm]_[half_of $iterm] $iterm
+  if {[$iterm getInst] in $free_srams} {
+    lappend free_pins $iterm
+  } else {
+    dict lappend column_srams [side_of $iterm]_[half_of $iterm] $iterm
+  }
 }
 proc channel_of {iterm} {
   if {![regexp {gen_channel\\?\[(\d+)\\?\]} [[$iterm getInst] getName] -> channel]} {
@@ -162,11 +210,65 @@ proc channel_of {iterm} {
   }
   return $channel
 }
+# The channels of each column half, as the mean height of the SRAM clock
+# pins that face each other across one, nearest the tap first. An SRAM whose
+# pins face up and the one above it whose pins face down share a channel.
+set pin_rows [dict create]
+foreach iterm $sram_pins {
+  if {[$iterm getInst] ni $free_srams} {
+    set inst [$iterm getInst]
+    dict set pin_rows [side_of $iterm] $inst [list [microns [[$inst getBBox] yMin]] [$inst getOrient] \
+      [microns [lindex [$iterm getAvgXY] 2]]]
+  }
+}
+set channel_rows [dict create]
+dict for {side srams} $pin_rows {
+  set rows [lsort -real -index 1 [lmap {inst row} $srams {list $inst {*}$row}]]
+  set heights {}
+  for {set index 0} {$index < [llength $rows]} {incr index} {
+    lassign [lindex $rows $index] inst bottom orient pin_y
+    lassign [lindex $rows [expr {$index + 1}]] next_inst next_bottom next_orient next_y
+    if {$orient eq "MX" && $next_orient eq "R0"} {
+      lappend heights [expr {($pin_y + $next_y) / 2}]
+      incr index
+    } else {
+      lappend heights $pin_y
+    }
+  }
+  foreach half {south north} {
+    set near {}
+    foreach height $heights {
+      if {($height < $tap_y) == ($half eq "south")} {
+        lappend near [list $height [expr {abs($height - $tap_y)}]]
+      }
+    }
+    dict set channel_rows ${side}_$half [lmap entry [lsort -real -index 1 $near] {lindex $entry 0}]
+  }
+}
+
+# Registers over a column go to the nearest channel of their half, and a
+# half's channels beyond the first are numbered outward from the tap
+proc gap_of {iterm} {
+  set key [side_of $iterm]_[half_of $iterm]
+  set heights [dict get $::channel_rows $key]
+  if {[llength $heights] < 2} {
+    return $key
+  }
+  set y [microns [lindex [$iterm getAvgXY] 2]]
+  set nearest 0
+  for {set index 1} {$index < [llength $heights]} {incr index} {
+    if {abs($y - [lindex $heights $index]) < abs($y - [lindex $heights $nearest])} {
+      set nearest $index
+    }
+  }
+  return [expr {$nearest ? "${key}_[expr {$nearest + 1}]" : $key}]
+}
+
 set column_registers [dict create]
 set logic_registers {}
 foreach iterm $register_pins {
   if {[over_column $iterm]} {
-    dict lappend column_registers [side_of $iterm]_[half_of $iterm] $iterm
+    dict lappend column_registers [gap_of $iterm] $iterm
   } else {
     lappend logic_registers $iterm
   }
@@ -193,10 +295,24 @@ foreach side {west east} {
     dict for {channel pins} $by_sram {
       branch core_clk_sram_$channel $arm $pins sram
     }
-    if {[dict exists $column_registers ${side}_$half]} {
-      branch core_clk_${side}_${half}_gap $arm [dict get $column_registers ${side}_$half] column
+    dict for {gap sinks} $column_registers {
+      if {[string match ${side}_${half}* $gap]} {
+        branch [string map [list ${side}_$half ${side}_${half}_gap] core_clk_$gap] $arm $sinks column
+      }
     }
   }
+}
+
+# An SRAM off the columns hangs on an arm of its own, halfway between the
+# tap and its clock pins
+set by_sram [dict create]
+foreach iterm $free_pins {
+  dict lappend by_sram [channel_of $iterm] $iterm
+}
+dict for {channel pins} $by_sram {
+  lassign [centre $pins] x y
+  set arm [tree_buffer core_clk_arm_$channel $tap_net [expr {($tap_x + $x) / 2}] [expr {($tap_y + $y) / 2}]]
+  branch core_clk_sram_$channel $arm $pins sram
 }
 
 # Logic region: clock gates in a south and a north half, registers in four
@@ -214,7 +330,7 @@ foreach half {south north} {
   }
 }
 
-puts [format "core_clk top: pad (%.0f, %.0f), tap (%.0f, %.0f), %d trunk buffers over %.0f um, columns' inner edges %.0f and %.0f um" \
-  $pad_x $pad_y $tap_x $tap_y $trunk_buffers $length $west_edge $east_edge]
+puts [format "core_clk top: pad (%.0f, %.0f), tap (%.0f, %.0f), %d trunk buffers over %.0f um north at x %.0f, columns' inner edges %.0f and %.0f um, %d SRAMs off the columns" \
+  $pad_x $pad_y $tap_x $tap_y $trunk_buffers $length $corner_x $west_edge $east_edge [llength $free_srams]]
 puts [format "core_clk top: %d SRAM pins, %d clock gates, %d other sinks" \
   [llength $sram_pins] [llength $gate_pins] [llength $register_pins]]
