@@ -3,11 +3,11 @@
 # ============================================================================
 
 BUILD        ?= build/chip
-OWN_BUILD    ?= build/own
+OWN_BUILD    ?= build/own$(VARIANT)
 OWN_FLOW_DIR ?= flow
 OWN_OPENROAD ?= openroad -no_init -exit
 OWN_DB       ?= $(BUILD)/final.odb
-OWN_SIGNOFF  ?= build/signoff/sfrx_chip
+OWN_SIGNOFF  ?= build/signoff/$(NAME)
 OWN_CHAINS   ?= $(BUILD)/reports/scan_chains.txt
 OWN_GDS      ?= $(BUILD)/final.gds
 OWN_DEF      ?= $(BUILD)/final.def
@@ -18,7 +18,7 @@ OWN_ALLOW_ESTIMATE ?= 0
 
 # Current files of the sustained run and of a BIST power run
 EM_CURRENTS      ?= $(OWN_SIGNOFF)/ir
-EM_BIST_CURRENTS ?= build/signoff/sfrx_chip-bist/ir
+EM_BIST_CURRENTS ?= build/signoff/$(NAME)-bist/ir
 
 # Netlists: sign-off's final one once it exists, else the placed database's
 # for the chains and the synthesized one for the reset simulation
@@ -51,7 +51,7 @@ em-grid:
 # The BIST window's currents come from a power run of its own
 bist-power:
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -D activity=test=bist,seed=8 -D activity_mode=bist \
-	  --out build/signoff/sfrx_chip-bist
+	  --out build/signoff/$(NAME)-bist
 
 em-grid-bist: bist-power
 	@$(call own_run,FLOW_DIR=$(OWN_FLOW_DIR) EM_DB=$(OWN_DB) EM_CURRENTS=$(EM_BIST_CURRENTS) EM_WINDOW=BIST \
@@ -115,7 +115,7 @@ scan-shift: $(SCAN_NETLIST)
 	  --build $(OWN_BUILD)/scan/run,scan_shift,scan_shift|SCAN SHIFT)
 
 xprop-reset:
-	@$(call own_run,python3 scripts/xprop_reset.py --design design.json --build $(OWN_BUILD)/xprop/rtl,xprop_reset,xprop_reset|XPROP RESET)
+	@$(call own_run,python3 scripts/xprop_reset.py --design $(DESIGN) --build $(OWN_BUILD)/xprop/rtl,xprop_reset,xprop_reset|XPROP RESET)
 
 # CI's floorplan and scan check, on the routed database
 floorplan-routed:
@@ -250,3 +250,22 @@ keepout-gds-selftest: $(OWN_GDS) $(OWN_DEF)
 	  echo "check_keepout_gds passed a Metal3 rectangle in the keep-out"; exit 1; fi
 	@grep "^MISS keep-out: 30/0 Metal3.drawing: 1 shapes inside" $(OWN_CASES)/keepout_gds.log
 	@echo "check_keepout_gds fails on the Metal3 rectangle, as it must"
+
+# ============================================================================
+# Wire-pair extraction
+# ============================================================================
+# Coupling of two Metal3 pairs from sign-off's pattern rules, the kit's
+# magic-derived rules, magic itself and the magic deck's sidewall formula
+TWO_WIRES_BUILD         ?= build/two_wires
+TWO_WIRES_KIT           ?= $(PDK_ROOT)/ihp-sg13g2
+TWO_WIRES_SIGNOFF_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+TWO_WIRES_MAGIC_RULES   ?= $(TWO_WIRES_KIT)/libs.tech/librelane/openrcx/ihp-sg13g2.nom.magic.rules
+
+.PHONY: two-wire-extraction
+two-wire-extraction:
+	python3 -B scripts/extract_two_wires.py --def tests/cases/two_wires_metal3.def \
+	  --tech-lef $(TWO_WIRES_KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	  --signoff-rules $(TWO_WIRES_SIGNOFF_RULES) --magic-rules $(TWO_WIRES_MAGIC_RULES) \
+	  --magicrc $(TWO_WIRES_KIT)/libs.tech/magic/ihp-sg13g2.magicrc \
+	  --magic-tech $(TWO_WIRES_KIT)/libs.tech/magic/ihp-sg13g2-extract.tech \
+	  --build $(TWO_WIRES_BUILD) --report runs/two_wires.txt
