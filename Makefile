@@ -375,4 +375,9 @@ sram-enable-check:
 	done
 	@echo "SRAM ENABLE CHECK PASS: bist and hazards runs, 4 assertions on $(CHANNELS) SRAMs"
 
-ci: ci-function flow-ci ci-early check-floorplan-selftest sram-enable-check handoff-lef-selftest
+# The ten-channel derivative's function checks and SRAM enable check
+.PHONY: ci-derivative
+ci-derivative:
+	$(MAKE) --no-print-directory CHANNELS=10 ci-function sram-enable-check
+
+ci: ci-function flow-ci ci-early check-floorplan-selftest sram-enable-check handoff-lef-selftest ci-derivative

@@ -65,7 +65,7 @@ package sfrx_model_pkg;
     // ------------------------------------------------------------------------
     int committed_frames [CHANNELS];
     int committed_words  [CHANNELS];
-    int committed_sizes  [CHANNELS][$];
+    int committed_sizes  [CHANNEL_CODES][$];
     int delivered_frames [CHANNELS];
     int delivered_words  [CHANNELS];
     int returns_refused  [CHANNELS];
@@ -78,10 +78,13 @@ package sfrx_model_pkg;
     // pins cannot time it: -1 judged from the slack, 0 room, 1 full
     int queue_full_forced = -1;
 
-    // Expected host streams
-    bit [31:0] expect_words [CHANNELS][$];
-    int        expect_len   [CHANNELS][$];
-    bit        expect_eop   [CHANNELS][$];
+    // Expected host streams. The queues of every channel code are kept,
+    // because Verilator loses a queue's contents when a method is called on
+    // an element chosen at run time from an array whose size is not a power
+    // of two.
+    bit [31:0] expect_words [CHANNEL_CODES][$];
+    int        expect_len   [CHANNEL_CODES][$];
+    bit        expect_eop   [CHANNEL_CODES][$];
     bit [31:0] expect_bcast [$];
     int        bcast_accepted;
     int        bcast_started;
@@ -92,7 +95,7 @@ package sfrx_model_pkg;
     int        commit_size [$];
     int        commit_chan [$];
     longint    acked_words;
-    realtime   acked_at [CHANNELS][$];
+    realtime   acked_at [CHANNEL_CODES][$];
     bit        gap_check;
     real       gap_limit_ns = 400.0;
     real       gap_worst_ns;
@@ -894,8 +897,8 @@ package sfrx_model_pkg;
         fail($sformatf("counter %0d reads %0d, expected %0d to %0d", index, value, low, high));
     endfunction
 
-    function bit [31:0] status_expected(bit aligned = 1, bit [2:0] bist = 3'b000, bit [7:0] bist_fail = 8'h00);
-      return {8'h00, bist_fail, expected, 3'b000, nack_outstanding, aligned, bist};
+    function bit [31:0] status_expected(bit aligned = 1, bit [2:0] bist = 3'b000, bit [15:0] bist_fail = 16'h0000);
+      return {16'(bist_fail & FAIL_ALL), expected, 3'b000, nack_outstanding, aligned, bist};
     endfunction
 
   endclass

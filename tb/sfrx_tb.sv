@@ -114,10 +114,9 @@ module sfrx_tb;
     endcase
     lane_offset_ns = 3.14159 + 0.70711 * (seed % 5);
     case (test_name)
-      "bist", "scheduler": watchdog_us = 400.0;
-      "registers", "hazards": watchdog_us = 500.0;
-      "slots":             watchdog_us = 700.0;
-      default:             watchdog_us = 300.0;
+      "bist", "scheduler":            watchdog_us = 400.0;
+      "registers", "hazards", "slots": watchdog_us = 700.0;
+      default:                        watchdog_us = 300.0;
     endcase
 
     fork
@@ -296,7 +295,7 @@ module sfrx_tb;
   // --------------------------------------------------------------------------
   // End-of-run register checks
   // --------------------------------------------------------------------------
-  task automatic check_status(string where, bit aligned = 1, bit [2:0] bist = 0, bit [7:0] bist_fail = 0);
+  task automatic check_status(string where, bit aligned = 1, bit [2:0] bist = 0, bit [15:0] bist_fail = 0);
     bit [31:0] value;
     bit [31:0] expected;
     reg_read(REG_STATUS, value);
@@ -438,6 +437,13 @@ module sfrx_tb;
   // ==========================================================================
   // Run: workload
   // ==========================================================================
+  function automatic string frame_counts(int counts [CHANNELS]);
+    string text = "";
+    foreach (counts[c])
+      text = {text, $sformatf(" %0d", counts[c])};
+    return text;
+  endfunction
+
   task automatic test_workload();
     realtime start;
     realtime stop;
@@ -448,6 +454,10 @@ module sfrx_tb;
     int early;
     int late;
     int third;
+    int frames_start [CHANNELS];
+    int frames_window [CHANNELS];
+    int bcast_start;
+    int fewest;
 
     // Tokens granted at reset wait behind host_stop until the limit is 2
     bring_up(1, 200.0);
@@ -467,6 +477,9 @@ module sfrx_tb;
     // Measurement window
     start = $realtime;
     words_start = u_far.words_sent;
+    for (int c = 0; c < CHANNELS; c++)
+      frames_start[c] = model.delivered_frames[c];
+    bcast_start = model.bcast_started;
     for (int i = 0; i < 60; i++) begin
       #500;
       samples.push_back(int'(model.acked_words - model.delivered_total()));
@@ -490,6 +503,21 @@ module sfrx_tb;
     $display("drain: longest wait of an acknowledged frame at an idle host cycle %0.0f ns", model.gap_worst_ns);
     if (late > early + FRAME_MAX)
       model.fail($sformatf("buffer occupancy grew from %0d to %0d words over the window", early, late));
+
+    // Every channel and the broadcasts share the window
+    fewest = FRAME_MAX;
+    for (int c = 0; c < CHANNELS; c++) begin
+      frames_window[c] = model.delivered_frames[c] - frames_start[c];
+      if (frames_window[c] < fewest)
+        fewest = frames_window[c];
+    end
+    $display("window: %0d broadcasts and frames per channel%s", model.bcast_started - bcast_start,
+             frame_counts(frames_window));
+    if (fewest < 2)
+      model.fail($sformatf("window: a channel delivered %0d frames, frames per channel%s", fewest,
+                           frame_counts(frames_window)));
+    if (model.bcast_started - bcast_start < 2)
+      model.fail($sformatf("window: %0d broadcasts delivered", model.bcast_started - bcast_start));
 
     wait_quiet("workload");
     check_status("workload");
@@ -659,7 +687,7 @@ module sfrx_tb;
     // Channels out of range, some of whose low bits name a channel, in
     // frames that are refused, bad or cut, and in an FCT. Then a broadcast
     // cut by an SDF.
-    u_far.push_frame(8, 3, 1);
+    u_far.push_frame(CHANNELS, 3, 1);
     u_far.push_frame(8'h12, 2, 0);
     u_far.push_frame(8'h35, 1, 1);
     u_far.push_frame(8'hF6, 4, 0);
@@ -759,13 +787,13 @@ module sfrx_tb;
     settle_sent("duplicate into a full channel");
 
     // Channel out of range, data frame and FCT
-    u_far.push_frame(9, 8, 1);
+    u_far.push_frame(CHANNELS + 1, 8, 1);
     u_far.push_fct(12);
     settle_sent("channel out of range");
 
     // Disabled channel: its 16 tokens come back, and a 17th frame finds
     // the count at 0
-    reg_write(REG_CHAN_ENABLE, 8'hFF & ~8'h20);
+    reg_write(REG_CHAN_ENABLE, ENABLE_ALL & ~32'h20);
     for (int i = 0; i <= CREDIT_MAX; i++) begin
       item = u_far.frame_item(5, 2, i % 2);
       item.no_credit = (i == CREDIT_MAX);
@@ -828,7 +856,7 @@ module sfrx_tb;
     wait_quiet("limits");
 
     // Channel 5 enabled again is granted all 16 tokens
-    reg_write(REG_CHAN_ENABLE, 8'hFF);
+    reg_write(REG_CHAN_ENABLE, ENABLE_ALL);
     wait_quiet("channel 5 enabled again");
 
     // Every channel disabled returns its 16 tokens, and one frame more
@@ -841,7 +869,7 @@ module sfrx_tb;
         u_far.push(item);
       end
     settle("tokens returned on every channel");
-    reg_write(REG_CHAN_ENABLE, 8'hFF);
+    reg_write(REG_CHAN_ENABLE, ENABLE_ALL);
     wait_quiet("every channel enabled again");
     check_status("limits");
     check_counters(8'b1111_1111, "limits");
@@ -1162,28 +1190,61 @@ module sfrx_tb;
     bit [31:0] value;
     int low;
     int high;
+    int top;
+    int total;
 
     bring_up(0, 200.0);
     wait_credits(CREDIT_MAX, "registers start");
+    top = CHANNELS - 1;
 
     // Reset values
     reg_expect(REG_ID, ID_VALUE, "ID");
     reg_expect(REG_CONTROL, 0, "CONTROL reset value");
     check_status("STATUS reset value");
-    reg_expect(REG_CHAN_ENABLE, 32'hFF, "CHAN_ENABLE reset value");
+    reg_expect(REG_CHAN_ENABLE, ENABLE_ALL, "CHAN_ENABLE reset value");
     reg_expect(REG_SLOT_LENGTH, 64, "SLOT_LENGTH reset value");
     reg_expect(REG_WINDOW_LENGTH, 1024, "WINDOW_LENGTH reset value");
     reg_expect(REG_CREDIT_LIMIT + 0, CREDIT_MAX, "CREDIT_LIMIT[0] reset value");
+    reg_expect(REG_CREDIT_LIMIT + 12'(top), CREDIT_MAX, "CREDIT_LIMIT of the last channel, reset value");
     reg_expect(REG_CHAN_SCHED + 2, 0, "CHAN_SCHED[2] reset value");
     reg_expect(REG_SLOT_TABLE + 63, 0, "SLOT_TABLE[63] reset value");
     check_channel(6, 1, 0, 0, 0, "CHAN_STATUS reset value");
+    check_channel(top, 1, 1, 1, 1, "last channel, reset values");
+
+    // Every channel is granted its tokens once after rst_n, and no more
+    total = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      total += model.fct_seen[c];
+    $display("FCT_REQ words after rst_n: %0d for %0d channels", total, CHANNELS);
+    if (total != CHANNELS * CREDIT_MAX)
+      model.fail($sformatf("%0d FCT_REQ words after rst_n, expected %0d", total, CHANNELS * CREDIT_MAX));
 
     // Unmapped addresses read 0
     reg_expect(12'h006, 0, "unmapped 006");
-    reg_expect(REG_CREDIT_LIMIT + CHANNELS, 0, "unmapped CREDIT_LIMIT[8]");
-    reg_expect(REG_FAR_CREDITS + CHANNELS, 0, "unmapped FAR_CREDITS[8]");
     reg_expect(12'h0C0, 0, "unmapped 0C0");
     reg_expect(12'hFFF, 0, "unmapped FFF");
+
+    // The last channel's registers are mapped. No token comes back while
+    // its limit is 3, so the channel is held to its full limit afterwards.
+    reg_write(REG_CREDIT_LIMIT + 12'(top), 3);
+    reg_expect(REG_CREDIT_LIMIT + 12'(top), 3, "CREDIT_LIMIT of the last channel written");
+    reg_write(REG_CREDIT_LIMIT + 12'(top), CREDIT_MAX);
+    model.limit_lowered[top] = 0;
+    reg_write(REG_CHAN_SCHED + 12'(top), 32'hFFFF_FFFF);
+    reg_expect(REG_CHAN_SCHED + 12'(top), 32'h03FF_0003, "CHAN_SCHED of the last channel written");
+    reg_write(REG_CHAN_SCHED + 12'(top), 0);
+
+    // Per-channel addresses above the last channel are unmapped in every
+    // block. The values written are ones that a mapped register would
+    // keep, so that a write landing on a lower channel shows later.
+    for (int n = CHANNELS; n < CHANNEL_CODES; n++) begin
+      reg_write(REG_CREDIT_LIMIT + 12'(n), 5);
+      reg_write(REG_CHAN_SCHED + 12'(n), 32'h0005_0002);
+    end
+    for (int block = 1; block <= 6; block++)
+      for (int n = CHANNELS; n < CHANNEL_CODES; n++)
+        reg_expect(12'(CHANNEL_CODES * block + n), 0, $sformatf("unmapped channel %0d of block %03h", n,
+                                                                CHANNEL_CODES * block));
 
     // Read and write, with unlisted bits reading 0
     reg_write(REG_CONTROL, 32'hFFFF_FFFD);
@@ -1192,8 +1253,8 @@ module sfrx_tb;
     check_status("STATUS in lane reset", 0);
     reg_write(REG_CONTROL, 0);
     reg_write(REG_CHAN_ENABLE, 32'hFFFF_FF5A);
-    reg_expect(REG_CHAN_ENABLE, 32'h5A, "CHAN_ENABLE written");
-    reg_write(REG_CHAN_ENABLE, 32'hFF);
+    reg_expect(REG_CHAN_ENABLE, 32'hFFFF_FF5A & ENABLE_ALL, "CHAN_ENABLE written");
+    reg_write(REG_CHAN_ENABLE, ENABLE_ALL);
     reg_write(REG_SLOT_LENGTH, 32'hABCD_1234);
     reg_expect(REG_SLOT_LENGTH, 32'h1234, "SLOT_LENGTH written");
     reg_write(REG_WINDOW_LENGTH, 32'h5555_AAAA);
@@ -1226,7 +1287,7 @@ module sfrx_tb;
     for (int c = 0; c < CHANNELS; c++)
       reg_write(REG_CHAN_STATUS + 12'(c), 5);
     reg_write(REG_CREDIT_LIMIT + CHANNELS, 5);
-    reg_expect(REG_CREDIT_LIMIT + 0, CREDIT_MAX, "CREDIT_LIMIT[0] after a write to 018");
+    reg_expect(REG_CREDIT_LIMIT + 0, CREDIT_MAX, "CREDIT_LIMIT[0] after a write above the last channel");
     reg_write(12'h0C0, 32'h13);
     check_channel(1, 1, 0, 0, 0, "CHAN_STATUS after a write");
 
@@ -1242,8 +1303,20 @@ module sfrx_tb;
     u_far.push_fct(6);
     u_far.push_fct(2, FAULT_CRC);
     u_far.push_bcast(8'h11);
-    u_far.push_frame(9, 2, 1);
+    u_far.push_frame(CHANNELS + 1, 2, 1);
     settle("counter events");
+
+    // The two highest channels take data frames and FCTs, and the channel
+    // just above them and the broadcast code are refused
+    u_far.push_frame(top - 1, 4, 1);
+    u_far.push_frame(top, 3, 0);
+    u_far.push_frame(top, 2, 1, FAULT_CRC);
+    u_far.push_fct(top);
+    u_far.push_fct(top - 1);
+    u_far.push_frame(CHANNELS, 2, 1);
+    u_far.push_fct(CHANNELS);
+    u_far.push_frame(BCAST_CHANNEL, 2, 1);
+    settle("highest channels");
     u_far.push_frame(2, 2, 0, FAULT_DROP);
     u_far.push_frame(2, 2, 0);
     settle("counter events");
@@ -1271,6 +1344,8 @@ module sfrx_tb;
       check_channel(4, 0, 0, 1, 0, "counters before clearing");
       check_channel(6, 0, 0, 0, 1, "counters before clearing");
     end
+    check_channel(top - 1, 1, 1, 1, 1, "next to last channel");
+    check_channel(top, 1, 1, 1, 1, "last channel");
 
     // Clear on write, any value
     for (int i = 0; i < 8; i++)
@@ -1278,7 +1353,11 @@ module sfrx_tb;
     reg_write(REG_FRAMES_GOOD + 1, 32'h0000_0005);
     reg_write(REG_FRAMES_BAD + 4, 32'h0000_0013);
     reg_write(REG_FAR_CREDITS + 6, 32'h0000_0001);
+    reg_write(REG_FRAMES_GOOD + 12'(top), 32'h0000_0003);
+    reg_write(REG_FRAMES_BAD + 12'(top), 32'h0000_0003);
+    reg_write(REG_FAR_CREDITS + 12'(top), 32'h0000_0003);
     check_counters(8'hFF, "counters after clearing");
+    check_channel(top, 0, 1, 1, 1, "last channel after clearing");
     check_channel(1, 0, 1, 0, 0, "counters after clearing");
     check_channel(4, 0, 0, 1, 0, "counters after clearing");
     check_channel(6, 0, 0, 0, 1, "counters after clearing");
@@ -1318,7 +1397,9 @@ module sfrx_tb;
     reg_expect(REG_SLOT_TABLE + 0, 0, "SLOT_TABLE[0] at the end");
     reg_expect(REG_SLOT_TABLE + 32, 0, "SLOT_TABLE[32] at the end");
     reg_expect(REG_SLOT_TABLE + 60, 0, "SLOT_TABLE[60] at the end");
-    reg_expect(REG_CHAN_SCHED + 4, 0, "CHAN_SCHED[4] at the end");
+    for (int c = 0; c < CHANNELS; c++)
+      reg_expect(REG_CHAN_SCHED + 12'(c), (c == 5) ? 32'h03FF_0003 : 0,
+                 $sformatf("CHAN_SCHED[%0d] at the end", c));
     reg_expect(REG_CREDIT_LIMIT + 5, CREDIT_MAX, "CREDIT_LIMIT[5] at the end");
     wait_quiet("registers");
   endtask
@@ -1329,6 +1410,7 @@ module sfrx_tb;
   task automatic test_bist();
     bit [31:0] value;
     realtime start;
+    real busy_cycles;
     int fct_before [CHANNELS];
 
     bring_up(0, 200.0);
@@ -1365,7 +1447,7 @@ module sfrx_tb;
     // Fail path: every comparator must fire; rst_n then ends the march
     reg_write(REG_CONTROL, CTRL_LANE_RESET | CTRL_BIST_START | CTRL_BIST_CHECK);
     #14000;
-    check_status("march with inverted expectation", 0, 3'b001, 8'hFF);
+    check_status("march with inverted expectation", 0, 3'b001, FAIL_ALL);
     chip_reset(100.0, 1);
     wait_first_ack("rst_n during the march");
     wait_credits(CREDIT_MAX, "after rst_n during the march");
@@ -1394,14 +1476,17 @@ module sfrx_tb;
     // Busy 40 cycles before the march can end, done in the next read, whose
     // request reaches the core about 330 cycles later
     #(start + (MARCH_OPS - 40) * period_ns - 800.0 - $realtime);
+    busy_cycles = ($realtime - start) / period_ns;
     reg_read(REG_STATUS, value);
     if (value[ST_BIST_BUSY] !== 1'b1 || value[ST_BIST_DONE] !== 1'b0)
       model.fail($sformatf("STATUS reads %08h 40 cycles before the march can end", value));
+    $display("march of %0d SRAMs: busy in the read sent %0.0f cycles after the start, done in the one sent %0.0f",
+             CHANNELS, busy_cycles, ($realtime - start) / period_ns);
     check_status("after the march", 0, 3'b010);
     reg_expect(REG_CONTROL, CTRL_LANE_RESET | CTRL_SLOT_ENABLE, "CONTROL after the march");
 
     // Channels empty, credits kept, and no new tokens
-    for (int c = 0; c < CHANNELS; c += 7)
+    for (int c = 0; c < CHANNELS; c += CHANNELS - 1)
       check_channel(c, 1, 0, 0, 0, "after the march");
     for (int c = 0; c < CHANNELS; c++)
       if (model.fct_seen[c] != fct_before[c])
@@ -1558,7 +1643,7 @@ module sfrx_tb;
     for (int i = 0; i < 6; i++) begin
       chan = (i < 4) ? 12 : 6;
       if (i == 4)
-        reg_write(REG_CHAN_ENABLE, 8'hFF & ~8'h40);
+        reg_write(REG_CHAN_ENABLE, ENABLE_ALL & ~32'h40);
       frame = u_far.frame_item(chan, 1 + i % 3, i % 2);
       fct = u_far.new_item(ITEM_FCT, i);
       fct.force_seq = 1;
@@ -1567,7 +1652,7 @@ module sfrx_tb;
       send_pair(frame, fct, 1, 1);
       settle("refused frame and an FCT of its number");
     end
-    reg_write(REG_CHAN_ENABLE, 8'hFF);
+    reg_write(REG_CHAN_ENABLE, ENABLE_ALL);
     wait_quiet("refused frame and an FCT of its number");
   endtask
 
@@ -1662,13 +1747,13 @@ module sfrx_tb;
 
     for (int offset = -RACE_SPAN; offset <= RACE_SPAN; offset++) begin
       hold_drain(3, 1, "two returns");
-      reg_write(REG_CHAN_ENABLE, 8'hFF & ~8'h08);
+      reg_write(REG_CHAN_ENABLE, ENABLE_ALL & ~32'h08);
       frame = u_far.frame_item(3, 1, offset % 2);
       race(delay_ns, offset, 78.0, 0, frame, frame, 0);
       wait_drained("two returns");
       settle("two returns");
       check_channel(3, 1, 0, 0, 0, "two returns");
-      reg_write(REG_CHAN_ENABLE, 8'hFF);
+      reg_write(REG_CHAN_ENABLE, ENABLE_ALL);
       wait_quiet("two returns");
     end
   endtask
@@ -1723,6 +1808,28 @@ module sfrx_tb;
     wait_credits(CREDIT_MAX, "after rst_n during the march");
   endtask
 
+  // Every SRAM is still compared in the last march element: BIST_CHECK
+  // lands after cycle 9,216, where element 6 starts, and each fail bit
+  // must be set at the end
+  task automatic march_end();
+    realtime start;
+
+    lane_reset_set();
+    reg_write(REG_CONTROL, CTRL_LANE_RESET | CTRL_BIST_START);
+    start = u_spi.edge48_time;
+    #(start + 8700 * period_ns - $realtime);
+    check_status("march before its last element", 0, 3'b001);
+    #(start + 9350 * period_ns - $realtime);
+    reg_write(REG_CONTROL, CTRL_LANE_RESET | CTRL_BIST_CHECK);
+    if (u_spi.edge48_time < start + 9216 * period_ns)
+      model.fail("bench: BIST_CHECK written before the last march element");
+    #(start + 10300 * period_ns - $realtime);
+    check_status("BIST_CHECK set in the last march element", 0, 3'b010, FAIL_ALL);
+    lane_reset_clear();
+    wait_quiet("march with BIST_CHECK in its last element");
+    check_status("after the march", 1, 3'b010, FAIL_ALL);
+  endtask
+
   task automatic test_hazards();
     bring_up(1, 200.0);
     reg_write(REG_CREDIT_LIMIT + 3, 2);
@@ -1747,6 +1854,7 @@ module sfrx_tb;
 
     bist_starts();
     wait_quiet("hazards after rst_n");
+    march_end();
   endtask
 
   // ==========================================================================
@@ -1815,9 +1923,24 @@ module sfrx_tb;
       lap_entry[c] = model.committed_frames[c];
   endtask
 
+  // No more than SEQUENCE_WINDOW items may wait for their ACK_REQ. A lap
+  // that holds more, as with ten channels, releases host_stop once the far
+  // end is full, and the rest of the lap follows while the bus drains.
   task automatic lap_end(string where);
-    settle_sent(where);
+    realtime start = $realtime;
+    bit blocked;
+    while (!u_far.all_sent() && !(u_far.pending.size() > 0 && u_far.retry.size() >= u_far.retry_depth)) begin
+      #50;
+      if ($realtime - start > 40000.0) begin
+        model.fail($sformatf("%s: far end did not send its items", where));
+        break;
+      end
+    end
+    #600;
+    blocked = !u_far.all_sent();
     u_host.set_stop(0);
+    if (blocked)
+      settle(where, 40000.0);
     wait_drained(where);
   endtask
 
@@ -1832,7 +1955,7 @@ module sfrx_tb;
     // Each lap queues up to 16 frames per channel behind host_stop, so the
     // far end holds every item until the bus runs again
     u_far.timeout_ns = 1.0e6;
-    u_far.retry_depth = QUEUE_DEPTH * CHANNELS + 8;
+    u_far.retry_depth = SEQUENCE_WINDOW;
 
     // Boundary entries hold the low seven bits of the frame end pointer.
     // Lap 1 leaves 40 (channel 0) or 63 in them, lap 2 the complement, so
@@ -1872,7 +1995,7 @@ module sfrx_tb;
       settle("disable in mid-frame");
       u_far.paused = 1;
       fork
-        reg_write(REG_CHAN_ENABLE, 32'hFF & ~(32'h1 << c));
+        reg_write(REG_CHAN_ENABLE, ENABLE_ALL & ~(32'h1 << c));
         begin
           @(u_spi.edge16);
           #(1600.0 - 700.0);
@@ -1899,7 +2022,7 @@ module sfrx_tb;
   // --------------------------------------------------------------------------
   int plan_reserve  [CHANNELS];
   int plan_priority [CHANNELS];
-  int plan_sizes    [CHANNELS][$];
+  int plan_sizes    [CHANNEL_CODES][$];
 
   // The first frame, of channel first and first_words long, is the only one
   // ready at its decision. A frame's words count as drained by the next
@@ -1954,6 +2077,9 @@ module sfrx_tb;
     int slot;
     int expected [$];
     int frames [$];
+    int reserves [8];
+    int priorities [8];
+    int count;
 
     bring_up(0, 200.0);
     wait_credits(CREDIT_MAX, "scheduler start");
@@ -2056,15 +2182,26 @@ module sfrx_tb;
     // channel and size.
     for (int plan = 0; plan < 2; plan++) begin
       if (plan == 0) begin
-        plan_reserve = '{16, 64, 32, 65, 32, 1, 17, 72};
-        plan_priority = '{0, 1, 2, 1, 1, 3, 3, 0};
+        reserves = '{16, 64, 32, 65, 32, 1, 17, 72};
+        priorities = '{0, 1, 2, 1, 1, 3, 3, 0};
         frames = '{0, 8, 0, 1, 1, 1, 2, 1, 3, 1, 3, 11, 3, 21, 3, 1, 4, 15, 4, 16, 4, 1, 4, 1, 5, 1, 5, 1, 6, 13,
                    6, 4, 6, 1, 7, 6, 7, 1, 7, 1};
       end else begin
-        plan_reserve = '{40, 40, 16, 18, 128, 29, 32, 93};
-        plan_priority = '{1, 1, 2, 2, 0, 0, 1, 2};
+        reserves = '{40, 40, 16, 18, 128, 29, 32, 93};
+        priorities = '{1, 1, 2, 2, 0, 0, 1, 2};
         frames = '{0, 39, 0, 1, 0, 24, 0, 1, 1, 24, 1, 15, 1, 1, 1, 1, 2, 11, 2, 1, 2, 4, 2, 1, 3, 18, 3, 14, 3, 1,
                    4, 1, 5, 27, 5, 5, 5, 1, 6, 20, 6, 4, 6, 10, 6, 1, 7, 29, 7, 1, 7, 1};
+      end
+
+      // Channels above 7 repeat the plan of the channel three below them
+      count = frames.size();
+      for (int c = 0; c < CHANNELS; c++) begin
+        plan_reserve[c] = (c < $size(reserves)) ? reserves[c] : reserves[c - 3];
+        plan_priority[c] = (c < $size(priorities)) ? priorities[c] : priorities[c - 3];
+        if (c >= $size(reserves))
+          for (int i = 0; i + 1 < count; i += 2)
+            if (frames[i] == c - 3)
+              frames = {frames, c, frames[i + 1]};
       end
       for (int c = 0; c < CHANNELS; c++)
         reg_write(REG_CHAN_SCHED + 12'(c), {6'h0, 10'(plan_reserve[c]), 14'h0, 2'(plan_priority[c])});
@@ -2139,9 +2276,12 @@ module sfrx_tb;
     real spacing;
     reg_write(REG_WINDOW_LENGTH, length);
     blocker_first($sformatf("window of %0d", length));
+
+    // Seven channels against channel 0 keep the items behind host_stop
+    // within the sequence window
     for (int i = 0; i < QUEUE_DEPTH; i++)
       for (int c = 0; c < CHANNELS; c++)
-        if (c == 0 || (c == 7 && i > 0) || (c > 0 && c < 7 && i > 0))
+        if (c == 0 || (i > 0 && c < 8))
           u_far.push_frame(c, c == 0 ? 1 : words, i % 2);
     settle_sent($sformatf("window of %0d", length));
     release_and_drain($sformatf("window of %0d", length));

@@ -23,6 +23,10 @@ package sfrx_tb_pkg;
   localparam int ITEM_WORDS    = 96;
   localparam int MARCH_OPS     = 10 * 1024;
 
+  // Items that the far end may hold unacknowledged: an ACK covers the 128
+  // numbers behind it
+  localparam int SEQUENCE_WINDOW = 128;
+
   // --------------------------------------------------------------------------
   // Lane control codes
   // --------------------------------------------------------------------------
@@ -70,6 +74,13 @@ package sfrx_tb_pkg;
   localparam bit [11:0] REG_SLOT_TABLE    = 12'h080;
 
   localparam bit [31:0] ID_VALUE = {16'h5F52, 8'h01, 8'(CHANNELS)};
+
+  // CHAN_ENABLE reset value and BIST_FAIL field, one bit per channel
+  localparam bit [31:0] ENABLE_ALL = (32'h1 << CHANNELS) - 1;
+  localparam bit [15:0] FAIL_ALL   = 16'(ENABLE_ALL);
+
+  // Channel codes of host_chan and of the per-channel register index
+  localparam int CHANNEL_CODES = 16;
 
   // CONTROL bits
   localparam bit [31:0] CTRL_LANE_RESET  = 32'h1;
