@@ -151,6 +151,11 @@ path-groups:
 	done; \
 	exit $$status
 
+# Routed wire over, beside and above each SRAM off the columns
+.PHONY: sram-surroundings
+sram-surroundings:
+	@$(call own_run,python3 scripts/sram_surroundings.py --def $(OWN_DEF) --report $(OWN_BUILD)/sram_surroundings.txt,sram_surroundings,sram_surroundings|gen_channel|SRAM SURROUNDINGS)
+
 # Scan-in and scan-out wire of each chain
 .PHONY: scan-nets
 scan-nets:
