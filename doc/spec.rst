@@ -405,10 +405,15 @@ edge.
 3.5 Other channel counts
 ------------------------
 
-The channel count is set by the parameter ``CHANNELS`` of ``sfrx_chip``, which the flow takes from
-the environment variable of the same name (8 unless set). The floorplan stage then takes the core
-side, the SRAM places and the channel regions for that count. Ten and six channels have been taken
-through placement (run R13), and the eight-channel databases are unchanged by these settings.
+The channel count is set by the define ``SFRX_CHANNELS`` (8 unless set), which the RTL package and
+the testbench package both read and which sets the parameter ``CHANNELS`` of ``sfrx_chip``. Each
+count has a design description of its own that sets the define: ``design.json`` has none and gives
+the eight-channel chip, and ``design_c10.json`` gives the ten-channel derivative. ``make
+CHANNELS=10`` takes that description, the sign-off configuration ``signoff/sfrx_chip_c10.toml``
+with its locked limits, and the build folder ``build/chip_c10``. The floorplan stage takes the core
+side, the SRAM places and the channel regions for the count from the flow settings. The
+eight-channel databases are unchanged by these settings. Six channels were taken through
+placement only (run R13) and have no design description.
 
 With 10 channels the floorplan stage counts 483,454 um2 of cells without synthesis buffers, which
 with ten SRAMs asks for a 52% core of 2,451.5 um. The core side is 2,452 um, or 2,451.84 x 2,453.22
@@ -478,9 +483,8 @@ Setup TNS, ns          0        0        0
 Global-route overflow  0        0        0
 ====================== ======== ======== ========
 
-The ten- and six-channel builds are not signed off. Their clock trees, routing, power grid
-currents and IR drop, and their testbench runs were not made, and the released design has eight
-channels.
+The six-channel build is not signed off. The ten-channel derivative is taken through the whole
+flow and sign-off as a configuration of its own (section 3.6).
 
 4 Power Grid
 ============
@@ -703,7 +707,28 @@ spacing from 0.21 to 2.1 um; on Metal3 at 0.21 um they give 0.448 fF per um wher
 37.679 aF / (0.21 - 0.045) um, or 0.228 fF per um (``scripts/compare_rcx_rules.py``). Each
 neighbour is thus counted about twice. An isolated wire has about the same capacitance in both.
 Sign-off's rules give 0.118 fF per um at 0.21 um and none beyond it, where the capacitance goes to
-ground instead, so crosstalk between wires further apart is not modelled. Both rule sets have
+ground instead, so crosstalk between wires further apart is not modelled.
+
+An extracted case bears this out. Two 100 um minimum-width Metal3 wires, alone over the substrate,
+were extracted with OpenRCX on both rule sets and with magic on the kit's deck
+(``make two-wire-extraction``, ``runs/two_wires.txt``). Their coupling is given in the following
+table in fF.
+
+======== ================= ================ ===== ============== ==============
+Spacing  Magic-derived     Sign-off's rules Magic Deck formula   Magic-derived
+(um)     rules                                                   over magic
+======== ================= ================ ===== ============== ==============
+0.21     44.78             11.81            22.16 22.84          2.02
+0.84     9.52              0                4.71  4.74           2.02
+======== ================= ================ ===== ============== ==============
+
+OpenRCX writes the table value times the length as one coupling between the two nets, so the
+doubling lies in the rule tables and not in how they are applied. Sign-off's rules couple about
+half of magic's figure at 0.21 um and put the neighbour's share into ground capacitance beyond it.
+A wire's total capacitance, coupling included, is 17.2 fF on sign-off's rules, 49.3 fF on the
+magic-derived rules and 25.7 fF on magic at 0.21 um, and 9.5, 14.4 and 8.5 fF at 0.84 um. Magic's
+figure thus lies between the two extractions for tightly spaced wires, and sign-off's extraction
+reads a clock net low where its neighbours run at minimum spacing. Both rule sets have
 tables for the minimum width only, so the 0.4 um trunk wires (section 4.5) are charged the
 resistance of a 0.2 um wire, and both read the trunks' wire delay high.
 

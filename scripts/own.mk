@@ -145,6 +145,7 @@ path-groups:
 	@mkdir -p $(OWN_BUILD); status=0; \
 	for mode in $(PATH_GROUP_MODES); do \
 	  FLOW_DIR=$(OWN_FLOW_DIR) PATHS_MODE=$$mode PATHS_TIMING=$(OWN_SIGNOFF)/timing/$$mode/slow_1p08V_125C \
+	  $(if $(VARIANT),PATHS_SRAM_READ=1) \
 	    PATHS_REPORT=$(OWN_BUILD)/path_groups_$$mode.rpt $(OWN_OPENROAD) scripts/path_groups.tcl \
 	    > $(OWN_BUILD)/path_groups_$$mode.log 2>&1 || status=1; \
 	  grep -E '^path_groups' $(OWN_BUILD)/path_groups_$$mode.log || status=1; \

@@ -54,6 +54,18 @@ set groups [list \
   "lane_clk to lane_clk"        {-from [get_clocks lane_clk] -to [get_clocks lane_clk]} \
 ]
 
+# With PATHS_SRAM_READ set, each SRAM's read data on its way to the host
+# pins as well: from the macro to its read data register, and from that
+# register on
+if {[info exists ::env(PATHS_SRAM_READ)] && $::env(PATHS_SRAM_READ)} {
+  foreach sram [lsort -dictionary [lmap cell [get_cells -hierarchical *u_sram.u_macro] {get_full_name $cell}]] {
+    regexp {gen_channel\[(\d+)\]} $sram -> number
+    set buffer [string map {.u_sram.u_macro ""} $sram]
+    lappend groups "SRAM $number read" "-from \[get_cells {$sram}\]"
+    lappend groups "SRAM $number register onward" "-from \[get_cells {$buffer.read_data_q*}\]"
+  }
+}
+
 # Worst path of a selection, split into scan-data and other endpoints
 proc worst_paths {delay selection} {
   set found [dict create]
