@@ -247,7 +247,12 @@ proc split_clock_fanout {prefix} {
     if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    # Antenna diodes stay on the net and are not counted, as sign-off's
+    # fanout check leaves them aside. Counted, the diodes on a long column
+    # arm split it by x alone and sent one branch 1,300 um round (run R21).
+    set loads [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_diode ? $iterm : [continue]}
+    }]
     if {[llength $loads] <= $::clock_max_fanout} {
       continue
     }
