@@ -39,6 +39,10 @@ R17   d70feee ECO (stopped)     -        -      -        0        -       -     
 R18   9b29f3f whole sign-off    +0.243    0.000 +0.076   0        0       616,629    -
 R19   9b29f3f ECO (stopped)     -        -      -        -        -       -          -
 R20   e13b974 whole sign-off    +0.284    0.000 +0.080   0        0       621,764    34,034
+R21   6818ede GDS (10 ch)       +0.014    0.000 +0.053   0        0       725,054    39,995
+R22   6818ede hand-off (8 ch)   +0.114    0.000 +0.055   0        0       621,764    34,034
+R23   43a27c8 whole sign-off    +0.270    0.000 +0.073   0        0       723,632    39,907
+R24   43a27c8 whole sign-off    +0.284    0.000 +0.080   0        0       621,764    34,034
 ===== ======= ================ ======= ======== ======= ======== ===== ========== =========
 
 R02 to R04 ran on the RTL of commit 6d7c3b8 with the placement, tree and routing scripts of
@@ -84,6 +88,14 @@ failed on the clock gates' fanout and slew; R19 was stopped in its first ECO rou
 run of 1.1, is a fresh clone of ab96497 built through the ECO and brought forward to e13b974 before
 ``make signoff`` (r17_r20_clock_tree.rst).
 
+R21 to R24 are fresh clones with empty build folders (r21_r24_derivative.rst). R21 built the
+ten-channel derivative through the GDS, with the flow's own figures in the table; its clock tree
+missed the skew limit on sign-off's extraction. R22 rebuilt the eight-channel chip through the
+hand-off views beside it (flow's figures). R23 is the derivative's release run: a clone of 864bc46
+built through the GDS and brought forward to 43a27c8 before ``make CHANNELS=10 signoff``. R24
+rebuilt the eight-channel chip from 864bc46 and ran ``make signoff`` at 43a27c8; its final DEF
+equals R20's byte for byte.
+
 2 Records
 ==========
 
@@ -111,5 +123,14 @@ run of 1.1, is a fresh clone of ab96497 built through the ECO and brought forwar
   ``--release`` and the own checks, the worst path of each path group, the scan-in and scan-out
   wire of each chain, the hand-off view sums and the trunk currents of R16 and R20 followed through
   their buffers (clock_trunk_tree.txt).
+* r21_r24_derivative.rst: the ten-channel derivative, runs R21 to R24, with the skew miss of R21,
+  the release run R23 and the eight-channel rebuild R24. r21/clock_skew.txt: R21's clock-tree
+  figures, the clock path of its latest sink and the loads of the west column arm. r23/ holds
+  R23's layout and density pictures, the summary lines of sign-off, ``--release`` and the own
+  checks, the worst path of each path group and SRAM, the scan nets, the routed wire around the
+  tenth SRAM and the hand-off view sums. r24/ holds R24's comparison with R20 and its sign-off
+  summary lines.
+* two_wires.txt: two Metal3 wire pairs extracted with both rule sets and with magic, by
+  ``make two-wire-extraction``.
 * rcx_rules.txt: same-layer coupling of sign-off's extraction rules and of the kit's
   magic-derived rules beside the kit's magic deck, by ``scripts/compare_rcx_rules.py``.
