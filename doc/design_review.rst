@@ -14,7 +14,8 @@ through it step by step, its budgets were recomputed and only faults that could 
 failing case were reported. R1 to R9 came from the first pass and R10 to R15 from a second pass over
 the revised plan. R16 was found by global routing of the placed chip. R17 to R19 came from a reading
 of the floorplan, power grid, clock tree and BIST sections as they stand after the first sign-off,
-against their budgets. M1 to M8 are the counterexamples that the protocol models
+against their budgets. D1 to D4 cover the ten-channel derivative, D4 found by its first routed
+build. M1 to M8 are the counterexamples that the protocol models
 found in the receive rules and the commit pipeline (Goji-SFRX protocol models, section 5). Every fix
 below is part of the Goji-SFRX Specification and the Goji-SFRX Interface Specification.
 
@@ -243,6 +244,51 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
      - passes through placement: run R13 placed it with 54.2% placed utilization, no
        global-route overflow and +0.112 ns of setup slack (slow corner, ideal clocks). Not
        routed or signed off; the released design stays at 8 channels
+   * - D1
+     - At ten channels the count-dependent parts of the register map (ID, the CHAN_ENABLE reset
+       value, BIST_FAIL of channels 8 and 9, the per-channel registers of n = 8 and 9, the
+       unmapped n = 10 to 15) and the host codes 8 and 9 had never been simulated, so a width
+       left at eight channels anywhere in the RTL would go unseen.
+     - medium
+     - The interface specification gives the ten-channel values (section 7.4), and the testbench
+       follows ``CHANNELS`` in every check.
+     - testbench runs ``registers``, ``bist``, ``hazards`` and ``workload`` at ten channels
+       (``signoff/sfrx_chip_c10.toml``, bench, coverage and mutants; in CI as ``ci-derivative``)
+     - passes: every run at ten channels, 50.0 Mwords/s, retry latency 13.53 cycles, all ten
+       BIST_FAIL bits set by BIST_CHECK, coverage 100% and 99.3%, mutants 27/30 and 19/20
+   * - D2
+     - The derivative changes files that act beside or after the eight-channel chip's final DEF
+       (the define, the testbench, the hand-off and IR feed steps, the sign-off configuration and
+       the record file). An unintended change there would alter release 1.1.
+     - high
+     - The eight-channel configuration keeps its tables (the shared part moves to
+       ``signoff/sfrx_chip.common.toml``), the define defaults to 8, and the derivative gets its
+       own folders, configuration and record rows.
+     - run R24: a fresh clone built and signed off at eight channels after the derivative's
+       changes, compared with R20
+     - passes: R24's final DEF, GDS, netlist and SPEF equal R20's, its views equal the committed
+       ones, and its verdict is R20's with the record check passing on R20's rows
+   * - D3
+     - One record file holds every configuration's main figures. A derivative's ``--record`` that
+       rewrote the file could replace or move the eight-channel chip's rows.
+     - medium
+     - The derivative records under its own name, ``sfrx_chip_c10``, and the sign-off command
+       keeps the rows of other names.
+     - run R23's ``--record`` and a comparison of the ``sfrx_chip`` rows before and after it
+     - passes: R23 added 18 ``sfrx_chip_c10`` rows and left the 18 ``sfrx_chip`` rows as they
+       were, and R24's record check passes on them
+   * - D4
+     - At ten channels global routing put four antenna diodes on the west column arm, whose
+       eight branch loads then counted twelve, and the first ECO round split the arm by x alone.
+       Channel A's gap registers were fed from near channel C and came 0.5 ns late: 0.693 ns of
+       skew on sign-off's extraction, over the 0.6 ns limit (run R21).
+     - high
+     - The clock fanout split leaves antenna diodes aside, as sign-off's fanout check does.
+     - run R23's clock-tree checks on both extractions; R24 shows the eight-channel chip
+       unchanged
+     - passes on sign-off's extraction: R23's skew is 0.327 ns. Open on the magic-derived rules,
+       where R23 reads 0.700 ns and 3.688 ns at the slow corner (own pending item
+       ``clock_tree_c10``)
    * - M1
      - A frame with a bad CRC drew NACK(E) while ``host_stop`` held it back. The far end timed out
        and resent the frame, which was accepted, so the far end received the NACK after the ACK,

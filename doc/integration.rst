@@ -15,6 +15,7 @@ broadcasts and link requests to the FPGA over a 32-bit host bus at 53 MHz. An SP
 to the registers and the memory BIST. The chip is a square die of 3,006 um with 88 pads and 8 virtual
 channels. The outline was fixed from the cell area of the first synthesis (Goji-SFRX Specification,
 section 3.1). Port behaviour and registers are specified in the Goji-SFRX Interface Specification.
+A ten-channel derivative on a 3,254 um die is described in section 11.
 
 2 Pinout
 ========
@@ -338,11 +339,44 @@ database. The SPEF files carry the committer date of the checked-out commit in t
 line instead of the time of the extraction (``SOURCE_DATE_EPOCH`` instead, where it is set), so
 two builds of one commit give the same SHA-256 sums.
 
-11 Open Items
+11 Ten-Channel Derivative
+=========================
+
+The ten-channel derivative has ten virtual channels and ten SRAMs and is otherwise the same chip:
+the same 88 pads in the same order on each edge, the same pins, clocks, reset sequence and SPI
+bring-up, and the register map of the interface specification with the ten-channel values of its
+section 7.4 (ID 0x5F52010A). Its die is a square of 3,254 um, 10,588,516 um2, and the keep-out at
+the core's northeast corner spans x and y from 2,552.16 to 2,852.16 um in die coordinates. The
+hand-off views of run R23 are in ``handoff/c10`` under the same file names as the eight-channel
+chip's (section 10), with the GDS, netlist and SPEF files built by ``make CHANNELS=10 handoff`` in
+``build/handoff_c10``. Their sums are in ``runs/r23/handoff_sums.txt``. The pad positions scale
+with the die, and the pinout is given in the following table.
+
+.. include:: ../handoff/c10/sfrx_chip.pinout.rst
+
+The supplies of the derivative are listed in the following table, from sign-off's power runs of
+R23's final database at the typical corner in the same windows as in section 3.
+
+=========== ========================= ===== ===================================================
+Supply      Voltage                   Pads  Current
+=========== ========================= ===== ===================================================
+VDD, VSS    1.20 V (1.08 to 1.32 V)   5 + 5 38.0 mA (45.6 mW) in operation, 61.6 mA (73.9 mW)
+                                            during the BIST of all ten SRAMs
+IOVDD,      3.3 V (3.0 to 3.6 V)      4 + 4 72.9 mW in the pads in operation, 23.1 mW during the
+IOVSS                                       BIST
+=========== ========================= ===== ===================================================
+
+The static drop on VDD and VSS, fed at the supply pads, is 0.36% (4.3 mV) in operation and 0.47%
+(5.6 mV) during the BIST. The worst supply segment carries 37.0% of the allowed current (a Metal1
+rail) during the BIST, and the worst pad strap 15.4 mA, 11.4% of the allowed current.
+
+12 Open Items
 =============
 
-The state of release 1.1 is given in the following table. Run R20 is ``make signoff`` from a
-fresh clone; its figures are in the project's README, the release notes and the run records.
+The state of release 1.2 is given in the following table. The eight-channel chip is release
+1.1's layout (run R20, rebuilt unchanged in run R24), and the derivative's figures come from run
+R23. Both runs are ``make signoff`` from a fresh clone; their figures are in the project's README,
+the release notes and the run records.
 
 =========================================== =====================================================
 Item                                        State
@@ -365,5 +399,12 @@ Clock tree against the specification        met on sign-off's extraction (2.373 
 Scan chain ends                             open for chains 5, 6 and 7: the ``host_clk`` divider
                                             and the ``lane_clk`` and ``spi_sclk`` flops stand far
                                             from their pads
-Sign-off verdict                            not signed off, see the release notes
+Ten-channel derivative                      R23: every sign-off check passes but the routing
+                                            top-layer count; setup +0.270 ns, hold +0.073 ns
+Derivative's clock tree                     open: 2.784 ns and 0.327 ns at the slow corner on
+                                            sign-off's extraction, over the targets; 3.688 ns
+                                            and 0.700 ns on the magic-derived rules, over the
+                                            limits
+Sign-off verdict                            neither configuration is signed off, see the
+                                            release notes
 =========================================== =====================================================

@@ -486,6 +486,50 @@ Global-route overflow  0        0        0
 The six-channel build is not signed off. The ten-channel derivative is taken through the whole
 flow and sign-off as a configuration of its own (section 3.6).
 
+3.6 Ten-channel derivative
+--------------------------
+
+The derivative keeps the floorplan of section 3.5. Its tenth SRAM was checked again on the routed
+layout of run R23 (``make CHANNELS=10 sram-surroundings``), and the routed signal wire in each
+region around it is given in the following table as a share of the region's tracks.
+
+============= ============================ ====== ====== ====== ======
+Region        Box in die coordinates (um)  Metal2 Metal3 Metal4 Metal5
+============= ============================ ====== ====== ====== ======
+Over the SRAM (1,284, 438) to (1,969, 824) -      -      -      0.0%
+West corridor (1,091, 438) to (1,279, 824) 0.7%   0.0%   0.3%   0.0%
+East corridor (1,974, 438) to (2,161, 824) 4.3%   0.1%   0.3%   0.0%
+Pin channel   (1,284, 824) to (1,969, 957) 9.4%   18.5%  2.8%   7.7%
+============= ============================ ====== ====== ====== ======
+
+Only Metal5 and the top metals can cross an SRAM, and no signal wire crosses the tenth SRAM. The
+south pads' routes and the trunk of ``core_clk`` reach the logic region through the two corridors
+beside it, which stay nearly empty. The SRAM's pins face up into the logic region at the height of
+channel A, where its read data registers stand, and the busiest layer there is Metal3. Its read
+data reaches the host edge through the drain scheduler like every other channel's. The worst read
+path of each SRAM at the slow corner on sign-off's extraction is given in section 10.
+
+The grid over the tenth SRAM is the macro grid of section 4.1, which every SRAM gets by its master.
+In the BIST window the ten SRAMs run in parallel on the five pairs of core supply pads, and no
+current-density or IR limit binds. The highest shares are a Metal1 rail at 37.0% of the allowed current, a Metal5 strap of the west column's SRAM grid
+at 22.4% and the pad straps at 11.4%, and the static drop is 0.47% (run R23, hand-off reports).
+
+The ``core_clk`` tree at ten channels is drawn by the same script as at eight (section 5.2). The
+columns are the SRAMs flush with the core's west and east sides, and an SRAM on neither side hangs
+on an arm of its own, halfway between the tap and its clock pins. Where an SRAM stands in the
+tap's column, the trunk rises in the free corridor that keeps it shortest. At ten channels the tap
+lies at (1,626, 1,755) um in die coordinates, the centre of the SRAM clock pins from channel A to
+channel C, and the trunk of 1,949 um rises in the west corridor at x 1,185 um. The tenth SRAM's
+arm stands halfway between the tap and its pins. The path from the clock pad on the south edge to
+channel C at the top of the west column is about 900 um longer than any path at eight channels,
+and the insertion delay grows with it (section 10).
+
+At ten channels the receive credits allow 160 frames to be granted, while an ACK covers only the
+128 sequence numbers behind it. A far end that holds more than 128 unacknowledged items, for
+example while ``host_stop`` holds the ACK requests back for a long time, leaves the sequence window.
+The testbench's ``queues`` run therefore releases ``host_stop`` once the far end holds 128 items.
+The interface specification gives no bound for this case.
+
 4 Power Grid
 ============
 
@@ -942,3 +986,49 @@ command, so the chip is not signed off. Setup has +0.284 ns of slack at the slow
 +0.080 ns at worst over every mode and corner.
 The power and current figures of section 4.3 are measured at the typical corner in the sustained
 and BIST windows, and the SRAM figures rest on the macro's Liberty model.
+
+The ten-channel derivative has been built to GDS and judged in the same way in run R23 (run record
+R21 to R24: Ten-Channel Derivative), a fresh clone with the clock fanout split of commit 864bc46.
+Every check of the sign-off command passes but the same routing top-layer count, so the derivative
+is not signed off either. Its main figures at the slow corner are given in the following table,
+beside those of the eight-channel chip.
+
+============================================= ================ ================
+Figure                                        8 channels (R20) 10 channels (R23)
+============================================= ================ ================
+Setup slack, func and bist (ns)               +0.284           +0.270
+Hold slack, every mode and corner (ns)        +0.080           +0.073
+core_clk insertion, sign-off's extraction     2.144 to 2.373   2.457 to 2.784
+core_clk skew, sign-off's extraction (ns)     0.229            0.327
+core_clk insertion, magic-derived rules       2.496 to 2.901   2.987 to 3.688
+core_clk skew, magic-derived rules (ns)       0.405            0.700
+Power, sustained window (mW)                  112.9            118.5
+Static IR drop, BIST window                   0.40%            0.47%
+Worst supply segment, BIST window             33.6%            37.0%
+============================================= ================ ================
+
+At ten channels the tree misses the targets of section 5.1 at the slow corner on sign-off's
+extraction (2.784 ns and 0.327 ns), and meets them at the typical and fast corners. On the
+magic-derived rules it also misses the requirements' limits at the slow corner, by 0.188 ns of
+insertion and 0.100 ns of skew, which section 5.4 holds them to. The tree's longest paths run from
+the clock pad on the south edge to channel C at the top of the west column, about 900 um further
+than any path at eight channels. The worst read path of each SRAM is given in the following table.
+
+==== =============== ============== ============================
+SRAM Read setup (ns) Read hold (ns) Read register on, setup (ns)
+==== =============== ============== ============================
+0    +0.764          +7.059         +2.644
+1    +0.935          +6.860         +2.739
+2    +0.794          +6.986         +1.868
+3    +0.781          +6.992         +3.999
+4    +0.864          +6.958         +3.009
+5    +0.908          +7.022         +2.200
+6    +0.900          +7.028         +5.087
+7    +0.831          +6.782         +3.023
+8    +0.740          +6.854         +4.128
+9    +0.815          +6.905         +4.947
+==== =============== ============== ============================
+
+The read path is the SRAM's clock-to-output time to its read data register, and the register's
+paths on lead to the drain scheduler and the BIST comparators. The tenth SRAM's figures lie within
+the spread of the column SRAMs'.

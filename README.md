@@ -6,7 +6,8 @@ two K flags per cycle of the 100 MHz recovered clock, checks frames with CRC-16 
 sequence numbers, holds data frames per virtual channel in eight 1024 x 32 two-port SRAMs, and drains
 them to a 32-bit host bus at 53 MHz with ACK, NACK and flow-control requests as sideband words. The
 core runs at 106 MHz. Registers and the memory BIST are reached over SPI. The chip is one flat level,
-`sfrx_chip`, with 88 pads on a 3,006 um die.
+`sfrx_chip`, with 88 pads on a 3,006 um die. A ten-channel derivative, `sfrx_chip_c10`, with ten
+SRAMs on a 3,254 um die, is built and judged beside it as a configuration of its own (release 1.2).
 
 ![Routed layout, run R20](runs/layout.png)
 
@@ -17,6 +18,17 @@ the SRAMs outlined, the top-metal straps faint and the keep-out hatched at the n
 the same run.
 
 ## Targets and results
+
+Release 1.2 adds the ten-channel derivative (next section) and leaves the eight-channel chip as
+release 1.1 built it. Run **R24** rebuilt the eight-channel chip from a fresh clone of `864bc46`
+with an empty build folder after the derivative's changes to the define, the testbench, the
+hand-off and IR feed steps and the sign-off configuration: its final DEF is byte-identical to R20's
+(`cmp`), its GDS, netlist and SPEF sums are R20's, its 13 text views equal the committed ones, and
+`make signoff` at `43a27c8` gave
+
+    SIGNOFF OPEN sfrx_chip (not signed off): 31 passed; open: routing; not applicable: frozen, levels
+
+with the record check passing on R20's rows (20 of 20); the sign-off command run again at `f84c52c`, after the derivative's record rows, gave the same verdict with the record check again passing on 20 of 20 (`runs/r24/`).
 
 Release 1.1 is commit `e13b974`; the commits after it change documents, run records and reports,
 not the layout or the hand-off views. It draws the `core_clk` tree's trunk and branches from the
@@ -111,7 +123,102 @@ lane pads to the first register of each chain, timed by the 9.434 ns bound from 
 | SPI (`spi_sclk` to `spi_sclk`, `spi_miso`) | +17.545 | `u_spi_slave.miso_q[31]_reg` | `spi_miso` |
 | Lane inputs | +2.695 | `lane_data[2]` | `u_lane_capture.sample_data_q[2]_reg/D` |
 
+## Ten-channel derivative
+
+![Routed layout of the ten-channel derivative, run R23](runs/r23/layout.png)
+
+
+The derivative `sfrx_chip_c10` has ten channels and ten SRAMs on a 3,254 um die with the same 88
+pads. It is its own configuration: `design_c10.json` sets the define `SFRX_CHANNELS` to 10, and
+`make CHANNELS=10 ...` builds it in `build/chip_c10` and judges it with
+`signoff/sfrx_chip_c10.toml`, which includes the locked `signoff/sfrx_chip_c10.limits.toml`. Its
+hand-off views are in `handoff/c10/`. Its figures come from run **R23**: a fresh clone of `864bc46`
+with an empty build folder, built through the GDS, brought forward to `43a27c8` (the hand-off
+views of R23), then `make CHANNELS=10 signoff SIGNOFF_FLAGS=--record`.
+The verdict of that run is
+
+    SIGNOFF OPEN sfrx_chip_c10 (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
+
+and `signoff run signoff/sfrx_chip_c10.toml --release` on the same build gives
+
+    SIGNOFF FAIL sfrx_chip_c10 (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
+
+The derivative is **not signed off**. Every check of the sign-off command passes but the same
+routing top-layer count as at eight channels (its own `tool:` row in `signoff/pending`, with the
+own check `signal-layers` standing in). Of the own checks, the clock-tree check on the kit's
+magic-derived extraction rules misses the requirements' limits at the slow corner (own pending row
+`clock_tree_c10`); every other own check passes. Every figure in the following table is R23's
+unless the row names a bench run.
+
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| Setup, slow corner, every path group | 9.434 ns, slack >= 0 | +0.270 ns (func and bist, core_clk); shift +17.313 ns | met |
+| Hold, every mode and corner | >= 0 | +0.073 ns (shift, fast) | met |
+| Slew, capacitance, fanout | Liberty and SDC | none over | met |
+| Clock insertion delay, core_clk, slow corner | specification 2.5 ns; requirements 3.5 ns | 2.457 to 2.784 ns over all 5,352 sinks with the 40 SRAM clock pins, on sign-off's extraction (typical 1.574 to 1.793, fast 1.064 to 1.228); 2.987 to 3.688 ns with the kit's magic-derived rules | target missed on sign-off's extraction; limit met on it, missed by 0.188 ns on the magic-derived rules |
+| Clock skew, core_clk, slow corner | specification 0.3 ns; requirements 0.6 ns | 0.327 ns on sign-off's extraction (typical 0.220, fast 0.164); 0.700 ns with the magic-derived rules | target missed on sign-off's extraction; limit met on it, missed by 0.100 ns on the magic-derived rules |
+| Global-route overflow, router markers, opens | 0 | 0, 0, none | met |
+| DRC (kit decks, density included) | clean | clean | met |
+| LVS | clean | clean | met |
+| Antennas | clean | clean | met |
+| Signal routing layers | Metal1 to Metal5 | highest routed layer Metal5 (own check `signal-layers`); sign-off counts the 68 bond pads on TopMetal2 | met by the own check; sign-off item `tool:` |
+| Keep-out, nothing below TopMetal2 | empty | 0 shapes (own check `keepout-gds`) | met |
+| Link throughput of the sustained run | >= 49.5 Mwords/s | 50.0, over all ten channels with broadcasts | met (bench `workload` at ten channels) |
+| Retry latency | <= 20 core cycles | 13.53 | met (bench `retry` at ten channels) |
+| Memory BIST on the final netlist | passes, ten SRAMs in parallel | passes (sign-off's gate simulation of bench run `bist`); every BIST_FAIL bit seen set by BIST_CHECK | met |
+| SRAM enables around BIST_EN | quiet one cycle before and after | passes in `bist` and `hazards` on 10 SRAMs | met |
+| Scan shift through 8 chains | every chain | 8 chains shift on the final netlist | met |
+| Four-state reset, control outputs | known after reset | all 6 known, on RTL and on the final netlist | met |
+| Static IR drop, sustained window | <= 1.6% | 0.36% (4.3 mV), fed at the 10 supply pads (118.5 mW, 72.9 mW of it in the pads) | met |
+| Static IR drop, BIST window | <= 1.6% | 0.47% (5.6 mV), ten SRAMs in parallel (97.0 mW, 23.1 mW in the pads) | met |
+| Grid current density | < 100% of the allowed current | Metal1 rail 36.7% sustained, 37.0% in the BIST window | met |
+| Pad straps and their vias | < 100% of the allowed current | TopMetal2 11.4%, TopMetal1 9.9%, TopVia2 7.3% in the BIST window (15.4 mA on one strap) | met |
+| Clock trunk charging current | < 100% of the allowed current | 24.8% at worst (lane_clk's first tree net); core_clk followed through its buffers: root 9.2%, trunk 14.2% and 18.5%, tap net 20.4% | met |
+| Starting utilization | 52% | 52.0% (core 2,452 um, die 3,254 um) | met |
+| Die area | <= 10,627,600 um2 | 10,588,516 um2 | met |
+| Pads | 88 | 88 | met |
+| Instances | about 35,000 (ceiling 70,000) | 30,863 at synthesis, 39,907 placed | met |
+| Mutants | 26/30 and 14/20 | 27/30 and 19/20 | met |
+| Coverage | 90% lines and branches | 100% and 99.3% | met |
+| Hand-off views rebuilt equal to the committed ones | equal | 13 of 13 | met |
+
+The worst setup and hold path of each group at the slow corner in R23, timed by
+`scripts/path_groups.tcl` with sign-off's own libraries, database, extraction and SDC
+(`runs/r23/path_groups.txt`), are given in the following table.
+
+| Group | Setup slack, slow (ns) | Hold slack, slow (ns) |
+|---|---|---|
+| core_clk to core_clk | +0.270 (functional) | +0.272 (scan data) |
+| lane_clk to core_clk bound | +1.377 (scan data) | no path |
+| spi_sclk to core_clk bound | +8.167 (functional) | no path |
+| core_clk to lane_clk bound | +6.131 (functional) | no path |
+| core_clk to spi_sclk bound | +6.214 (functional) | no path |
+| host_stop, rst_n bound | +6.130 (functional) | no path |
+| host outputs | +4.021 (functional) | +0.165 (functional) |
+| SPI inputs and registers | +17.313 (functional) | +0.448 (scan data) |
+| SPI output | +17.313 (functional) | +10.914 (functional) |
+| lane inputs | +2.890 (functional) | +0.808 (functional) |
+| lane_clk to lane_clk | +2.890 (functional) | +0.380 (scan data) |
+
 ## Closed and open
+
+Closed in release 1.2:
+
+* The ten-channel derivative as a configuration of its own (define, design description, sign-off
+  configuration, build, hand-off and record folders), taken through the whole flow and sign-off
+  in run R23, with every check of the sign-off command passing but the routing top-layer count.
+* Its register map (the interface specification, section 7.4) and its function at ten channels:
+  every testbench run, throughput, retry latency, the BIST of all ten SRAMs in parallel, mutants
+  and coverage, in CI as `ci-derivative`.
+* Its floorplan: the floorplan check reads the places and channels of the count, the tenth SRAM's
+  corridors and pin channel are reported (`make sram-surroundings`), its read paths timed, and the
+  supply grid carries the ten SRAMs' BIST with no limit binding.
+* `flow/clock_top.tcl` finds the columns, the SRAM off them, the trunk's corridor and the
+  channels by query, and the clock fanout split leaves antenna diodes aside (found by run R21).
+* The eight-channel chip unchanged by all of it (run R24).
+* The extraction basis of the clock targets: two extracted Metal3 wire pairs show the
+  magic-derived rules give 2.02 times magic's coupling (`runs/two_wires.txt`), so the
+  specification's section 5.4 keeps judging the targets on sign-off's extraction.
 
 Closed in release 1.1:
 
@@ -140,8 +247,15 @@ channels, die 3,254 um, and six channels, die 2,828 um, placed and globally rout
 Open:
 
 * Routing top layer: sign-off counts each signal port's bond pad on TopMetal2 as a net above Metal5
-  (tried again with signoff 1.6d in runs R14 to R16 and R20). The row in `signoff/pending` starts
-  with `tool:`, and the own check `signal-layers` stands in.
+  (tried again with signoff 1.6d in runs R14 to R16, R20, R23 and R24). The rows in `signoff/pending`
+  (one for each configuration) start with `tool:`, and the own check `signal-layers` stands in.
+* The derivative's clock tree at the slow corner: on sign-off's extraction it meets the limits but
+  misses the specification's targets (2.784 ns, 0.327 ns), and on the kit's magic-derived rules it
+  misses the requirements' limits too (3.688 ns against 3.5, 0.700 ns against 0.6; own pending row
+  `clock_tree_c10`). The tree's far end, channel C at the top of the west column, lies about 900 um
+  further from the clock pad than any sink at eight channels, and the magic-derived rules double the
+  coupling on those long arm and trunk nets. Wider spacing on the arms and trunk, or a tap and arm
+  for channel C of their own, are the next steps; neither was tried.
 * Clock-tree targets on the kit's magic-derived extraction rules: 2.901 ns and 0.405 ns at the slow
   corner, listed in release 1.1 as the own pending item `clock_tree_targets`. After the release
   commit, `scripts/compare_rcx_rules.py` showed that these rules count each neighbour's coupling
@@ -159,7 +273,7 @@ Open:
   matches the older standard-cell Liberty that sign-off reads. The larger gap on the frame
   checker's path is not analysed; the flow errs on the safe side.
 * The six-channel outline starts at 47.5% utilization, below the plan's 52%, because the east pad
-  row sets its die; not signed off, like the ten-channel one.
+  row sets its die; placed in R13 only, with no design description and not signed off.
 
 Noticed and left alone: the `core_clk` tap drives 0.752 pF of branches through a single-cut Via2,
 62.6% of the allowed current on the magic-derived rules, where a double cut would give margin; both
@@ -174,6 +288,14 @@ with the pad and SRAM models that sign-off's bench run writes, because the sign-
 bench that reaches inside the design; the flow times with the kit's standard-cell Liberty and
 sign-off with the flow scripts' copy of an older revision, which puts the flow's setup below
 sign-off's; the LEF obstructions stop 70 um inside the die edge, where the seal ring and fill lie.
+At ten channels: the receive credits allow 160 frames while an ACK covers 128 sequence numbers, so
+a far end held back by `host_stop` for long can leave the sequence window (the interface
+specification gives no bound; the bench's `queues` run releases the stop at 128); sign-off's
+extraction couples two minimum-spaced Metal3 wires at 0.53 times magic's figure and not at all at
+0.84 um, so it reads tightly spaced clock nets low; the `core_clk` tap net is split once at the tree
+stage, because the tap has nine branches against the fanout limit of eight; no slot-table entry
+names channel 8 or 9 in the bench's `scheduler` run; the derivative's GDS was streamed twice from
+R23's final DEF to show it reproducible, and its SPEF views extracted twice.
 
 The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the review
 findings in `doc/design_review.rst`, notes for chip integration in `doc/integration.rst` and the
@@ -184,7 +306,8 @@ release notes in `doc/release.rst`.
 The project needs the tools installed on the design machine: Yosys with `read_slang`, OpenROAD
 and OpenSTA, Verilator, Icarus Verilog, KLayout, rumur (for `make model`), the IHP SG13G2 kit in
 `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off. Only a `SIGNOFF PASS` from
-`signoff run signoff/sfrx_chip.toml` signs the chip off.
+`signoff run signoff/sfrx_chip.toml` signs the chip off, and one from
+`signoff run signoff/sfrx_chip_c10.toml` the ten-channel derivative.
 
 ## Use
 
@@ -195,19 +318,22 @@ The test command, which CI runs from a clean checkout, is
 It runs `signoff` on the lock, design, bench, mutants and coverage checks, the flow through global
 placement with its constraint, macro and supply checks, `signoff --early` on the placed database, the
 floorplan and scan check, the SRAM enable check of design review R4 and the self-test of the LEF
-abstract check. Other targets:
+abstract check, and then the lock, design, bench, mutant and coverage checks and the SRAM enable
+check of the ten-channel derivative (about 7 minutes in all). Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth` .. `make place` | flow stages, checkpoints in `build/chip/` |
 | `make cts`, `make groute`, `make route`, `make eco`, `make gds` | clock tree, global and detailed routing, two ECO rounds, GDS with seal ring and fill |
-| `make gplace CHANNELS=10` (or 6) | another channel count, for floorplan studies; only 8 is signed off |
+| `make CHANNELS=10 ...` | any target for the ten-channel derivative: its design description `design_c10.json`, configuration `signoff/sfrx_chip_c10.toml`, build folder `build/chip_c10`, hand-off views `handoff/c10/` |
 | `make handoff` | the hand-off views in `build/handoff/` from the final database, with the check of the LEF abstract's pins against its obstructions; `make handoff-commit` copies the small text views into `handoff/` |
 | `make signoff` | every stage from a clean checkout, the IR feed points (`power-sources`), the hand-off views, `signoff run`, the own checks, the path-group and scan-net reports and the SRAM enable check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | current density (grid and pad straps), clock trunks (pads' nets, and followed through their buffers: `clock-trunk-tree`), clock tree (kit's magic-derived rules: `clock-tree`; sign-off's extraction: `clock-tree-signoff`), scan shift, four-state reset, signal layers, keep-out in the GDS, floorplan |
 | `make own-selftests` | each own check on a planted fault, which it must report |
 | `make path-groups`, `make scan-nets` | worst path of each path group on sign-off's timing inputs; scan-in and scan-out wire of each chain |
 | `make sram-enable-check` | the bound SRAM enable assertions in the bench runs `bist` and `hazards` |
+| `make sram-surroundings` | routed wire over, beside and above each SRAM off the columns (the derivative's tenth SRAM) |
+| `make two-wire-extraction` | two Metal3 wire pairs extracted with both OpenRCX rule sets and with magic (`runs/two_wires.txt`) |
 | `scripts/compare_rcx_rules.py` | same-layer coupling per um of sign-off's extraction rules and of the kit's magic-derived rules, beside the kit's magic deck (`runs/rcx_rules.txt`) |
 | `make model` | the Murphi protocol models (outside CI, about five minutes) |
 
