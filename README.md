@@ -19,8 +19,9 @@ the same run.
 
 ## Targets and results
 
-Release 1.2 adds the ten-channel derivative (next section) and leaves the eight-channel chip as
-release 1.1 built it. Run **R24** rebuilt the eight-channel chip from a fresh clone of `864bc46`
+Release 1.2 is commit `f84c52c` (release notes in `doc/release.rst`); the commits after it change
+documents, run records and reports. It adds the ten-channel derivative (next section) and leaves
+the eight-channel chip as release 1.1 built it. Run **R24** rebuilt the eight-channel chip from a fresh clone of `864bc46`
 with an empty build folder after the derivative's changes to the define, the testbench, the
 hand-off and IR feed steps and the sign-off configuration: its final DEF is byte-identical to R20's
 (`cmp`), its GDS, netlist and SPEF sums are R20's, its 13 text views equal the committed ones, and
@@ -28,12 +29,14 @@ hand-off and IR feed steps and the sign-off configuration: its final DEF is byte
 
     SIGNOFF OPEN sfrx_chip (not signed off): 31 passed; open: routing; not applicable: frozen, levels
 
-with the record check passing on R20's rows (20 of 20); the sign-off command run again at `f84c52c`, after the derivative's record rows, gave the same verdict with the record check again passing on 20 of 20 (`runs/r24/`).
+with the record check passing on R20's rows (20 of 20). The sign-off command run again at
+`f84c52c`, after the derivative's record rows, gave the same verdict, with the record check again
+passing on 20 of 20 (`runs/r24/`).
 
 Release 1.1 is commit `e13b974`; the commits after it change documents, run records and reports,
 not the layout or the hand-off views. It draws the `core_clk` tree's trunk and branches from the
 floorplan and balances it in the tree stage, and stitches the scan chains from their pins (release
-notes in `doc/release.rst`, run record in `runs/r17_r20_clock_tree.rst`). Its figures come from
+notes in `doc/release.rst` at that commit, run record in `runs/r17_r20_clock_tree.rst`). Its figures come from
 run **R20**: a fresh clone of `ab96497` with an empty build folder, built through both ECO rounds,
 brought forward to `e13b974` (the hand-off views, the specification and the pending list), then
 `make signoff SIGNOFF_FLAGS=--record`. The verdict of that run is
@@ -126,7 +129,6 @@ lane pads to the first register of each chain, timed by the 9.434 ns bound from 
 ## Ten-channel derivative
 
 ![Routed layout of the ten-channel derivative, run R23](runs/r23/layout.png)
-
 
 The derivative `sfrx_chip_c10` has ten channels and ten SRAMs on a 3,254 um die with the same 88
 pads. It is its own configuration: `design_c10.json` sets the define `SFRX_CHANNELS` to 10, and
