@@ -144,12 +144,26 @@ gds:    $(BUILD)/final.gds
 
 STAGE_TCL := $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/parasitics.tcl $(FLOW_COMMON) $(SDC_FILES)
 
-# Functional timing of a stage, one corner a session
+# Timing of a stage, one corner a session. A placed stage is estimated; a
+# routed one reads sign-off's own extraction of its database, written by
+# signoff_parasitics into STAGE_signoff/parasitics. The last stage is also
+# reported in the shift and BIST modes.
 define corner_reports
-for corner in slow fast; do \
-  STAGE=$(1) CORNER=$$corner STAGE_DB=$(2) PARASITICS=$(3) \
-    $(OPENROAD) $(FLOW_DIR)/report_corner.tcl 2>&1 | tee $(LOGS)/$(1)_$$corner.log > /dev/null; \
+for mode in $(or $(4),func); do \
+  for corner in slow fast; do \
+    STAGE=$(1) CORNER=$$corner MODE=$$mode STAGE_DB=$(2) PARASITICS=$(3) \
+      SDC=constraints/$(TOP).$$mode.sdc $(OPENROAD) $(FLOW_DIR)/report_corner.tcl 2>&1 \
+      | tee $(LOGS)/$(1)_$${mode}_$$corner.log > /dev/null; \
+  done; \
 done
+endef
+
+# Sign-off's extraction of a routed database. The parasitics check itself
+# may fail (it judges the final database); whoever reads the SPEFs stops if
+# one is missing.
+define signoff_parasitics
+signoff run $(SIGNOFF_CONFIG) --only parasitics -j 8 -D chip=$(BUILD) -D database=$(1) \
+  --out $(BUILD)/$(1)_signoff > $(LOGS)/$(1)_signoff.log 2>&1 || true
 endef
 
 $(BUILD)/7_cts.md5: $(BUILD)/6_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report_corner.tcl $(STAGE_TCL) FORCE
@@ -170,18 +184,16 @@ $(BUILD)/8_route.md5: $(BUILD)/8_groute.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/re
 $(BUILD)/8_route.odb: $(BUILD)/8_route.md5
 	@mkdir -p $(LOGS)
 	$(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/8_route.log > /dev/null
-	$(call corner_reports,route,$@,extract)
+	$(call signoff_parasitics,8_route)
+	$(call corner_reports,route,$@,$(BUILD)/8_route_signoff/parasitics)
 
 # Two ECO rounds, each on sign-off's own extraction of the database before
 # it. The first writes the stage checkpoint; the second also writes
-# final.odb with its DEF for sign-off and the layout. The parasitics check
-# itself may fail on either (it judges the final database); the ECO stops if
-# a SPEF is missing.
+# final.odb with its DEF for sign-off and the layout.
 define eco_round
-signoff run $(SIGNOFF_CONFIG) --only parasitics -j 8 -D chip=$(BUILD) -D database=$(2) \
-  --out $(BUILD)/$(2)_signoff > $(LOGS)/$(2)_signoff.log 2>&1 || true
 ECO_ROUND=$(1) ECO_PARASITICS=$(BUILD)/$(2)_signoff/parasitics $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 \
   | tee $(LOGS)/$(3).log > /dev/null
+$(call signoff_parasitics,$(3))
 endef
 
 $(BUILD)/9_eco.md5: $(BUILD)/8_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/report_corner.tcl $(STAGE_TCL) FORCE
@@ -189,14 +201,14 @@ $(BUILD)/9_eco.md5: $(BUILD)/8_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/report_
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.md5
 	@mkdir -p $(LOGS)
 	$(call eco_round,1,8_route,9_eco)
-	$(call corner_reports,eco,$@,extract)
+	$(call corner_reports,eco,$@,$(BUILD)/9_eco_signoff/parasitics)
 
 $(BUILD)/10_eco.md5: $(BUILD)/9_eco.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/report_corner.tcl $(STAGE_TCL) FORCE
 	@$(stamp)
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.md5
 	@mkdir -p $(LOGS)
 	$(call eco_round,2,9_eco,10_eco)
-	$(call corner_reports,eco2,$@,extract)
+	$(call corner_reports,eco2,$@,$(BUILD)/10_eco_signoff/parasitics,$(MODES))
 
 # Layout: the DEF streamed with the kit's layouts, then the kit's seal ring
 # and top-metal fill, then the own Metal1 to Metal5 fill and the own Activ
@@ -324,7 +336,7 @@ signoff: $(BUILD)/final.gds power-sources
 	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory path-groups scan-nets $(if $(VARIANT),sram-surroundings) || status=1; \
+	$(MAKE) --no-print-directory path-groups scan-nets flow-gap $(if $(VARIANT),sram-surroundings) || status=1; \
 	$(MAKE) --no-print-directory sram-enable-check SRAM_CHECK_MODELS=$(OWN_SIGNOFF)/bench/models.sv || status=1; \
 	$(MAKE) --no-print-directory run-table; \
 	exit $$status
@@ -380,4 +392,4 @@ sram-enable-check:
 ci-derivative:
 	$(MAKE) --no-print-directory CHANNELS=10 ci-function sram-enable-check
 
-ci: ci-function flow-ci ci-early check-floorplan-selftest sram-enable-check handoff-lef-selftest ci-derivative
+ci: ci-function flow-ci ci-early check-floorplan-selftest flow-gap-selftest sram-enable-check handoff-lef-selftest ci-derivative

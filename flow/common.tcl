@@ -15,9 +15,28 @@ set ::sram_lef    $::kit/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 # comes with the installed flow scripts.
 set ::bondpad_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 
-set ::stdcell_slow_lib $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set ::io_slow_lib      $::kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-set ::sram_slow_lib    $::kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+# Timing views by corner. The cell library is the installed flow scripts'
+# copy (revision 0.1.3), which sign-off reads, rather than the kit's own
+# (0.1.4), so that every stage times the paths that sign-off judges. The pad
+# and SRAM views are the kit's, as in sign-off.
+set ::cell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set ::corner_views [dict create \
+  slow [list $::cell_libs/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $::kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+             $::kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib] \
+  typ  [list $::cell_libs/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $::kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+             $::kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib] \
+  fast [list $::cell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $::kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+             $::kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+lassign [dict get $::corner_views slow] ::stdcell_slow_lib ::io_slow_lib ::sram_slow_lib
+lassign [dict get $::corner_views fast] ::stdcell_fast_lib ::io_fast_lib ::sram_fast_lib
+foreach lib [concat {*}[dict values $::corner_views]] {
+  if {![file readable $lib]} {
+    error "no timing view $lib"
+  }
+}
 
 set ::sram_master RM_IHPSG13_2P_1024x32_c2_bm_bist
 
@@ -32,7 +51,7 @@ proc read_views {} {
   foreach lef [list $::tech_lef $::stdcell_lef $::io_lef $::sram_lef $::bondpad_lef] {
     read_lef $lef
   }
-  foreach lib [list $::stdcell_slow_lib $::io_slow_lib $::sram_slow_lib] {
+  foreach lib [dict get $::corner_views slow] {
     read_liberty $lib
   }
 }

@@ -6,24 +6,16 @@
 # Two-corner sessions
 # ----------------------------------------------------------------------------
 # From the tree on, hold is repaired at the fast corner as well
-set ::stdcell_fast_lib $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-set ::io_fast_lib      $::kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-set ::sram_fast_lib    $::kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib
-
-# Extraction rules of the kit
-set ::rcx_rules $::kit/../libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-
 proc open_corners_stage {checkpoint} {
   set_thread_count 8
   define_corners slow fast
   foreach lef [list $::tech_lef $::stdcell_lef $::io_lef $::sram_lef $::bondpad_lef] {
     read_lef $lef
   }
-  foreach lib [list $::stdcell_slow_lib $::io_slow_lib $::sram_slow_lib] {
-    read_liberty -corner slow $lib
-  }
-  foreach lib [list $::stdcell_fast_lib $::io_fast_lib $::sram_fast_lib] {
-    read_liberty -corner fast $lib
+  foreach corner {slow fast} {
+    foreach lib [dict get $::corner_views $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
   read_db $checkpoint
 }
@@ -396,41 +388,6 @@ proc report_corner_summary {file} {
   report_checks -path_delay max -scenes slow -group_path_count 3 -format end >> $file
   report_checks -path_delay min -scenes slow -group_path_count 3 -format end >> $file
   report_checks -path_delay min -scenes fast -group_path_count 3 -format end >> $file
-}
-
-# ----------------------------------------------------------------------------
-# Extraction
-# ----------------------------------------------------------------------------
-# The extraction's own annotation leaves some nets with no wire load, and it
-# changes the routed wires. The SPEF that it writes carries the full loads
-# and is read back, and the database is never written after it.
-#
-# The kit has one set of extraction rules. Sign-off takes its slow corner at
-# maximum and its fast corner at minimum RC by scaling the extracted
-# capacitance (its SPEFs carry C_UNIT 1.12 PF and 0.88 PF), so the flow's SPEF
-# gets the same unit. Without it the routed slow corner read +0.639 ns where
-# sign-off read +0.252 ns (run R10).
-proc extract_routed {spef corner} {
-  extract_parasitics -ext_model_file $::rcx_rules
-  write_spef $spef.raw
-  set scale [dict get $::wire_capacitance_scale $corner]
-  set source [open $spef.raw]
-  set target [open $spef w]
-  set replaced 0
-  while {[gets $source line] >= 0} {
-    if {!$replaced && [regexp {^\*C_UNIT\s+1\s+PF} $line]} {
-      set line "*C_UNIT $scale PF"
-      set replaced 1
-    }
-    puts $target $line
-  }
-  close $source
-  close $target
-  file delete $spef.raw
-  if {!$replaced} {
-    error "no C_UNIT 1 PF line in the SPEF written for $spef"
-  }
-  read_spef $spef
 }
 
 # ----------------------------------------------------------------------------

@@ -34,30 +34,11 @@ file mkdir [file dirname $::env(TREE_REPORT)]
 # ============================================================================
 # Views of the corner
 # ============================================================================
-set kit $::env(PDK_ROOT)/ihp-sg13g2
-switch -- $corner {
-  slow {
-    set libraries [list sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-      sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-      sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib]
-    set rules max
-  }
-  typ {
-    set libraries [list sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-      sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-      sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib]
-    set rules nom
-  }
-  fast {
-    set libraries [list sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-      sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-      sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib]
-    set rules min
-  }
-  default {
-    fail "unknown corner $corner"
-  }
+if {![dict exists $::corner_views $corner]} {
+  fail "unknown corner $corner"
 }
+set libraries [dict get $::corner_views $corner]
+set rules [dict get {slow max typ nom fast min} $corner]
 
 if {![file readable $::env(TREE_DB)]} {
   fail "no database $::env(TREE_DB)"
@@ -66,7 +47,7 @@ if {[catch {
   set_thread_count 2
   read_db $::env(TREE_DB)
   foreach library $libraries {
-    read_liberty $kit/libs.ref/$library
+    read_liberty $library
   }
 } message]} {
   fail "cannot read the inputs: $message"
@@ -96,7 +77,7 @@ if {$given && !([file readable $spef] && [file size $spef] > 0)} {
 if {$routed && !$given && (![file exists $spef] || [file mtime $spef] < [file mtime $::env(TREE_DB)])} {
   define_process_corner -ext_model_index 0 $rules
   if {[catch {
-    extract_parasitics -ext_model_file $kit/libs.tech/librelane/openrcx/ihp-sg13g2.$rules.magic.rules
+    extract_parasitics -ext_model_file $::kit/../libs.tech/librelane/openrcx/ihp-sg13g2.$rules.magic.rules
     file mkdir [file dirname $spef]
     write_spef $spef.tmp
     file rename -force $spef.tmp $spef

@@ -7,16 +7,6 @@ source $::env(FLOW_DIR)/timing.tcl
 
 set ::handoff_run $::env(HANDOFF_RUN)
 
-# ----------------------------------------------------------------------------
-# Timing views by corner
-# ----------------------------------------------------------------------------
-set ::corner_views [dict create \
-  slow [list $::stdcell_slow_lib $::io_slow_lib $::sram_slow_lib] \
-  typ  [list $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-             $::kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-             $::kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib] \
-  fast [list $::stdcell_fast_lib $::io_fast_lib $::sram_fast_lib]]
-
 proc open_final {corner} {
   set_thread_count 4
   foreach lef [list $::tech_lef $::stdcell_lef $::io_lef $::sram_lef $::bondpad_lef] {

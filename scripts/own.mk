@@ -31,7 +31,7 @@ TREE_MODES   := func shift bist
 
 OWN_CHECKS    := em-grid em-grid-bist clock-trunk clock-trunk-tree clock-tree clock-tree-signoff scan-shift xprop-reset xprop-reset-netlist \
                  floorplan-routed signal-layers keepout-gds
-OWN_SELFTESTS := em-grid-selftest clock-trunk-selftest clock-trunk-tree-selftest clock-tree-selftest scan-shift-selftest xprop-reset-selftest \
+OWN_SELFTESTS := flow-gap-selftest em-grid-selftest clock-trunk-selftest clock-trunk-tree-selftest clock-tree-selftest scan-shift-selftest xprop-reset-selftest \
                  signal-layers-selftest keepout-gds-selftest
 
 # Each check's log is kept, its summary lines are shown and its own exit
@@ -162,6 +162,13 @@ sram-surroundings:
 scan-nets:
 	@$(call own_run,SCAN_DB=$(OWN_DB) FLOW_DIR=$(OWN_FLOW_DIR) $(OWN_OPENROAD) scripts/scan_nets.tcl,scan_nets,scan_nets|SCAN NETS)
 
+# The flow's last timing against sign-off's, mode by mode, and its worst
+# setup path point by point
+.PHONY: flow-gap flow-gap-selftest
+flow-gap:
+	@$(call own_run,python3 scripts/flow_gap.py --reports $(BUILD)/reports --signoff $(OWN_SIGNOFF) \
+	  --out $(OWN_BUILD)/flow_gap.txt,flow_gap,FLOW GAP)
+
 # ============================================================================
 # Self-tests
 # ============================================================================
@@ -170,6 +177,32 @@ scan-nets:
 OWN_CASES := $(OWN_BUILD)/selftest
 
 own-selftests: $(OWN_SELFTESTS)
+
+# The case holds run R23's figures, which agree. One sign-off figure is
+# moved by 0.2 ns, then one point of the path, and each must fail.
+FLOW_GAP_CASE := tests/cases/flow_gap
+
+flow-gap-selftest:
+	@mkdir -p $(OWN_CASES)
+	python3 scripts/flow_gap.py --reports $(FLOW_GAP_CASE)/reports --signoff $(FLOW_GAP_CASE)/signoff \
+	  --out $(OWN_CASES)/flow_gap_good.txt > $(OWN_CASES)/flow_gap_good.log
+	rm -rf $(OWN_CASES)/flow_gap_bad && cp -r $(FLOW_GAP_CASE)/signoff $(OWN_CASES)/flow_gap_bad
+	python3 -c 'import json, sys; p = sys.argv[1]; d = json.load(open(p)); \
+	  d["figures"]["hold_slack_shift_fast_1p32V_m40C_ns"] += 0.2; json.dump(d, open(p, "w"))' \
+	  $(OWN_CASES)/flow_gap_bad/report.json
+	@if python3 scripts/flow_gap.py --reports $(FLOW_GAP_CASE)/reports --signoff $(OWN_CASES)/flow_gap_bad \
+	  --out $(OWN_CASES)/flow_gap_bad.txt > $(OWN_CASES)/flow_gap_bad.log; then \
+	  echo "flow_gap passed a hold gap of 0.2 ns"; exit 1; fi
+	@grep "^MISS hold shift fast gap" $(OWN_CASES)/flow_gap_bad.log
+	cp -r $(FLOW_GAP_CASE)/signoff/. $(OWN_CASES)/flow_gap_bad/
+	sed -i 's/^\(.*\) 2\.0018 \^ core_clk_registers_north_west/\1 2.3018 ^ core_clk_registers_north_west/' \
+	  $(OWN_CASES)/flow_gap_bad/timing/func/slow_1p08V_125C/setup.rpt
+	sed -i 's/^\( *\)0\.2702   slack/\1-0.0298   slack/' $(OWN_CASES)/flow_gap_bad/timing/func/slow_1p08V_125C/setup.rpt
+	@if python3 scripts/flow_gap.py --reports $(FLOW_GAP_CASE)/reports --signoff $(OWN_CASES)/flow_gap_bad \
+	  --out $(OWN_CASES)/flow_gap_bad.txt > $(OWN_CASES)/flow_gap_path.log; then \
+	  echo "flow_gap passed a path 0.3 ns apart"; exit 1; fi
+	@grep "^MISS worst path slack" $(OWN_CASES)/flow_gap_path.log
+	@echo "flow_gap fails on a 0.2 ns hold gap and on a path 0.3 ns apart, as it must"
 
 em-grid-selftest: $(BUILD)/6_place.odb
 	@mkdir -p $(OWN_CASES)
