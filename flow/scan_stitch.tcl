@@ -62,20 +62,26 @@ foreach clock $clocks {
 # Chains
 # ============================================================================
 # The chains of a clock run side by side from their scan-in pins to their
-# scan-out pins, so that each starts and ends near its own pads. A flop lies
-# at distance a from the mean scan-in pin and b from the mean scan-out pin of
-# its clock's chains. Slices of a - b are taken from the scan-in side, each
-# slice is split along a + b among the chains in proportion to the flops that
-# each still takes, and a chain snakes through its share of every slice.
-# Within the first and last 5% of a share, the flop nearest the chain's own
-# scan-in pin moves to the front and the one nearest its scan-out pin to the
-# back, and the shares go to the chains in the cheapest assignment.
+# scan-out pins. Each chain first takes its two ends, a flop near its scan-in
+# pin and one near its scan-out pin, in the assignment of least total
+# distance over the clock's chains. The other flops are then shared out. A
+# flop lies at distance a from the mean scan-in pin and b from the mean
+# scan-out pin of its clock's chains. Slices of a - b are taken from the
+# scan-in side, each slice is split along a + b among the chains in
+# proportion to the flops that each still takes, and a share snakes through
+# every slice. The shares go to the chains in the cheapest assignment
+# between their ends.
 #
 # Falling-edge flops, the host_clk divider among them, close the last chain,
 # whose last rising-edge flop is then the one nearest the divider. A chain
 # never ends on a synchronizer's first stage.
 set slice_width [expr {25 * $dbu}]
-set end_share   0.05
+
+# A flop that the scan-in pad already drives counts this much nearer, because
+# its scan input then shares the pad net's wire. Run R20 routed chain 6's scan
+# input over 3,298 um against 1,479 um pin to pin, since the lane_data[6] net
+# also reaches the lane capture flops.
+set shared_net_margin [expr {100 * $dbu}]
 
 proc manhattan {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
@@ -95,32 +101,57 @@ proc mean_point {points} {
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
-proc nearest {insts point} {
-  set best ""
-  foreach inst $insts {
-    set distance [manhattan [$inst getLocation] $point]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
 proc first_stage {inst} {
   set name [$inst getName]
   return [expr {[string match *sync*stage1* $name] || [string match *_meta* $name]}]
 }
 
-# Every assignment of shares to chains is tried, which is quick for six
+# One end flop per chain, measured at the flop's pin named by terminal, in
+# the assignment of least total distance. The nearest flops of each chain, as
+# many as there are chains, hold that assignment.
+proc end_flops {flops points terminal nets excluded} {
+  set count [llength $points]
+  set cost [dict create]
+  set chain 0
+  foreach point $points net $nets {
+    set loads [dict create]
+    if {$net ne ""} {
+      foreach iterm [$net getITerms] {
+        dict set loads [$iterm getInst] 1
+      }
+    }
+    set distances {}
+    foreach inst $flops {
+      if {[dict exists $excluded $inst]} {
+        continue
+      }
+      set distance [manhattan [pin_center [$inst findITerm $terminal]] $point]
+      if {[dict exists $loads $inst]} {
+        set distance [expr {max(0, $distance - $::shared_net_margin)}]
+      }
+      lappend distances [list $distance $inst]
+    }
+    foreach item [lrange [lsort -integer -index 0 $distances] 0 [expr {$count - 1}]] {
+      dict set cost $chain [lindex $item 1] [lindex $item 0]
+    }
+    incr chain
+  }
+  return [lindex [cheapest_assignment $cost $count] 1]
+}
+
+# Every assignment of shares or end flops to chains is tried, which is quick
+# for six
 proc cheapest_assignment {cost count {taken {}}} {
   set chain [llength $taken]
   if {$chain == $count} {
     return {0 {}}
   }
+  if {![dict exists $cost $chain]} {
+    return {}
+  }
   set best {}
-  for {set share 0} {$share < $count} {incr share} {
-    if {$share in $taken || ![dict exists $cost $chain $share]} {
+  foreach share [dict keys [dict get $cost $chain]] {
+    if {$share in $taken} {
       continue
     }
     set rest [cheapest_assignment $cost $count [concat $taken $share]]
@@ -154,11 +185,40 @@ foreach clock $clocks {
     error "[llength $flops] rising-edge flops of $clock cannot fill $count chains"
   }
 
+  # Ends at the scan pins
+  set into [lmap id $ids {dict get $scan_in $id}]
+  set pad_nets [lmap id $ids {[[pad_of_port "lane_data\[$id\]"] findITerm p2c] getNet}]
+  set firsts [end_flops $flops $into SCD $pad_nets {}]
+  set towards [lmap id $ids {dict get $scan_out $id}]
+  if {[llength $closing]} {
+    lset towards end [pin_center [[lindex $closing 0] findITerm SCD]]
+  }
+  set excluded [dict create]
+  foreach inst $flops {
+    if {[first_stage $inst]} {
+      dict set excluded $inst 1
+    }
+  }
+  foreach inst $firsts {
+    dict set excluded $inst 1
+  }
+  set lasts [end_flops $flops $towards Q [lrepeat $count ""] $excluded]
+  if {[llength $lasts] != $count} {
+    error "no $clock flop outside the synchronizer first stages can end a chain"
+  }
+  set ends [dict create]
+  foreach inst [concat $firsts $lasts] {
+    dict set ends $inst 1
+  }
+
   # Slices from the scan-in side
-  set entry [mean_point [lmap id $ids {dict get $scan_in $id}]]
+  set entry [mean_point $into]
   set exit  [mean_point [lmap id $ids {dict get $scan_out $id}]]
   set slices [dict create]
   foreach inst $flops {
+    if {[dict exists $ends $inst]} {
+      continue
+    }
     set location [$inst getLocation]
     set a [euclidean $location $entry]
     set b [euclidean $location $exit]
@@ -167,7 +227,7 @@ foreach clock $clocks {
 
   # Shares of each slice, largest remainders first
   set shares [lrepeat $count {}]
-  set needed $lengths
+  set needed [lmap length $lengths {expr {$length - 2}}]
   set reverse 0
   foreach key [lsort -integer [dict keys $slices]] {
     set members [lmap item [lsort -real -index 0 [dict get $slices $key]] {lindex $item 1}]
@@ -197,28 +257,22 @@ foreach clock $clocks {
     set reverse [expr {!$reverse}]
   }
 
-  # Ends of each chain in each share
+  # Shares between the ends
   set cost [dict create]
-  set ends [dict create]
   for {set chain 0} {$chain < $count} {incr chain} {
-    set id [lindex $ids $chain]
-    set into [dict get $scan_in $id]
-    set towards [expr {$chain == $count - 1 && [llength $closing] ? [[lindex $closing 0] getLocation] : [dict get $scan_out $id]}]
+    set first [[lindex $firsts $chain] getLocation]
+    set last  [[lindex $lasts $chain] getLocation]
     for {set share 0} {$share < $count} {incr share} {
       set members [lindex $shares $share]
-      if {[llength $members] != [lindex $lengths $chain]} {
+      if {[llength $members] != [lindex $lengths $chain] - 2} {
         continue
       }
-      set window [expr {max(1, int($end_share * [llength $members]))}]
-      set head [lrange $members 0 [expr {$window - 1}]]
-      set tail [lmap inst [lrange $members end-[expr {$window - 1}] end] {expr {[first_stage $inst] ? [continue] : $inst}}]
-      if {![llength $tail]} {
-        set tail [lrange $members end-[expr {$window - 1}] end]
+      if {[llength $members]} {
+        dict set cost $chain $share [expr {[manhattan $first [[lindex $members 0] getLocation]]
+          + [manhattan [[lindex $members end] getLocation] $last]}]
+      } else {
+        dict set cost $chain $share [manhattan $first $last]
       }
-      set first [nearest $head $into]
-      set last  [nearest [lmap inst $tail {expr {$inst eq $first ? [continue] : $inst}}] $towards]
-      dict set ends $chain $share [list $first $last]
-      dict set cost $chain $share [expr {[manhattan [$first getLocation] $into] + [manhattan [$last getLocation] $towards]}]
     }
   }
   set assignment [lindex [cheapest_assignment $cost $count] 1]
@@ -227,25 +281,13 @@ foreach clock $clocks {
   }
 
   for {set chain 0} {$chain < $count} {incr chain} {
-    set share [lindex $assignment $chain]
-    lassign [dict get $ends $chain $share] first last
-    set middle [lmap inst [lindex $shares $share] {expr {$inst eq $first || $inst eq $last ? [continue] : $inst}}]
-    set members [concat [list $first] $middle [list $last]]
+    set members [concat [lrange $firsts $chain $chain] [lindex $shares [lindex $assignment $chain]] \
+      [lrange $lasts $chain $chain]]
     if {$chain == $count - 1} {
       set members [concat $members $closing]
     }
-    set last [lindex $members end]
-    if {[first_stage $last]} {
-      for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
-        if {![first_stage [lindex $members $position]]} {
-          break
-        }
-      }
-      if {$position < 0} {
-        error "chain [lindex $ids $chain] of $clock holds only synchronizer first stages"
-      }
-      set moved [lindex $members $position]
-      set members [concat [lreplace $members $position $position] [list $moved]]
+    if {[first_stage [lindex $members end]]} {
+      error "chain [lindex $ids $chain] of $clock ends on the synchronizer stage [[lindex $members end] getName]"
     }
     lappend chains [list $clock $members]
   }
