@@ -10,7 +10,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).parent))
-from compare_rcx_rules import VARIANT_HEADER, magic_sidewall, over_substrate  # noqa: E402
+from compare_rcx_rules import LAYERS, VARIANT_HEADER, magic_sidewall, over_substrate  # noqa: E402
 
 # Pairs must be farther apart than magic's sidewall halo (8 um in the kit's
 # deck) and the longest spacing of the OpenRCX tables (2.52 um)
@@ -54,6 +54,16 @@ def layer_width(lef, layer):
     return float(width.group(1))
 
 
+def nondefault_widths(text, scale):
+    """{(rule, layer): width um} from the NONDEFAULTRULES section."""
+    section = re.search(r"^NONDEFAULTRULES \d+ ;(.*?)^END NONDEFAULTRULES", text, re.S | re.M)
+    widths = {}
+    for rule, body in re.findall(r"^- (\S+)(.*?);\s*$", section.group(1) if section else "", re.S | re.M):
+        for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", body):
+            widths[(rule, layer)] = int(width) / scale
+    return widths
+
+
 def wires(definition, lef):
     """{net: (layer, x0, x1, y0, y1)} in um from each net's single ROUTED segment."""
     text = read_text(definition)
@@ -62,28 +72,39 @@ def wires(definition, lef):
     if not units or not nets:
         fail(f"{definition}: no UNITS or NETS section")
     scale = int(units.group(1))
-    point = r"\(\s*(-?\d+)\s+(-?\d+|\*)(?:\s+(\d+))?\s*\)"
+    rules = nondefault_widths(text, scale)
+    point = r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+(\d+))?\s*\)"
     shapes = {}
     for name, body in re.findall(r"^- (\S+)(.*?);\s*$", nets.group(1), re.S | re.M):
         route = re.search(rf"\+ ROUTED (\S+) {point} {point}\s*$", body)
         if not route or " NEW " in body:
             fail(f"{definition}: net {name} is not one straight ROUTED segment")
         layer, x0, y0, extension0, x1, y1, extension1 = route.groups()
-        if y1 != "*":
-            fail(f"{definition}: net {name} is not horizontal")
-        width = layer_width(lef, layer)
-        left, right = sorted((int(x0), int(x1)))
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", body)
+        if rule and (rule.group(1), layer) not in rules:
+            fail(f"{definition}: rule {rule.group(1)} of net {name} has no {layer} width")
+        width = rules[(rule.group(1), layer)] if rule else layer_width(lef, layer)
         start = int(extension0) / scale if extension0 else width / 2
         end = int(extension1) / scale if extension1 else width / 2
-        centre = int(y0) / scale
-        shapes[name] = (layer, left / scale - start, right / scale + end, centre - width / 2, centre + width / 2)
+        if "*" in (x0, y0) or (x1 == "*") == (y1 == "*"):
+            fail(f"{definition}: net {name} is neither horizontal nor vertical")
+        if y1 == "*":
+            left, right = sorted((int(x0), int(x1)))
+            centre = int(y0) / scale
+            shapes[name] = (layer, left / scale - start, right / scale + end, centre - width / 2, centre + width / 2)
+        else:
+            bottom, top = sorted((int(y0), int(y1)))
+            centre = int(x0) / scale
+            shapes[name] = (layer, centre - width / 2, centre + width / 2, bottom / scale - start, top / scale + end)
     if not shapes:
         fail(f"{definition}: no routed nets")
     return shapes
 
 
 def pairs(shapes):
-    """[(lower, upper, layer, spacing, length)] from nets named PAIR_lower and PAIR_upper."""
+    """[(group, victim, neighbour, layer, spacing, length)] from nets named GROUP_SUFFIX.
+
+    The victim is the net named GROUP_victim, else the lower or left wire."""
     groups = {}
     for name in shapes:
         groups.setdefault(name.rsplit("_", 1)[0], []).append(name)
@@ -91,16 +112,27 @@ def pairs(shapes):
     for group, names in sorted(groups.items()):
         if len(names) != 2:
             fail(f"pair {group} has {len(names)} nets")
-        lower, upper = sorted(names, key=lambda name: shapes[name][3])
-        layer, left_a, right_a, bottom_a, top_a = shapes[lower]
-        layer_b, left_b, right_b, bottom_b, top_b = shapes[upper]
+        layer, left_a, right_a, bottom_a, top_a = shapes[names[0]]
+        layer_b, left_b, right_b, bottom_b, top_b = shapes[names[1]]
         if layer != layer_b:
             fail(f"pair {group} mixes {layer} and {layer_b}")
-        spacing = round(bottom_b - top_a, 4)
-        length = round(min(right_a, right_b) - max(left_a, left_b), 4)
+        horizontal = right_a - left_a > top_a - bottom_a
+        if horizontal != (right_b - left_b > top_b - bottom_b):
+            fail(f"pair {group} is not parallel")
+        if horizontal:
+            first, second = sorted(names, key=lambda name: shapes[name][3])
+            spacing = shapes[second][3] - shapes[first][4]
+            length = min(right_a, right_b) - max(left_a, left_b)
+        else:
+            first, second = sorted(names, key=lambda name: shapes[name][1])
+            spacing = shapes[second][1] - shapes[first][2]
+            length = min(top_a, top_b) - max(bottom_a, bottom_b)
+        spacing, length = round(spacing, 4), round(length, 4)
         if spacing <= 0 or length <= 0:
             fail(f"pair {group} overlaps or does not run in parallel")
-        result.append((lower, upper, layer, spacing, length))
+        victim = f"{group}_victim" if f"{group}_victim" in names else first
+        neighbour = second if victim == first else first
+        result.append((group, victim, neighbour, layer, spacing, length))
 
     def apart(first, second):
         _, left_a, right_a, bottom_a, top_a = shapes[first]
@@ -109,10 +141,15 @@ def pairs(shapes):
 
     for index, first in enumerate(result):
         for second in result[index + 1:]:
-            gap = min(apart(a, b) for a in first[:2] for b in second[:2])
+            gap = min(apart(a, b) for a in first[1:3] for b in second[1:3])
             if gap < ISOLATION:
-                fail(f"pairs of {first[0]} and {second[0]} are {gap:.2f} um apart")
+                fail(f"pairs {first[0]} and {second[0]} are {gap:.2f} um apart")
     return result
+
+
+def wire_width(shape):
+    _, left, right, bottom, top = shape
+    return round(min(right - left, top - bottom), 4)
 
 
 # ----------------------------------------------------------------------------
@@ -134,7 +171,7 @@ def openrcx(openroad, lef, definition, rules, folder):
 
 
 def read_spef(path):
-    """({net: ground fF}, {(net, net): coupling fF}) with every coupling seen from both nets."""
+    """({net: ground fF}, {(net, net): coupling fF}, {net: ohm}) with every coupling seen from both nets."""
     text = read_text(path)
     unit = re.search(r"^\*C_UNIT\s+([\d.eE+-]+)\s+(FF|PF)\s*$", text, re.M)
     if not unit:
@@ -154,7 +191,7 @@ def read_spef(path):
         node = names.get(node, node)
         return owner.get(node, node.split(":")[0])
 
-    ground, coupling = {}, {}
+    ground, coupling, resistance = {}, {}, {}
     for net, body in blocks:
         net = names.get(net, net)
         section = re.search(r"^\*CAP\s*$(.*?)^\*(RES|END)\s*$", body + "\n*END\n", re.S | re.M)
@@ -176,7 +213,24 @@ def read_spef(path):
                 coupling[(net, other)] = coupling.get((net, other), 0.0) + value
             else:
                 fail(f"{path}: cannot read '{line}'")
-    return ground, coupling
+
+        # Resistors of a straight wire must form one chain from pin to pin
+        section = re.search(r"^\*RES\s*$(.*?)\Z", body, re.S | re.M)
+        if not section:
+            fail(f"{path}: net {net} has no *RES section")
+        ends = {}
+        resistance[net] = 0.0
+        for line in section.group(1).strip().splitlines():
+            words = line.split()
+            try:
+                resistance[net] += float(words[3])
+            except (ValueError, IndexError):
+                fail(f"{path}: cannot read '{line}'")
+            for node in words[1:3]:
+                ends[node] = ends.get(node, 0) + 1
+        if not ends or max(ends.values()) > 2 or sum(1 for count in ends.values() if count == 1) != 2:
+            fail(f"{path}: the resistors of net {net} are not one chain")
+    return ground, coupling, resistance
 
 
 # ----------------------------------------------------------------------------
@@ -226,7 +280,45 @@ def magic(command, magicrc, style, shapes, folder):
             ground[first if first in shapes else second] += farads
         else:
             fail(f"{spice}: '{line}' joins no net of the case")
-    return ground, coupling
+
+    # Lumped node resistance, which magic keeps in its .ext file only
+    extracted = read_text(folder / "two_wires.ext")
+    scale = re.search(r"^scale\s+(\d+)\s+\S+\s+\S+\s*$", extracted, re.M)
+    if not scale:
+        fail(f"{folder / 'two_wires.ext'}: no scale line")
+    resistance = {}
+    for name, value in re.findall(r'^node\s+"([^"]+)"\s+(\d+)\s', extracted, re.M):
+        if name in shapes:
+            resistance[name] = int(value) * int(scale.group(1)) * 1e-3
+    missing = sorted(set(shapes) - set(resistance))
+    if missing:
+        fail(f"{folder / 'two_wires.ext'}: no node for {missing}")
+    return ground, coupling, resistance
+
+
+# ----------------------------------------------------------------------------
+# Deck formula
+# ----------------------------------------------------------------------------
+VARIANT_TOKEN = {"nominal": "()", "high": "(hrhc)"}
+
+
+def sheet_resistance(path, variant):
+    """{layer: ohm per square} from the resist lines of the variant's sections."""
+    sheets = {}
+    selected = False
+    for line in read_text(path).splitlines():
+        words = line.split()
+        if words[:1] == ["variants"]:
+            selected = VARIANT_TOKEN[variant] in "".join(words[1:]).split(",")
+            continue
+        match = selected and len(words) == 3 and words[0] == "resist" and \
+            re.fullmatch(r"\(allm(\d)\)/metal\1", words[1])
+        if match:
+            sheets[int(match.group(1))] = float(words[2]) * 1e-3
+    missing = sorted(set(LAYERS) - set(sheets))
+    if missing:
+        fail(f"{path}: no resist line for Metal{missing} in variant {VARIANT_TOKEN[variant]}")
+    return sheets
 
 
 # ----------------------------------------------------------------------------
@@ -238,85 +330,111 @@ def ratio(numerator, denominator):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="definition", required=True)
+    parser.add_argument("--def", dest="definitions", action="append", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--signoff-rules", required=True)
     parser.add_argument("--magic-rules", required=True)
     parser.add_argument("--magicrc", required=True)
-    parser.add_argument("--magic-tech", required=True, help="extract section read for the sidewall formula")
+    parser.add_argument("--magic-tech", required=True, help="extract section read for the deck formula")
     parser.add_argument("--magic-style", default="ngspice()")
     parser.add_argument("--variant", choices=sorted(VARIANT_HEADER), default="nominal")
     parser.add_argument("--openroad", default="openroad -no_init -exit -threads 1")
     parser.add_argument("--magic", default="magic")
+    parser.add_argument("--target", default="two-wire-extraction", help="make target named in the report")
     parser.add_argument("--build", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
-    build = pathlib.Path(arguments.build).resolve()
-    definition = str(pathlib.Path(arguments.definition).resolve())
-    shapes = wires(definition, arguments.tech_lef)
-    cases = pairs(shapes)
-
-    signoff = openrcx(arguments.openroad, arguments.tech_lef, definition, arguments.signoff_rules, build / "signoff_rules")
-    magic_rules = openrcx(arguments.openroad, arguments.tech_lef, definition, arguments.magic_rules, build / "magic_rules")
-    deck = magic(arguments.magic, arguments.magicrc, arguments.magic_style, shapes, build / "magic")
-    extractions = (signoff, magic_rules, deck)
-
-    for label, (ground, coupling) in zip(("sign-off rules", "magic rules", "magic"), extractions):
-        for lower, upper, *_ in cases:
-            for net in (lower, upper):
-                if net not in ground:
-                    fail(f"{label}: no capacitance for {net}")
-            # OpenRCX writes no coupling where the table gives none
-            if abs(coupling.get((lower, upper), 0.0) - coupling.get((upper, lower), 0.0)) > 1e-6:
-                fail(f"{label}: {lower} and {upper} disagree on their coupling")
-        if label == "magic" and any((lower, upper) not in coupling for lower, upper, *_ in cases):
-            fail("magic gives no coupling inside its sidewall halo")
+    for path in (*arguments.definitions, arguments.tech_lef, arguments.signoff_rules, arguments.magic_rules,
+                 arguments.magicrc, arguments.magic_tech):
+        if not pathlib.Path(path).is_file():
+            fail(f"no file {path}")
 
     sidewall = magic_sidewall(arguments.magic_tech, arguments.variant)
+    sheets = sheet_resistance(arguments.magic_tech, arguments.variant)
     tables = (over_substrate(arguments.signoff_rules), over_substrate(arguments.magic_rules))
 
-    rows, grounds, entries, summaries = [], [], [], []
-    for lower, upper, layer, spacing, length in cases:
-        number = re.fullmatch(r"Metal(\d)", layer)
-        number = number and int(number.group(1))
-        if number not in sidewall:
-            fail(f"no sidewall parameters for {layer}")
-        sidecap, offset = sidewall[number]
-        formula = sidecap / (spacing + offset) * length * 1e-3
-        coupled = [coupling.get((lower, upper), 0.0) for _, coupling in extractions]
-        a, b, c = coupled
-        rows.append(f"{layer:<7} {spacing:7.3f} {length:7.1f} {a:9.3f} {b:9.3f} {c:9.3f} {formula:9.3f} "
-                    f"{ratio(b, c):>8} {ratio(b, formula):>8} {ratio(a, c):>8}")
-        ground = [(found[lower] + found[upper]) / 2 for found, _ in extractions]
-        grounds.append(f"{layer:<7} {spacing:7.3f} {length:7.1f} " + " ".join(f"{value:9.3f}" for value in ground))
-        per_micron = []
-        for table in tables:
-            row = [value for distance, value in table[number] if abs(distance - spacing) < 1e-6]
-            if not row:
-                fail(f"no {layer} table row at {spacing} um")
-            per_micron.append(row[0])
-        entries.append(f"{layer:<7} {spacing:7.3f} {length:7.1f} " +
-                       " ".join(f"{value * length:9.3f}" for value in per_micron))
-        summaries.append(f"two_wires {layer} {spacing:.3f} um: magic rules {ratio(b, c)} x magic, "
-                         f"{ratio(b, formula)} x deck formula; sign-off rules {ratio(a, c)} x magic")
+    build = pathlib.Path(arguments.build).resolve()
+    couplings, totals, resistances, entries, lengths = [], [], [], [], set()
+    for given in arguments.definitions:
+        definition = str(pathlib.Path(given).resolve())
+        shapes = wires(definition, arguments.tech_lef)
+        cases = pairs(shapes)
+        folder = build / pathlib.Path(definition).stem
+        signoff = openrcx(arguments.openroad, arguments.tech_lef, definition, arguments.signoff_rules,
+                          folder / "signoff_rules")
+        magic_rules = openrcx(arguments.openroad, arguments.tech_lef, definition, arguments.magic_rules,
+                              folder / "magic_rules")
+        deck = magic(arguments.magic, arguments.magicrc, arguments.magic_style, shapes, folder / "magic")
+        extractions = (signoff, magic_rules, deck)
 
-    heading = f"{'layer':<7} {'spacing':>7} {'length':>7}"
+        for label, (ground, coupling, resistance) in zip(("sign-off rules", "magic rules", "magic"), extractions):
+            for _, victim, neighbour, *_ in cases:
+                for net in (victim, neighbour):
+                    if net not in ground or net not in resistance:
+                        fail(f"{label}: no capacitance or resistance for {net}")
+                # OpenRCX writes no coupling where the table gives none
+                if abs(coupling.get((victim, neighbour), 0.0) - coupling.get((neighbour, victim), 0.0)) > 1e-6:
+                    fail(f"{label}: {victim} and {neighbour} disagree on their coupling")
+            if label == "magic" and any((victim, neighbour) not in coupling for _, victim, neighbour, *_ in cases):
+                fail("magic gives no coupling inside its sidewall halo")
+
+        for group, victim, neighbour, layer, spacing, length in cases:
+            number = re.fullmatch(r"Metal(\d)", layer)
+            number = number and int(number.group(1))
+            if number not in sidewall:
+                fail(f"no sidewall parameters for {layer}")
+            lengths.add(length)
+            victim_width, neighbour_width = wire_width(shapes[victim]), wire_width(shapes[neighbour])
+            case = f"{group:<22} {layer:<7} {victim_width:6.2f} {neighbour_width:6.2f} {spacing:7.3f}"
+
+            sidecap, offset = sidewall[number]
+            formula = sidecap / (spacing + offset) * length * 1e-3
+            a, b, c = (coupling.get((victim, neighbour), 0.0) for _, coupling, _ in extractions)
+            couplings.append(f"{case} {a:8.3f} {b:8.3f} {c:8.3f} {formula:8.3f} "
+                             f"{ratio(b, c):>8} {ratio(b, formula):>8} {ratio(a, c):>8}")
+
+            total = [ground[victim] + coupling.get((victim, neighbour), 0.0) for ground, coupling, _ in extractions]
+            totals.append(f"{case} " + " ".join(f"{value:8.3f}" for value in total))
+
+            sheet = sheets[number] * length / victim_width
+            ohms = [resistance[victim] for _, _, resistance in extractions]
+            resistances.append(f"{case} " + " ".join(f"{value:8.2f}" for value in ohms) + f" {sheet:8.2f}")
+
+            # Table rows exist for the minimum width only
+            minimum = layer_width(arguments.tech_lef, layer)
+            if abs(victim_width - minimum) > 1e-6 or abs(neighbour_width - minimum) > 1e-6:
+                continue
+            products = []
+            for table in tables:
+                row = [value for distance, value in table[number] if abs(distance - spacing) < 1e-6]
+                products.append(f"{row[0] * length:8.3f}" if row else f"{'-':>8}")
+            entries.append(f"{case} " + " ".join(products))
+
+    names = []
+    for path in arguments.definitions:
+        writer = re.match(r"# Written by (\S+)", read_text(path))
+        names.append(pathlib.Path(path).name + (f" (written by {writer.group(1)})" if writer else ""))
+    names = ", ".join(names)
+    heading = f"{'pair':<22} {'layer':<7} {'victim':>6} {'other':>6} {'spacing':>7}"
     report = [
-        f"# Written by scripts/extract_two_wires.py from {arguments.definition}: OpenRCX with "
-        f"{pathlib.Path(arguments.signoff_rules).name} (a) and {pathlib.Path(arguments.magic_rules).name} (b), "
-        f"magic style {arguments.magic_style} (c), and the {arguments.variant} sidewall formula of "
-        f"{pathlib.Path(arguments.magic_tech).name}",
-        "coupling between the two wires of each pair, fF; spacing edge to edge and length in um",
-        f"{heading} {'(a)':>9} {'(b)':>9} {'(c)':>9} {'formula':>9} {'(b)/(c)':>8} {'(b)/form':>8} {'(a)/(c)':>8}",
-        *rows,
-        "ground capacitance of one wire, fF",
-        f"{heading} {'(a)':>9} {'(b)':>9} {'(c)':>9}",
-        *grounds,
-        "OVER 0 table coupling times length, fF",
-        f"{heading} {'(a)':>9} {'(b)':>9}",
+        f"# Written by make {arguments.target} (scripts/extract_two_wires.py) from {names}",
+        f"# (a) OpenRCX on {pathlib.Path(arguments.signoff_rules).name}, "
+        f"(b) OpenRCX on {pathlib.Path(arguments.magic_rules).name}, (c) magic style {arguments.magic_style}, "
+        f"formula: {arguments.variant} sidewall and sheet resistance of {pathlib.Path(arguments.magic_tech).name}",
+        f"# widths and edge-to-edge spacing in um, parallel length {', '.join(f'{value:g}' for value in sorted(lengths))} um",
+        "coupling between the victim and its neighbour, fF",
+        f"{heading} {'(a)':>8} {'(b)':>8} {'(c)':>8} {'formula':>8} {'(b)/(c)':>8} {'(b)/form':>8} {'(a)/(c)':>8}",
+        *couplings,
+        "total capacitance of the victim, ground and coupling, fF",
+        f"{heading} {'(a)':>8} {'(b)':>8} {'(c)':>8}",
+        *totals,
+        "resistance of the victim end to end, ohm",
+        f"{heading} {'(a)':>8} {'(b)':>8} {'(c)':>8} {'formula':>8}",
+        *resistances,
+        "OVER 0 table coupling times length for minimum-width pairs, fF",
+        f"{heading} {'(a)':>8} {'(b)':>8}",
         *entries,
-        *summaries,
     ]
     text = "\n".join(report) + "\n"
     print(text, end="")

@@ -293,17 +293,21 @@ keepout-gds-selftest: $(OWN_GDS) $(OWN_DEF)
 # ============================================================================
 # Wire-pair extraction
 # ============================================================================
-# Coupling of two Metal3 pairs from sign-off's pattern rules, the kit's
-# magic-derived rules, magic itself and the magic deck's sidewall formula
+# Coupling, capacitance and resistance of wire pairs from sign-off's pattern
+# rules, the kit's magic-derived rules, magic itself and the magic deck's
+# formula: the two Metal3 pairs and the clock rule's pairs on Metal2 to Metal5
 TWO_WIRES_BUILD         ?= build/two_wires
 TWO_WIRES_KIT           ?= $(PDK_ROOT)/ihp-sg13g2
-TWO_WIRES_SIGNOFF_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+TWO_WIRES_SIGNOFF_RULES ?= $(TWO_WIRES_KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 TWO_WIRES_MAGIC_RULES   ?= $(TWO_WIRES_KIT)/libs.tech/librelane/openrcx/ihp-sg13g2.nom.magic.rules
+TWO_WIRES_TECH_LEF      ?= $(TWO_WIRES_KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 .PHONY: two-wire-extraction
 two-wire-extraction:
+	@mkdir -p $(TWO_WIRES_BUILD)
+	python3 -B tests/cases/two_wires_clock_rule.py $(TWO_WIRES_TECH_LEF) $(TWO_WIRES_BUILD)/two_wires_clock_rule.def
 	python3 -B scripts/extract_two_wires.py --def tests/cases/two_wires_metal3.def \
-	  --tech-lef $(TWO_WIRES_KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	  --def $(TWO_WIRES_BUILD)/two_wires_clock_rule.def --tech-lef $(TWO_WIRES_TECH_LEF) \
 	  --signoff-rules $(TWO_WIRES_SIGNOFF_RULES) --magic-rules $(TWO_WIRES_MAGIC_RULES) \
 	  --magicrc $(TWO_WIRES_KIT)/libs.tech/magic/ihp-sg13g2.magicrc \
 	  --magic-tech $(TWO_WIRES_KIT)/libs.tech/magic/ihp-sg13g2-extract.tech \
