@@ -79,6 +79,7 @@ help:
 	@echo "  check-constraints        every mode's SDC read strictly, check_setup clean"
 	@echo "  check-floorplan          placed database against the floorplan and scan targets"
 	@echo "  check-floorplan-selftest the floorplan check must fail on a moved SRAM and a bypassed lockup latch"
+	@echo "  fault-checks             the bench at ten channels must fail on each patch of tests/faults/ (outside CI)"
 
 # ============================================================================
 # Flow stages
@@ -386,6 +387,52 @@ sram-enable-check:
 	  grep -q "^BENCH PASS" $(SRAM_CHECK_BUILD)/$${run% *}.log || { echo "SRAM ENABLE CHECK FAIL: $${run% *} did not pass"; exit 1; }; \
 	done
 	@echo "SRAM ENABLE CHECK PASS: bist and hazards runs, 4 assertions on $(CHANNELS) SRAMs"
+
+# ----------------------------------------------------------------------------
+# Faults of the ten-channel checks (outside CI, about two and a half minutes)
+# ----------------------------------------------------------------------------
+# Each patch breaks one item that only ten channels show. It is applied to a
+# copy of rtl/, the bench is built at ten channels as sign-off builds it, and
+# the named run must fail with the named message. A patch that does not
+# apply, a build that fails and a run that passes all fail the target.
+FAULT_DIR    ?= tests/faults
+FAULT_NAMES  ?= id_count enable_reset bist_fail_high host_chan_high
+FAULT_BUILD  ?= build/faults
+FAULT_MODELS ?= build/ci_c10/function/bench/models.sv
+
+fault_run_id_count        ?= registers +seed=7
+fault_run_enable_reset    ?= registers +seed=7 +error_limit=1000
+fault_run_bist_fail_high  ?= bist +seed=8
+fault_run_host_chan_high  ?= registers +seed=7
+fault_kill_id_count       ?= ID: register 000 reads
+fault_kill_enable_reset   ?= CHAN_ENABLE reset value: register 003 reads
+fault_kill_bist_fail_high ?= march with inverted expectation: STATUS reads
+fault_kill_host_chan_high ?= on channel 0 with no committed frame
+
+.PHONY: fault-checks
+fault-checks: $(addprefix fault-check-,$(FAULT_NAMES))
+	@echo "FAULT CHECKS PASS: $(words $(FAULT_NAMES)) faults killed at 10 channels"
+
+fault-check-%:
+	@test -f $(FAULT_MODELS) || { echo "no bench models $(FAULT_MODELS): run make ci-derivative first"; exit 2; }
+	@test -n "$(fault_run_$*)" -a -n "$(fault_kill_$*)" || { echo "FAULT CHECK FAIL: no run or message for $*"; exit 1; }
+	rm -rf $(FAULT_BUILD)/$*
+	mkdir -p $(FAULT_BUILD)/$*
+	cp -r rtl $(FAULT_BUILD)/$*/rtl
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(FAULT_BUILD)/$* < $(FAULT_DIR)/$*.patch \
+	  || { echo "FAULT CHECK FAIL: $* does not apply"; exit 1; }
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DSFRX_CHANNELS=10 --x-initial unique --x-assign unique \
+	  --output-groups 4 --output-split-cfuncs 1000 \
+	  --cc --main --exe --prefix Vbench --top-module sfrx_tb -o bench -Mdir $(FAULT_BUILD)/$*/obj -Itb -I$(FAULT_BUILD)/$*/rtl \
+	  $(FAULT_MODELS) $(patsubst rtl/%,$(FAULT_BUILD)/$*/rtl/%,$(RTL_FILES)) $(BENCH_FILES) > $(FAULT_BUILD)/$*/build.log 2>&1
+	$(MAKE) -s -C $(FAULT_BUILD)/$*/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(FAULT_BUILD)/$*/build.log 2>&1
+	run="$(fault_run_$*)"; \
+	$(FAULT_BUILD)/$*/obj/bench +test=$${run%% *} $${run#* } +period_ns=9.434 > $(FAULT_BUILD)/$*/run.log 2>&1 || true; \
+	if grep -q "^BENCH PASS" $(FAULT_BUILD)/$*/run.log; then echo "FAULT CHECK FAIL: $* survives the $${run%% *} run"; exit 1; fi; \
+	grep "^BENCH FAIL" $(FAULT_BUILD)/$*/run.log | grep -m 1 -F "$(fault_kill_$*)" \
+	  || { echo "FAULT CHECK FAIL: $* not caught by its check in the $${run%% *} run"; exit 1; }
+	@echo "FAULT CHECK PASS: $* killed by the $(word 1,$(fault_run_$*)) run"
 
 # The ten-channel derivative's function checks and SRAM enable check
 .PHONY: ci-derivative

@@ -387,7 +387,8 @@ sideband word. A discarded data frame rewinds its channel's write pointer to the
 The NACK-outstanding flag is set when a NACK is requested. Every advance of E clears it, under rules
 2b, 2c and 2d alike, and so does ``rst_n``. While it is set no further NACK is requested, so that the
 items in flight after an error do not each draw a NACK. ``STATUS.NACK_OUTSTANDING`` shows the flag.
-The far end replays from the NACKed number or after its own time-out (section 5.4).
+The far end replays from the NACKed number or after its own time-out (section 5.4). Section 4.7
+bounds the items that it may leave unacknowledged.
 
 4.3 Unexpected and invalid words
 --------------------------------
@@ -462,6 +463,40 @@ full is dropped. ``FAR_CREDITS`` still counts an accepted FCT whose forward was 
 can detect the loss.
 
 The broadcast buffer holds 4 frames. An entry is freed when the drain takes its three words.
+
+4.7 Unacknowledged items
+------------------------
+
+The far end must never have more than 128 sequence numbers sent and not yet acknowledged, with data
+frames, broadcast frames and FCTs counted together, at any channel count. An item counts from its
+first transmission until an ACK or NACK of the local transmitter covers it. Within this bound every
+replayed item that was accepted lies 1 to 128 numbers behind E, so it is a duplicate under rule 3
+and draws ACK(E - 1).
+
+The receive credits do not keep the far end within the bound. Broadcasts and FCTs take sequence
+numbers without a token at any channel count, and at ten channels the tokens alone allow 160 data
+frames outstanding. The acknowledgements reach the far end only through the host bus and the local
+transmitter, so while ``host_stop`` holds the ACK_REQ words back the far end must stop sending at
+128 items, whatever tokens it still holds.
+
+A far end that breaks the bound gets the rules of section 4.2 unchanged. An accepted item replayed
+129 or more numbers behind E falls outside the duplicate window and is taken as a gap under rule 4.
+It is discarded, counted in SEQ_ERRORS and draws NACK(E), unless a NACK is outstanding, where
+ACK(E - 1) would belong. The following table compares a far end at the bound with one a single item
+beyond it. In both, ``host_stop`` holds every request back while the far end sends items numbered
+from S, all accepted, and then replays them all from S after its time-out. The counter columns give
+the counts added by the replay.
+
+================= ============ ====================================== ========== ==========
+Items sent        E after them Requests after ``host_stop`` falls     DUPLICATES SEQ_ERRORS
+================= ============ ====================================== ========== ==========
+S to S + 127      S + 128      ACK_REQ(S + 127)                       128        0
+S to S + 128      S + 129      ACK_REQ(S + 128), NACK_REQ(S + 129)    128        1
+================= ============ ====================================== ========== ==========
+
+In the second case ``STATUS.NACK_OUTSTANDING`` stays 1 until E advances. An ACK covers at most the
+128 numbers up to the one it names, so ACK(S + 128) covers S + 1 to S + 128, no request of the
+receiver releases S, and what the far end does with it is outside this specification.
 
 5 Host Interface
 ================
@@ -785,7 +820,8 @@ On the host bus, ``host_chan`` codes 8 and 9 are data words of channels 8 and 9 
 code 15 stays the broadcast code. The sideband words that name a channel, FCT_REQ and FAR_FCT, carry
 codes 0 to 9 in ``host_chan``. An SDF or FCT for channel 8 or 9 is in range, and one for channel 10
 or above falls under rule 2b. After ``rst_n`` the chip requests 16 tokens for each of the ten
-channels, 160 FCT_REQ words in all. The memory BIST runs on the ten SRAMs in parallel and takes the
+channels, 160 FCT_REQ words in all. These tokens exceed the bound on unacknowledged items of
+section 4.7, which the far end must keep by itself. The memory BIST runs on the ten SRAMs in parallel and takes the
 same time as at eight.
 
 8 Memory BIST

@@ -67,3 +67,24 @@ built     = "build/handoff_c10/sfrx_chip.clock_trunk.rpt"
 [[rebuilt]]
 committed = "handoff/c10/sfrx_chip.ir.rpt"
 built     = "build/handoff_c10/sfrx_chip.ir.rpt"
+
+# ---------------------------------------------------------------------------
+# Faults of the ten-channel checks
+# ---------------------------------------------------------------------------
+# Each breaks one register or output field of channels 8 and 9 only, so the
+# runs that read them must fail at ten channels
+[[fault]]
+patch = "tests/faults/id_count.patch"
+fails = "bench:run/test=registers,seed=7"
+
+[[fault]]
+patch = "tests/faults/enable_reset.patch"
+fails = "bench:run/test=registers,seed=7"
+
+[[fault]]
+patch = "tests/faults/bist_fail_high.patch"
+fails = "bench:run/test=bist,seed=8"
+
+[[fault]]
+patch = "tests/faults/host_chan_high.patch"
+fails = "bench:run/test=registers,seed=7"

@@ -96,6 +96,7 @@ module sfrx_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     random_seed(seed);
     model = new();
+    void'($value$plusargs("error_limit=%d", model.error_limit));
     model.period_ns = period_ns;
     model.trace = $test$plusargs("trace");
     u_far.model = model;
@@ -127,7 +128,7 @@ module sfrx_tb;
 
     $display("run %s seed %0d core %0.3f ns lane %0.3f ns", test_name, seed, period_ns, lane_period_ns);
     if (!(test_name inside {"workload", "retry", "limits", "resets", "reset_steps", "host_stop", "registers", "bist",
-                            "scheduler", "queues", "slots", "hazards"})) begin
+                            "scheduler", "queues", "slots", "hazards", "replay_128", "replay_129"})) begin
       model.fail($sformatf("no run named %s", test_name));
       finish_run();
     end
@@ -148,6 +149,8 @@ module sfrx_tb;
   initial begin wait (started); if (test_name == "queues")      begin test_queues();      finish_run(); end end
   initial begin wait (started); if (test_name == "slots")       begin test_slots();       finish_run(); end end
   initial begin wait (started); if (test_name == "hazards")     begin test_hazards();     finish_run(); end end
+  initial begin wait (started); if (test_name == "replay_128")  begin test_replay(128);   finish_run(); end end
+  initial begin wait (started); if (test_name == "replay_129")  begin test_replay(129);   finish_run(); end end
 
   // The period is read in every cycle, since the hazards run shortens it
   // for a few words
@@ -2316,6 +2319,99 @@ module sfrx_tb;
   task automatic restart_window();
     reg_write(REG_WINDOW_LENGTH, 0);
     reg_write(REG_WINDOW_LENGTH, 32'hFFFF);
+  endtask
+
+  // ==========================================================================
+  // Runs: replay_128 and replay_129
+  // ==========================================================================
+  // host_stop holds the ACK_REQ words back while the far end sends as many
+  // items as the distance, and its time-out then replays all of them from
+  // the oldest, which is that distance behind E.
+  task automatic test_replay(int distance);
+    string where = $sformatf("replay at distance %0d", distance);
+    bit [7:0] first;
+    bit [7:0] next;
+    bit [31:0] value;
+    int chan;
+    int timeouts;
+    int nacks;
+    realtime start;
+
+    bring_up(0, 200.0);
+    wait_credits(CREDIT_MAX, {where, ", start"});
+    u_far.timeout_ns = 1.0e6;
+    u_far.retry_depth = distance;
+    u_host.set_stop(1);
+    #300;
+
+    // One-word data frames with four broadcasts and four FCTs among them,
+    // which take numbers outside the credits
+    first = u_far.next_seq;
+    next = 8'(first + distance);
+    for (int i = 0; i < distance; i++)
+      if (i % 32 == 13) begin
+        u_far.push_bcast(8'(8'h70 + i / 32));
+      end else if (i % 32 == 27) begin
+        u_far.push_fct(i % CHANNELS);
+      end else begin
+        u_far.push_frame(chan, 1, i % 2);
+        chan = (chan + 1) % CHANNELS;
+      end
+    settle_sent({where, ", first transmission"});
+    reg_read(REG_STATUS, value);
+    if (value[15:8] !== next || value[ST_NACK_OUT] !== 1'b0)
+      model.fail($sformatf("%s: STATUS reads %08h after the items, expected E %0d and no NACK outstanding", where,
+                           value, next));
+
+    // Time-out with every ACK_REQ still held back
+    nacks = model.sideband_seen[SB_NACK_REQ];
+    timeouts = u_far.timeouts;
+    u_far.timeout_ns = 2000.0;
+    start = $realtime;
+    while (u_far.timeouts == timeouts && $realtime - start < 10000.0)
+      #50;
+    u_far.timeout_ns = 1.0e6;
+    if (u_far.timeouts == timeouts)
+      model.fail($sformatf("%s: the far end did not time out", where));
+    settle_sent({where, ", replay"});
+
+    // The oldest item is a duplicate up to 128 behind E and a gap beyond
+    reg_expect(REG_STATUS, {16'h0000, next, 3'b000, distance > SEQUENCE_WINDOW, 4'b1000},
+               {where, ", STATUS after the replay"});
+    reg_expect(REG_DUPLICATES, SEQUENCE_WINDOW, {where, ", DUPLICATES"});
+    reg_expect(REG_SEQ_ERRORS, distance > SEQUENCE_WINDOW, {where, ", SEQ_ERRORS"});
+
+    // Release: ACK_REQ(E - 1), and NACK_REQ(E) only beyond 128
+    u_host.set_stop(0);
+    #3000;
+    if (!model.ack_seen || model.ack_last !== 8'(next - 1))
+      model.fail($sformatf("%s: last ACK_REQ %0d after the release, expected %0d", where, model.ack_last,
+                           8'(next - 1)));
+    if (model.sideband_seen[SB_NACK_REQ] - nacks != (distance > SEQUENCE_WINDOW))
+      model.fail($sformatf("%s: %0d NACK_REQ words after the release, expected %0d", where,
+                           model.sideband_seen[SB_NACK_REQ] - nacks, distance > SEQUENCE_WINDOW));
+
+    // Beyond the bound no ACK can release the far end's oldest item. The
+    // run drops it, the next time-out replays the rest as duplicates, and
+    // a new item clears the NACK flag.
+    if (distance > SEQUENCE_WINDOW) begin
+      if (u_far.retry.size() != distance || u_far.retry[0].seq != first)
+        model.fail($sformatf("%s: far end holds %0d items after the release, expected all %0d", where,
+                             u_far.retry.size(), distance));
+      void'(u_far.retry.pop_front());
+      u_far.timeout_ns = 2000.0;
+      settle({where, ", rest of the replay"});
+      u_far.push_fct(0);
+    end
+
+    u_far.timeout_ns = 3000.0;
+    u_far.retry_depth = 64;
+    settle(where);
+    wait_quiet(where);
+    check_status(where);
+    check_counters(8'hFF, where);
+    for (int c = 0; c < CHANNELS; c++)
+      check_channel(c, 1, 1, 1, 1, where);
   endtask
 
 endmodule
