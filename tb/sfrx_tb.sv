@@ -115,9 +115,9 @@ module sfrx_tb;
     endcase
     lane_offset_ns = 3.14159 + 0.70711 * (seed % 5);
     case (test_name)
-      "bist", "scheduler":            watchdog_us = 400.0;
-      "registers", "hazards", "slots": watchdog_us = 700.0;
-      default:                        watchdog_us = 300.0;
+      "bist", "scheduler":                       watchdog_us = 400.0;
+      "registers", "hazards", "slots", "queues": watchdog_us = 700.0;
+      default:                                   watchdog_us = 300.0;
     endcase
 
     fork
@@ -2013,6 +2013,13 @@ module sfrx_tb;
     check_counters(8'b0001_0000, "queues");
     for (int c = 0; c < CHANNELS; c++)
       check_channel(c, 1, 1, 1, 0, "queues");
+
+    // Replay cases, each from its own rst_n
+    for (int distance = SEQUENCE_WINDOW; distance <= SEQUENCE_WINDOW + 1; distance++) begin
+      chip_reset(100.0, 1);
+      wait_first_ack($sformatf("rst_n before the replay at distance %0d", distance));
+      replay_case(distance);
+    end
   endtask
 
   // ==========================================================================
@@ -2328,6 +2335,12 @@ module sfrx_tb;
   // items as the distance, and its time-out then replays all of them from
   // the oldest, which is that distance behind E.
   task automatic test_replay(int distance);
+    bring_up(0, 200.0);
+    replay_case(distance);
+  endtask
+
+  // From a fresh rst_n, with the tokens still to come
+  task automatic replay_case(int distance);
     string where = $sformatf("replay at distance %0d", distance);
     bit [7:0] first;
     bit [7:0] next;
@@ -2337,7 +2350,6 @@ module sfrx_tb;
     int nacks;
     realtime start;
 
-    bring_up(0, 200.0);
     wait_credits(CREDIT_MAX, {where, ", start"});
     u_far.timeout_ns = 1.0e6;
     u_far.retry_depth = distance;
