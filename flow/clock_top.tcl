@@ -3,9 +3,9 @@
 # ============================================================================
 
 # Sourced by the tree stage before the builder runs. Sets ::clock_branches,
-# a dict from each branch's top buffer to its kind (sram, column,
-# gates, registers), and ::clock_branch_roots, the nets on which the builder makes
-# the levels below.
+# a dict from each branch's top buffer to its kind (sram, column, gates,
+# registers), ::clock_branch_roots, the nets on which the builder makes the
+# levels below, and ::clock_wide_nets, the pad, trunk, tap, arm and leg nets.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -148,6 +148,7 @@ set segments [expr {max(1, int(ceil($length / $::clock_trunk_segment)))}]
 set step [expr {$length / $segments}]
 
 set net [tree_buffer core_clk_root $pad_net $pad_x $core_y]
+set trunk_nets [list $net]
 for {set index 1} {$index < $segments} {incr index} {
   set along [expr {$index * $step}]
   if {$along <= $run} {
@@ -161,6 +162,7 @@ for {set index 1} {$index < $segments} {incr index} {
     set y $tap_y
   }
   set net [tree_buffer core_clk_trunk_$index $net $x $y]
+  lappend trunk_nets $net
 }
 set tap_net [tree_buffer core_clk_tap $net $tap_x $tap_y]
 set trunk_buffers $segments
@@ -284,34 +286,68 @@ proc branch {name input sinks kind} {
   }
 }
 
+# A column half that holds more than one pin channel gets a leg buffer at
+# its SRAM clock pins' mean height, between the arm and its branches. At ten
+# channels the west arm otherwise ran 3,312 um to channel C at the top of the
+# column, the slowest net of the tree on the magic-derived rules (run R23).
+set ::clock_wide_nets [concat [list $pad_net] $trunk_nets [list $tap_net]]
+# Arm and leg buffers stand just outside the column's inner edge. Placed on
+# the east edge itself, the east arm was legalized into the gap between two
+# SRAM rows, and its route down the column met SRAM-blocked edges, where
+# global routing stopped on the wide rule (GRT-0229).
+set buffer_width [microns [[$db findMaster $::clock_top_buffer] getWidth]]
 foreach side {west east} {
-  set edge [expr {$side eq "west" ? $west_edge : $east_edge}]
+  set edge [expr {$side eq "west" ? $west_edge + $::sram_halo : $east_edge - $::sram_halo - $buffer_width}]
   set arm [tree_buffer core_clk_${side}_arm $tap_net $edge $tap_y]
+  lappend ::clock_wide_nets $arm
   foreach half {south north} {
+    set pins [dict get $column_srams ${side}_$half]
+    set parent $arm
+    if {[llength [dict get $channel_rows ${side}_$half]] > 1} {
+      set ys [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]
+      set leg_y [microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+      set parent [tree_buffer core_clk_${side}_${half}_leg $arm $edge $leg_y]
+      lappend ::clock_wide_nets $parent
+    }
     set by_sram [dict create]
-    foreach iterm [dict get $column_srams ${side}_$half] {
+    foreach iterm $pins {
       dict lappend by_sram [channel_of $iterm] $iterm
     }
-    dict for {channel pins} $by_sram {
-      branch core_clk_sram_$channel $arm $pins sram
+    dict for {channel leaf_pins} $by_sram {
+      branch core_clk_sram_$channel $parent $leaf_pins sram
     }
     dict for {gap sinks} $column_registers {
       if {[string match ${side}_${half}* $gap]} {
-        branch [string map [list ${side}_$half ${side}_${half}_gap] core_clk_$gap] $arm $sinks column
+        branch [string map [list ${side}_$half ${side}_${half}_gap] core_clk_$gap] $parent $sinks column
       }
     }
   }
 }
 
-# An SRAM off the columns hangs on an arm of its own, halfway between the
-# tap and its clock pins
+# An SRAM off the columns hangs on an arm of its own, fed from the trunk
+# net that passes nearest its clock pins, halfway between that net's driver
+# and the pins. Fed from the tap, it made a ninth load there, which the
+# fanout split then put a level deeper together with half the tree.
+proc driver_distance {net x y} {
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  return [expr {abs([microns $driver_x] - $x) + abs([microns $driver_y] - $y)}]
+}
 set by_sram [dict create]
 foreach iterm $free_pins {
   dict lappend by_sram [channel_of $iterm] $iterm
 }
 dict for {channel pins} $by_sram {
   lassign [centre $pins] x y
-  set arm [tree_buffer core_clk_arm_$channel $tap_net [expr {($tap_x + $x) / 2}] [expr {($tap_y + $y) / 2}]]
+  set feed $tap_net
+  foreach net $trunk_nets {
+    if {[driver_distance $net $x $y] < [driver_distance $feed $x $y]} {
+      set feed $net
+    }
+  }
+  lassign [[[$feed getFirstOutput] getInst] getLocation] feed_x feed_y
+  set arm [tree_buffer core_clk_arm_$channel $feed \
+    [expr {([microns $feed_x] + $x) / 2}] [expr {([microns $feed_y] + $y) / 2}]]
+  lappend ::clock_wide_nets $arm
   branch core_clk_sram_$channel $arm $pins sram
 }
 
@@ -334,3 +370,4 @@ puts [format "core_clk top: pad (%.0f, %.0f), tap (%.0f, %.0f), %d trunk buffers
   $pad_x $pad_y $tap_x $tap_y $trunk_buffers $length $corner_x $west_edge $east_edge [llength $free_srams]]
 puts [format "core_clk top: %d SRAM pins, %d clock gates, %d other sinks" \
   [llength $sram_pins] [llength $gate_pins] [llength $register_pins]]
+puts "core_clk top: wide nets [lmap net $::clock_wide_nets {$net getName}]"

@@ -237,7 +237,27 @@ set ::cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::cts_cluster_size     8
 set ::cts_cluster_diameter 60
 set ::cts_buffer_distance  300
-set ::trunk_layers         {Metal2 Metal3 Metal4 Metal5}
+
+# Clock rules: width and spacing (um) by layer, and one double-cut via a cut
+# layer. The long nets of the core_clk top and the pad nets take the wide
+# rule, whose spacing leaves the third track on either side free; the other
+# nets above the last buffer level take the top rule, which leaves the
+# second track free. Metal2 joins the cell pins and keeps the default rule,
+# as Via1 keeps the cells' single-cut pin access.
+set ::clock_wide_rule {
+  Metal2 0.20 0.21
+  Metal3 0.40 0.94
+  Metal4 0.40 1.12
+  Metal5 0.40 0.94
+}
+set ::clock_top_rule {
+  Metal2 0.20 0.21
+  Metal3 0.20 0.62
+  Metal4 0.20 0.74
+  Metal5 0.20 0.62
+}
+set ::clock_rule_vias    {Via2_DC2B Via3_DC2L Via4_DC2L}
+set ::clock_rule_min_span 60
 
 # Branches are balanced to within the tolerance (ns), one delay buffer a
 # step, and sinks to within theirs of the median. A clock net of the tree
@@ -259,6 +279,7 @@ set ::cts_hold_buffer_percent 20
 set ::sram_clock_pins        {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set ::sram_balance_buffer    sg13g2_buf_4
 set ::sram_balance_tolerance 0.06
+set ::balance_group_span     60
 set ::divider_load_buffer    sg13g2_buf_2
 
 # Largest spread (half perimeter, um) of one leaf's clock gates, and how far
@@ -295,10 +316,6 @@ set ::route_hold_margin  0.05
 # capacitance and 4 setup misses, worst -0.143 ns, in sign-off)
 set ::eco_electrical_margin 20
 set ::eco_setup_margin      0.25
-
-# Wire capacitance of each corner against the kit's extraction rules, as
-# sign-off scales it for maximum and minimum RC
-set ::wire_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 set ::antenna_diode        sg13g2_antennanp
 set ::antenna_ratio_margin 10

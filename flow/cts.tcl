@@ -442,30 +442,66 @@ check_placement -verbose
 global_connect
 
 # ============================================================================
-# Trunk rule
+# Clock rules
 # ============================================================================
-# The nets above the leaf clusters, from each clock pad on, carry the
-# charging current of the whole tree, so they are routed at double width and
-# double spacing. The rule is set after repair, which can stop on a net
-# that carries one (ODB-0445).
-set widths   {}
-set spacings {}
-foreach name $::trunk_layers {
-  set layer [$tech findLayer $name]
-  lappend widths   $name [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
+# Every clock net from a clock pad down to the last buffer level carries the
+# charging current of the tree below it and sets the arrival of every sink.
+# The pad nets and the core_clk trunk, tap, arms and legs take the wide rule
+# and the other such nets the top rule (specification, clock-top rule). The
+# rules are assigned after repair, which can stop on a net that carries one
+# (ODB-0445).
+foreach {rule layers} [list clock_wide $::clock_wide_rule clock_top $::clock_top_rule] {
+  set widths   {}
+  set spacings {}
+  foreach {name width spacing} $layers {
+    lappend widths   $name $width
+    lappend spacings $name $spacing
+  }
+  create_ndr -name $rule -width $widths -spacing $spacings -via $::clock_rule_vias
 }
-create_ndr -name clock_trunk -width $widths -spacing $spacings
 
-set trunks {}
+# Nets whose pins span less than a leaf cluster's diameter keep the default
+# rule. The delay buffers in front of a branch stand side by side at its top
+# buffer, and with the rule on their short nets global routing read the edges
+# at the SRAM leaves up to 14 times over their capacity.
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+}
+
+set wide_nets [lmap net $::clock_wide_nets {$net getName}]
+set rule_count [dict create clock_wide 0 clock_top 0 short 0]
 foreach clock {core_clk lane_clk spi_sclk} {
-  set net [[[[pad_of_port $clock] findITerm p2c] getNet] getName]
-  foreach name [clock_trunk_nets $net] {
-    assign_ndr -ndr clock_trunk -net $name
-    lappend trunks $name
+  set pad_net [[[[pad_of_port $clock] findITerm p2c] getNet] getName]
+  lappend wide_nets $pad_net
+  foreach name [clock_trunk_nets $pad_net] {
+    if {$name in $wide_nets} {
+      set rule clock_wide
+    } elseif {[pin_span [$block findNet $name]] < $::clock_rule_min_span} {
+      dict incr rule_count short
+      continue
+    } else {
+      set rule clock_top
+    }
+    assign_ndr -ndr $rule -net $name
+    dict incr rule_count $rule
   }
 }
-puts "trunk rule on [llength $trunks] nets"
+foreach name $wide_nets {
+  set rule [[$block findNet $name] getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_wide"} {
+    error "wide clock net $name is not on the tree's top"
+  }
+}
+puts "clock rules: [dict get $rule_count clock_wide] nets wide, [dict get $rule_count clock_top] top,\
+  [dict get $rule_count short] short nets on the default rule"
 
 # ============================================================================
 # Reports

@@ -170,19 +170,52 @@ if {$round == 1} {
       }
     }
   }
+  # The early pins of a net are grouped by place, each group behind buffers at
+  # its centre. Run R23 put one group's buffer at its first pin, and a buf_4
+  # then drove 585 um to four flops, one of them 420 um from the others, which
+  # made them the latest sinks on the magic-derived rules.
+  proc pin_groups {pins span} {
+    set groups {}
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {[$box xMin] / double([$::block getDbUnitsPerMicron])}]
+      set y [expr {[$box yMin] / double([$::block getDbUnitsPerMicron])}]
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] first_x first_y members
+        if {abs($x - $first_x) + abs($y - $first_y) <= $span} {
+          lset groups $index [list $first_x $first_y [concat $members [list [list $pin $x $y]]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $x $y [list [list $pin $x $y]]]
+      }
+    }
+    return [lmap group $groups {lindex $group 2}]
+  }
+
   set balance_buffers 0
   dict for {net pins} $early {
     set count [expr {max(1, min(3, round([dict get $lead $net] / $::clock_buffer_step)))}]
-    set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
-    set location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] \
-      [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
-    set target $net
-    for {set step 0} {$step < $count} {incr step} {
-      insert_buffer -buffer_cell $::sram_balance_buffer -net [get_nets $target] -load_pins $pins \
-        -buffer_name eco_clock_balance_$balance_buffers -net_name eco_clock_net_$balance_buffers \
-        -location $location
-      set target eco_clock_net_$balance_buffers
-      incr balance_buffers
+    foreach members [pin_groups $pins $::balance_group_span] {
+      set x 0.0
+      set y 0.0
+      foreach member $members {
+        set x [expr {$x + [lindex $member 1]}]
+        set y [expr {$y + [lindex $member 2]}]
+      }
+      set location [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+      set group_pins [lmap member $members {lindex $member 0}]
+      set target $net
+      for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell $::sram_balance_buffer -net [get_nets $target] -load_pins $group_pins \
+          -buffer_name eco_clock_balance_$balance_buffers -net_name eco_clock_net_$balance_buffers \
+          -location $location
+        set target eco_clock_net_$balance_buffers
+        incr balance_buffers
+      }
     }
   }
   puts [format "early clock pins: %d nets, %d buffers, register median %.3f ns" \

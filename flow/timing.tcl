@@ -274,7 +274,9 @@ proc split_clock_fanout {prefix} {
 }
 
 # Nets whose loads are all tree buffers, from the pad net down to the leaf
-# clusters and the clock gates
+# clusters and the clock gates. A net that also drives a sink keeps the
+# default rule: with the rule on such nets global routing stopped at once
+# (GRT-0229, a negative edge usage, in this release's first ten-channel run).
 proc clock_trunk_nets {root} {
   return [dict get [clock_tree_walk $root] trunk]
 }
