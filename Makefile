@@ -439,4 +439,4 @@ fault-check-%:
 ci-derivative:
 	$(MAKE) --no-print-directory CHANNELS=10 ci-function sram-enable-check
 
-ci: ci-function flow-ci ci-early check-floorplan-selftest flow-gap-selftest sram-enable-check handoff-lef-selftest ci-derivative
+ci: ci-function flow-ci ci-early check-floorplan-selftest flow-gap-selftest clock-rule-vias-selftest sram-enable-check handoff-lef-selftest ci-derivative

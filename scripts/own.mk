@@ -29,9 +29,9 @@ XPROP_NETLIST ?= $(if $(wildcard $(OWN_FINAL_NETLIST)),$(OWN_FINAL_NETLIST),$(BU
 TREE_CORNERS := slow typ fast
 TREE_MODES   := func shift bist
 
-OWN_CHECKS    := em-grid em-grid-bist clock-trunk clock-trunk-tree clock-tree clock-tree-signoff scan-shift xprop-reset xprop-reset-netlist \
+OWN_CHECKS    := clock-rule-vias em-grid em-grid-bist clock-trunk clock-trunk-tree clock-tree clock-tree-signoff scan-shift xprop-reset xprop-reset-netlist \
                  floorplan-routed signal-layers keepout-gds
-OWN_SELFTESTS := flow-gap-selftest em-grid-selftest clock-trunk-selftest clock-trunk-tree-selftest clock-tree-selftest scan-shift-selftest xprop-reset-selftest \
+OWN_SELFTESTS := flow-gap-selftest clock-rule-vias-selftest em-grid-selftest clock-trunk-selftest clock-trunk-tree-selftest clock-tree-selftest scan-shift-selftest xprop-reset-selftest \
                  signal-layers-selftest keepout-gds-selftest
 
 # Each check's log is kept, its summary lines are shown and its own exit
@@ -169,6 +169,14 @@ flow-gap:
 	@$(call own_run,python3 scripts/flow_gap.py --reports $(BUILD)/reports --signoff $(OWN_SIGNOFF) \
 	  --out $(OWN_BUILD)/flow_gap.txt,flow_gap,FLOW GAP)
 
+# Double-cut vias from Via2 to Via4 on the clock-rule nets
+.PHONY: clock-rule-vias clock-rule-vias-selftest
+CLOCK_RULE_LEFS := --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+clock-rule-vias:
+	@$(call own_run,python3 scripts/clock_rule_vias.py --def $(OWN_DEF) $(CLOCK_RULE_LEFS) \
+	  --report $(OWN_BUILD)/clock_rule_vias.txt,clock_rule_vias,CLOCK RULE VIAS)
+
 # ============================================================================
 # Self-tests
 # ============================================================================
@@ -177,6 +185,17 @@ flow-gap:
 OWN_CASES := $(OWN_BUILD)/selftest
 
 own-selftests: $(OWN_SELFTESTS)
+
+# One rule net of the case has a single-cut Via2 and must fail the check
+clock-rule-vias-selftest:
+	@mkdir -p $(OWN_CASES)
+	@if python3 scripts/clock_rule_vias.py --def tests/cases/clock_rule_vias_single.def $(CLOCK_RULE_LEFS) \
+	  --report $(OWN_CASES)/clock_rule_vias.txt > $(OWN_CASES)/clock_rule_vias.log; then \
+	  echo "clock_rule_vias passed a single-cut Via2 on a rule net"; exit 1; fi
+	@grep "^MISS rule_net_single: single-cut Via2_YX" $(OWN_CASES)/clock_rule_vias.log
+	@if grep -q "rule_net_double\|default_net" $(OWN_CASES)/clock_rule_vias.log; then \
+	  echo "clock_rule_vias counted a double-cut or default net as a miss"; exit 1; fi
+	@echo "clock_rule_vias fails on the single-cut Via2, as it must"
 
 # The case holds run R23's figures, which agree. One sign-off figure is
 # moved by 0.2 ns, then one point of the path, and each must fail.
@@ -304,7 +323,7 @@ TWO_WIRES_TECH_LEF      ?= $(TWO_WIRES_KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_t
 
 .PHONY: two-wire-extraction
 two-wire-extraction:
-	@mkdir -p $(TWO_WIRES_BUILD)
+	@rm -rf $(TWO_WIRES_BUILD) && mkdir -p $(TWO_WIRES_BUILD)
 	python3 -B tests/cases/two_wires_clock_rule.py $(TWO_WIRES_TECH_LEF) $(TWO_WIRES_BUILD)/two_wires_clock_rule.def
 	python3 -B scripts/extract_two_wires.py --def tests/cases/two_wires_metal3.def \
 	  --def $(TWO_WIRES_BUILD)/two_wires_clock_rule.def --tech-lef $(TWO_WIRES_TECH_LEF) \

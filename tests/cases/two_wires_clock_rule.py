@@ -3,12 +3,12 @@
 # two_wires_clock_rule.py : wire pairs under the clock routing rule
 # ============================================================================
 
-# Writes a DEF with three 100 um pairs on each clock layer: two minimum-width
-# wires at minimum spacing, and a rule-width victim with a minimum-width
-# neighbour at the widest spacing that takes one track, and two tracks, on
-# either side. The clock-top rule takes two tracks on Metal3 to Metal5 and
-# one on Metal2. Victims carry the rule width as a DEF non-default rule, so
-# every extractor sees the width that routing would draw.
+# Writes a DEF of 100 um pairs on each clock layer: two minimum-width wires
+# at minimum spacing, and on Metal3 to Metal5 a victim on each clock rule
+# (top: 0.20 um wide, the second track free; wide: 0.40 um, the third track
+# free) with a minimum-width neighbour at the rule's spacing. Metal2 keeps
+# the default rule in both. Victims carry their rule as a DEF non-default
+# rule, so every extractor sees the width that routing would draw.
 
 import re
 import sys
@@ -19,12 +19,12 @@ LENGTH          = 100.0
 PITCH           = 20.0
 SCALE           = 1000
 
-# layer: direction, rule width, one-track and two-track spacing (um)
-RULE = {
-    "Metal2": ("vertical",   0.20, 0.74, 1.22),
-    "Metal3": ("horizontal", 0.40, 0.52, 0.94),
-    "Metal4": ("vertical",   0.40, 0.64, 1.12),
-    "Metal5": ("horizontal", 0.40, 0.52, 0.94),
+DIRECTION = {"Metal2": "vertical", "Metal3": "horizontal", "Metal4": "vertical", "Metal5": "horizontal"}
+
+# rule: layer -> width, spacing (um), as the flow's clock rules give them
+RULES = {
+    "clock_top": {"Metal2": (0.20, 0.21), "Metal3": (0.20, 0.62), "Metal4": (0.20, 0.74), "Metal5": (0.20, 0.62)},
+    "clock_wide": {"Metal2": (0.20, 0.21), "Metal3": (0.40, 0.94), "Metal4": (0.40, 1.12), "Metal5": (0.40, 0.94)},
 }
 
 if len(sys.argv) != 3:
@@ -41,16 +41,16 @@ def dbu(value):
 # east row, each pair PITCH from the next and 30 um clear of the other group.
 pairs = []
 column = {"horizontal": 0, "vertical": 0}
-for layer, (direction, width, spacing, spread) in RULE.items():
-    for case, victim_width, gap in (("minimum", MINIMUM_WIDTH, MINIMUM_SPACING),
-                                    ("one_track", width, spacing),
-                                    ("two_tracks", width, spread)):
+for layer, direction in DIRECTION.items():
+    cases = [("minimum", MINIMUM_WIDTH, MINIMUM_SPACING, None)]
+    if layer != "Metal2":
+        cases += [(rule, *RULES[rule][layer], rule) for rule in RULES]
+    for case, victim_width, gap, rule in cases:
         slot = column[direction]
         column[direction] += 1
         victim_centre = (20.0 if direction == "horizontal" else 140.0) + PITCH * slot
         neighbour_centre = victim_centre + victim_width / 2 + gap + MINIMUM_WIDTH / 2
         name = f"{layer.lower()}_{case}"
-        rule = "clock_rule" if case != "minimum" else None
         pairs.append((f"{name}_victim", layer, direction, victim_centre, victim_width, rule))
         pairs.append((f"{name}_neighbour", layer, direction, neighbour_centre, MINIMUM_WIDTH, None))
 
@@ -78,25 +78,28 @@ for name, layer, direction, centre, width, rule in pairs:
     nets.append(f"- {name} {' '.join(ends)}{nondefault} + USE SIGNAL\n  + ROUTED {layer} {route} ;")
 
 # Rule layers
-# The DEF reader wants the rule to name every routing layer, so the layers
+# The DEF reader wants a rule to name every routing layer, so the layers
 # the clock does not use keep the LEF's own width and spacing.
-rule_layers = []
+lef_layers = {}
 for layer, body in re.findall(r"^LAYER (\S+)\s*$(.*?)^END \1\s*$", open(tech_lef).read(), re.S | re.M):
     if not re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M):
         continue
-    if layer in RULE:
-        _, width, spacing, _ = RULE[layer]
-    else:
-        width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
-        spacing = re.search(r"^\s*(?:SPACING|WIDTH 0\.00)\s+([\d.]+)", body, re.M)
-        if not width or not spacing:
-            sys.exit(f"{tech_lef}: no width or spacing for {layer}")
-        width, spacing = float(width.group(1)), float(spacing.group(1))
-    rule_layers.append(f"  + LAYER {layer} WIDTH {dbu(width)} SPACING {dbu(spacing)}")
-missing = set(RULE) - {line.split()[2] for line in rule_layers}
+    width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
+    spacing = re.search(r"^\s*(?:SPACING|WIDTH 0\.00)\s+([\d.]+)", body, re.M)
+    if not width or not spacing:
+        sys.exit(f"{tech_lef}: no width or spacing for {layer}")
+    lef_layers[layer] = (float(width.group(1)), float(spacing.group(1)))
+missing = set(DIRECTION) - set(lef_layers)
 if missing:
     sys.exit(f"{tech_lef}: no routing layer {sorted(missing)}")
-rule_layers = "\n".join(rule_layers)
+rule_text = []
+for rule, layers in RULES.items():
+    rule_text.append(f"- {rule}")
+    for layer, (lef_width, lef_spacing) in lef_layers.items():
+        width, spacing = layers.get(layer, (lef_width, lef_spacing))
+        rule_text.append(f"  + LAYER {layer} WIDTH {dbu(width)} SPACING {dbu(spacing)}")
+    rule_text.append("  ;")
+rule_text = "\n".join(rule_text)
 
 text = f"""# Written by tests/cases/two_wires_clock_rule.py
 VERSION 5.8 ;
@@ -106,10 +109,8 @@ DESIGN two_wires_clock_rule ;
 UNITS DISTANCE MICRONS {SCALE} ;
 DIEAREA ( 0 0 ) ( {dbu(width_x)} {dbu(width_y)} ) ;
 
-NONDEFAULTRULES 1 ;
-- clock_rule
-{rule_layers}
-  ;
+NONDEFAULTRULES {len(RULES)} ;
+{rule_text}
 END NONDEFAULTRULES
 
 PINS {len(pins)} ;
