@@ -521,14 +521,14 @@ tap's column, the trunk rises in the free corridor that keeps it shortest. At te
 lies at (1,626, 1,755) um in die coordinates, the centre of the SRAM clock pins from channel A to
 channel C, and the trunk of 1,949 um rises in the west corridor at x 1,185 um. The tenth SRAM's
 arm stands halfway between the tap and its pins. The path from the clock pad on the south edge to
-channel C at the top of the west column is about 900 um longer than any path at eight channels,
+channel C at the top of the west column is about 980 um longer than any path at eight channels,
 and the insertion delay grows with it (section 10).
 
 At ten channels the receive credits allow 160 frames to be granted, while an ACK covers only the
-128 sequence numbers behind it. A far end that holds more than 128 unacknowledged items, for
-example while ``host_stop`` holds the ACK requests back for a long time, leaves the sequence window.
-The testbench's ``queues`` run therefore releases ``host_stop`` once the far end holds 128 items.
-The interface specification gives no bound for this case.
+128 sequence numbers behind it. The far end must therefore keep to the bound of 128 unacknowledged
+items that the Goji-SFRX Interface Specification, section 4.7, sets at every channel count, and the
+chip does not cap its grants. The testbench's ``queues`` run releases ``host_stop`` once the far end
+holds 128 items, and replays at distances 128 and 129 are tested with ``host_stop`` held.
 
 4 Power Grid
 ============
@@ -635,20 +635,25 @@ the keep-out and over the SRAM columns, where only Metal5 and the top metals car
 4.5 Clock trunks
 ----------------
 
-The charging current (C x V x f) of each clock trunk segment from the clock pad to the first buffer
-level must meet the same 42% limit, with C from maximum RC extraction and V = 1.32 V. The trunks use
-double width and double spacing. The resulting load limits are listed in the following table for a
-double-width (0.40 um) wire on Metal2 to Metal5, which may carry 0.336 mA.
+The charging current (C x V x f) of each clock net from the clock pad to the last buffer level must
+meet the same 42% limit, with C from the magic-derived maximum RC extraction, the higher of the
+two, and V = 1.32 V. These nets take the clock rules of section 5.5, which draw Metal3 to Metal5
+0.20 or 0.40 um wide and use double-cut vias from Via2 to Via4. Every net leaves its driver through
+a single Via1 cut and a 0.20 um Metal2 hop, which may carry 0.168 mA, so each net's whole load is
+held to the Metal2 column of the following table.
 
 ============ ========= ============ ========================= ===============================
-Clock        Frequency mA per pF    Largest trunk load        Via cuts needed
+Clock        Frequency mA per pF    Largest load, 0.40 um     Largest load, Via1 and Metal2
+                                    or double cut
 ============ ========= ============ ========================= ===============================
-core_clk     106 MHz   0.140        2.40 pF                   2 per via above 1.20 pF
-lane_clk     100 MHz   0.132        2.55 pF                   2 per via above 1.27 pF
-spi_sclk     20 MHz    0.026        12.7 pF                   2 per via above 6.36 pF
+core_clk     106 MHz   0.140        2.40 pF                   1.20 pF
+lane_clk     100 MHz   0.132        2.55 pF                   1.27 pF
+spi_sclk     20 MHz    0.026        12.7 pF                   6.36 pF
 ============ ========= ============ ========================= ===============================
 
-Metal1 is kept out of the trunks except for pin access.
+Metal1 is kept out of these nets except for pin access. The project's trunk check follows each
+clock through its buffers and reports every segment and via of these nets against its own width
+and cuts (``make clock-trunk-tree``).
 
 5 Clock Tree
 ============
@@ -667,8 +672,7 @@ Quantity                               Target       Limit
 Sinks per leaf cluster                 8            8
 ====================================== ============ ============
 
-The trunks from each clock pad to the first buffer level are routed with double width and double
-spacing (section 4.5).
+The clock nets above the last buffer level are routed on rules of their own (section 5.5).
 
 The ``lane_clk`` tree stays with the lane units at the west side of the logic region and is kept
 shallow, so that the 0.8 ns minimum lane input delay is met with delay on the data side.
@@ -698,11 +702,11 @@ Column arms                  1,086 and 1,920     inner edges of the two SRAM col
 
 The SRAM clock pins face each other across the gap between the two SRAMs of each column half, so
 they stand at the corners of a rectangle around the logic region, and its centre is a tap from
-which both columns are equally far. The tap drives eight branch buffers, each placed at the centre
-of its sinks:
+which both columns are equally far. The tap drives eight branch buffers:
 
-* two column arms, each driving one leaf buffer per SRAM (four pins, and the four antenna diodes
-  that global routing adds) and, for each gap, one branch for the registers placed in that gap;
+* two column arms at the columns' inner edges, at the tap's height, each driving one leaf buffer
+  per SRAM (four pins, and the four antenna diodes that global routing adds) and, for each gap, one
+  branch for the registers placed in that gap, each at the centre of its sinks;
 * two branches for the 200 clock gates, south and north of the tap, with a buffer beside each gate
   for its registers, at most 8 to a buffer (two for the eight gates with 12 registers), since the
   builder makes no level below a gate;
@@ -710,9 +714,17 @@ of its sinks:
 
 Counted from the pad, an SRAM clock pin lies behind five buffers and the delay buffers of its leaf,
 a register of the logic region behind four and the builder's two or three levels, and a gated
-register behind three, the builder's levels, its gate and the gate's buffer. The builder
-places a buffer at least every 300 um along its branches, in leaf clusters of at most 8 sinks
-within 60 um.
+register behind four, the builder's levels, its gate and the gate's buffer. The builder places a
+buffer at least every 300 um along its branches, in leaf clusters of at most 8 sinks within 60 um.
+
+The same script draws the ten-channel top (section 3.6), which differs in three points. The trunk
+of 1,949 um takes two trunk buffers, 650 um apart. The west column holds two pin channels (B and C)
+north of the tap, and a column half with more than one pin channel gets a leg buffer at its SRAM
+clock pins' mean height, between the arm and that half's SRAM leaves and gap branches, so that no
+arm net runs the column's full height. The tenth SRAM, off the columns, hangs on an arm of its own
+fed from the trunk net whose driver lies nearest its clock pins, so the tap keeps eight loads. An
+SRAM pin of channel C then lies behind seven buffers (root, two trunk buffers, tap, arm, leg and
+leaf), and balancing brings the other branches to it.
 
 5.3 Balance
 -----------
@@ -775,6 +787,97 @@ figure thus lies between the two extractions for tightly spaced wires, and sign-
 reads a clock net low where its neighbours run at minimum spacing. Both rule sets have
 tables for the minimum width only, so the 0.4 um trunk wires (section 4.5) are charged the
 resistance of a 0.2 um wire, and both read the trunks' wire delay high.
+
+5.5 Clock rules
+---------------
+
+Every clock net from a clock pad down to the last buffer level above the registers is routed on
+one of two non-default rules. The tree stage finds these nets by walking each tree from its pad
+through buffers and inverters. A net qualifies when every load on it is a tree buffer or inverter,
+so the leaf nets that drive registers, clock gates or SRAM pins keep the default rule. A branch net
+to which balancing has moved a late sink (section 5.3) drops to the default rule too. With the rule
+on such mixed nets, global routing stopped at its first pass with a negative edge usage
+(GRT-0229), so they are left out. So are the nets whose pins span less than 60 um, a leaf
+cluster's diameter, mostly the chains of delay buffers that stand side by side in front of a
+branch. With the rule on those, global routing read the edges at the SRAM leaves up to 14 times
+over their capacity, and they are too short to gain from it. The wide rule
+``clock_wide`` takes the pad nets of the three clocks and the long nets of the ``core_clk`` top,
+namely the trunk segments from the pad to the tap, the tap net, the column arms, the legs and the
+arm of an SRAM off the columns. The top rule ``clock_top`` takes the other nets, which are the
+builder's upper levels, the gap and logic branches and the delay buffers in front of them. The
+rules are assigned once, after the tree stage's repairs, and the router and both ECO rounds route
+these nets afresh on them.
+
+The rules are given in the following table. A rule wire is centred on a track. The wide rule's
+spacing is the widest at which the wire leaves the third track on either side free for a
+minimum-width wire, and the top rule's the widest at which it leaves the second track free.
+
+======== ========== ================= ================= ===============================
+Layer    Pitch (um) ``clock_wide``    ``clock_top``     Via above, both rules
+                    width / spacing   width / spacing
+======== ========== ================= ================= ===============================
+Metal2   0.48       0.20 / 0.21       0.20 / 0.21       ``Via2_DC2B``, cuts along Metal2
+Metal3   0.42       0.40 / 0.94       0.20 / 0.62       ``Via3_DC2L``, cuts along Metal3
+Metal4   0.48       0.40 / 1.12       0.20 / 0.74       ``Via4_DC2L``, cuts along Metal5
+Metal5   0.42       0.40 / 0.94       0.20 / 0.62       none, no clock net uses TopVia1
+======== ========== ================= ================= ===============================
+
+A 0.40 um wire on Metal3 leaves 3 x 0.42 - 0.20 - 0.10 = 0.96 um to a minimum-width wire on the
+third track, a 0.20 um wire 2 x 0.42 - 0.10 - 0.10 = 0.64 um to one on the second, and each
+spacing keeps a margin of 0.02 um. Metal4 follows in the same way from its pitch of 0.48 um (1.14
+and 0.76 um). A wide-rule wire therefore takes five tracks and a top-rule wire three. At a double-
+cut via the pad reaches 0.32 um beyond a 0.20 um wire, so there the router keeps the next wire one
+track further away, which global routing does not count. Metal2 carries only the hops from the cell
+pins and keeps the default rule, because any wider spacing there blocks the pin access of the
+neighbouring cells, and Via1 stays single-cut, because the router's pin access joins the cells'
+Metal1 pins with single cuts. Each cut layer from Via2 to Via4 takes the kit's double-cut via whose
+cuts lie along the wire of the layer with the more crowded neighbours. The project's via check
+counts the cuts of every via on the rule nets and fails on a single cut from Via2 to Via4
+(``make clock-rule-vias``).
+
+The spacing is chosen from the coupling of a wire to one neighbour, extracted three ways on 100 um
+pairs (``make two-wire-extraction``, ``runs/two_wires.txt``). The following table gives the coupling
+in fF at the default rule's minimum spacing and at each rule's spacing.
+
+======== ================ ================== ================== ==========
+Layer    Rule             Magic-derived      Magic              Sign-off's
+                          rules                                 rules
+======== ================ ================== ================== ==========
+Metal3   default, 0.21    44.8               22.2               11.8
+Metal3   top, 0.62        13.1               6.5                0
+Metal3   wide, 0.94       8.5                4.2                0
+Metal4   default, 0.21    47.6               23.6               11.7
+Metal4   top, 0.74        13.5               6.7                0
+Metal4   wide, 1.12       9.0                4.4                0
+Metal5   default, 0.21    46.7               23.1               11.8
+Metal5   top, 0.62        16.8               8.3                0
+Metal5   wide, 0.94       11.2               5.5                0
+======== ================ ================== ================== ==========
+
+Sign-off's rules couple nothing beyond 0.21 um, so on its extraction either rule removes the
+crosstalk of the clock nets. The magic-derived rules, which count each neighbour about twice,
+bound the tree from above (section 5.4). On run R23's ten-channel layout, whose clock nets had a
+single rule 0.40 um wide at 0.42 um spacing, the slow-corner tree on those rules read 3.688 ns
+and 0.700 ns. Scaling the coupling of its 137 upper nets in that SPEF gave 3.536 ns and 0.630 ns
+at 0.81 of their coupling, about what a one-track spacing gives, and 3.293 ns and 0.519 ns at one
+half. The largest single increase was the west column arm, 3,312 um long. A two-track spacing on
+every rule net was tried first and stopped global routing, which found no path for the east
+column's arm (GRT-0183). The two-track spacing is therefore kept to the ten or so
+long nets, where most of the coupling lies, and the many short upper-level nets take one track.
+
+The width is doubled only on the long nets, whose resistance calls for it. The trunk segments run
+650 to 800 um and the arms and legs 400 to 900 um, which at 0.20 um and the deck's 0.44 ohm per um
+is 290 to 400 ohm a net, and the doubled width halves it within the same five tracks. Note that
+both OpenRCX rule sets charge a 0.40 um wire the resistance of a 0.20 um wire (44 ohm per 100 um
+where magic gives 22), so both extractions read the long nets' wire delay high, and the wider wire
+adds about 1 fF per 100 um of ground capacitance in both.
+
+The clock nets of the rules cross the busiest channels in few places. Around the tap, the tap net
+and its eight branch nets start, and at most about a dozen rule wires run side by side there,
+which take 36 to 60 Metal3 tracks, 15 to 25 um of a channel. The SRAM pin channels, 129 to 133 um
+high, hold about 310 Metal3 tracks each, of which run R23 used 18.5% at the tenth SRAM, and the
+SRAM clock pins are fed by leaf nets on the default rule, so only the gap branches' upper nets
+cross them.
 
 6 Test
 ======
