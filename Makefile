@@ -337,7 +337,7 @@ signoff: $(BUILD)/final.gds power-sources
 	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory path-groups scan-nets flow-gap $(if $(VARIANT),sram-surroundings) || status=1; \
+	$(MAKE) --no-print-directory path-groups scan-nets flow-gap clock-rule-tracks $(if $(VARIANT),sram-surroundings) || status=1; \
 	$(MAKE) --no-print-directory sram-enable-check SRAM_CHECK_MODELS=$(OWN_SIGNOFF)/bench/models.sv || status=1; \
 	$(MAKE) --no-print-directory run-table; \
 	exit $$status

@@ -177,6 +177,12 @@ clock-rule-vias:
 	@$(call own_run,python3 scripts/clock_rule_vias.py --def $(OWN_DEF) $(CLOCK_RULE_LEFS) \
 	  --report $(OWN_BUILD)/clock_rule_vias.txt,clock_rule_vias,CLOCK RULE VIAS)
 
+# Tracks taken by the clock-rule nets around the tap and in the pin channels
+.PHONY: clock-rule-tracks
+clock-rule-tracks:
+	@$(call own_run,python3 scripts/clock_rule_tracks.py --def $(OWN_DEF) \
+	  --report $(OWN_BUILD)/clock_rule_tracks.txt,clock_rule_tracks,CLOCK RULE TRACKS)
+
 # ============================================================================
 # Self-tests
 # ============================================================================
