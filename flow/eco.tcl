@@ -10,11 +10,15 @@ source $::env(FLOW_DIR)/timing.tcl
 # the second repairs setup and hold again on sign-off's extraction of the
 # first round's result, since the first round's new clock nets had no
 # parasitics and moved the arrivals once routed (run R12 lost 0.28 ns at
-# one endpoint). The second round leaves the clock tree as it is.
+# one endpoint). The later rounds leave the clock tree as it is. A third
+# round repeats the second on its result, because each round routes the
+# clock-rule nets afresh and reroutes the nets it touched: run R26's second
+# round ended at +0.318 ns on its input's extraction and read -0.099 ns on
+# its own, where a rerouted net loaded an a221oi_1 with 63 fF.
 set build $::env(BUILD)
 set round $::env(ECO_ROUND)
-set stage [dict get {1 eco 2 eco2} $round]
-open_corners_stage $build/[dict get {1 8_route 2 9_eco} $round].odb
+set stage [dict get {1 eco 2 eco2 3 eco3} $round]
+open_corners_stage $build/[dict get {1 8_route 2 9_eco 3 10_eco} $round].odb
 set_layer_parasitics
 set ::test_pins_free 1
 set ::clock_tree_built 1
@@ -353,10 +357,10 @@ filler_placement $::fill_cells
 global_connect
 check_placement -verbose
 
-if {$round == 1} {
-  write_stage $build/9_eco.odb
+if {$round < 3} {
+  write_stage $build/[dict get {1 9_eco 2 10_eco} $round].odb
 } else {
-  write_stage $build/10_eco.odb
+  write_stage $build/11_eco.odb
   write_stage $build/final.odb
   write_def $build/final.def.tmp
   file rename -force $build/final.def.tmp $build/final.def

@@ -4,7 +4,7 @@
 # ============================================================================
 """Compare the flow's timing of its last stage with sign-off's.
 
-The flow's figures are the eco2 reports (one session per mode and corner,
+The flow's figures are the reports of the last ECO round, eco3 (one session per mode and corner,
 sign-off's cell library and extraction). Sign-off's are its report.json
 figures and its setup report. The flow's worst setup path is also found in
 sign-off's report and compared point by point.
@@ -16,6 +16,7 @@ import pathlib
 import re
 import sys
 
+STAGE = "eco3"
 MODES = ("func", "shift", "bist")
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 POINT = re.compile(r"^\s*(?:-?[\d.]+\s+)*?(-?[\d.]+)\s+([\^v])\s+(\S+)")
@@ -26,7 +27,7 @@ class GapError(Exception):
 
 
 def flow_figures(reports, mode, corner):
-    name = f"eco2_{'' if mode == 'func' else mode + '_'}{corner}_timing.txt"
+    name = f"{STAGE}_{'' if mode == 'func' else mode + '_'}{corner}_timing.txt"
     path = reports / name
     if not path.is_file():
         raise GapError(f"no flow report {path}")
@@ -129,7 +130,7 @@ def main():
                         misses.append(f"{kind} {mode} {corner} gap {gap:.3f} ns")
         lines.append("")
 
-        point_gap, slack_gap = compare_path(args.reports / "eco2_slow_worst.rpt",
+        point_gap, slack_gap = compare_path(args.reports / f"{STAGE}_slow_worst.rpt",
                                             args.signoff / "timing" / "func" / CORNERS["slow"] / "setup.rpt", lines)
         lines.append(f"largest point difference {point_gap:.4f} ns, slack difference {slack_gap:.4f} ns")
         if slack_gap > args.limit:
