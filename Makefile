@@ -68,7 +68,7 @@ help:
 	@echo "  cts                      clock trees and repair, $(BUILD)/7_cts.odb"
 	@echo "  groute                   SRAM diodes, global route, repair, fill, $(BUILD)/8_groute.odb"
 	@echo "  route                    detailed route, $(BUILD)/8_route.odb"
-	@echo "  eco                      three rounds of repair on extracted wires, final.odb, final.def"
+	@echo "  eco                      three rounds of repair and a sizing round on extracted wires, final.odb, final.def"
 	@echo "  gds                      layout with seal ring and fill, $(BUILD)/final.gds"
 	@echo "  handoff                  GDS, LEF, Liberty, netlist, SPEF, SDC, pinout and current reports, $(HANDOFF)"
 	@echo "  signoff                  every stage to GDS, the hand-off views, then the sign-off command and own-checks"
@@ -140,7 +140,7 @@ $(BUILD)/6_place.odb: $(BUILD)/6_place.md5
 cts:    $(BUILD)/7_cts.odb
 groute: $(BUILD)/8_groute.odb
 route:  $(BUILD)/8_route.odb
-eco:    $(BUILD)/11_eco.odb
+eco:    $(BUILD)/12_eco.odb
 gds:    $(BUILD)/final.gds
 
 STAGE_TCL := $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/parasitics.tcl $(FLOW_COMMON) $(SDC_FILES)
@@ -188,9 +188,9 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.md5
 	$(call signoff_parasitics,8_route)
 	$(call corner_reports,route,$@,$(BUILD)/8_route_signoff/parasitics)
 
-# Three ECO rounds, each on sign-off's own extraction of the database before
-# it. The first two write their stage checkpoints; the third also writes
-# final.odb with its DEF for sign-off and the layout.
+# Three ECO rounds and a sizing round, each on sign-off's own extraction of
+# the database before it. The sizing round writes final.odb with its DEF
+# for sign-off and the layout.
 define eco_round
 ECO_ROUND=$(1) ECO_PARASITICS=$(BUILD)/$(2)_signoff/parasitics $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 \
   | tee $(LOGS)/$(3).log > /dev/null
@@ -216,7 +216,16 @@ $(BUILD)/11_eco.md5: $(BUILD)/10_eco.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/report_
 $(BUILD)/11_eco.odb: $(BUILD)/11_eco.md5
 	@mkdir -p $(LOGS)
 	$(call eco_round,3,10_eco,11_eco)
-	$(call corner_reports,eco3,$@,$(BUILD)/11_eco_signoff/parasitics,$(MODES))
+	$(call corner_reports,eco3,$@,$(BUILD)/11_eco_signoff/parasitics)
+
+$(BUILD)/12_eco.md5: $(BUILD)/11_eco.odb $(FLOW_DIR)/eco_size.tcl $(FLOW_DIR)/report_corner.tcl $(STAGE_TCL) FORCE
+	@$(stamp)
+$(BUILD)/12_eco.odb: $(BUILD)/12_eco.md5
+	@mkdir -p $(LOGS)
+	ECO_PARASITICS=$(BUILD)/11_eco_signoff/parasitics $(OPENROAD) $(FLOW_DIR)/eco_size.tcl 2>&1 \
+	  | tee $(LOGS)/12_eco.log > /dev/null
+	$(call signoff_parasitics,12_eco)
+	$(call corner_reports,eco4,$@,$(BUILD)/12_eco_signoff/parasitics,$(MODES))
 
 # Layout: the DEF streamed with the kit's layouts, then the kit's seal ring
 # and top-metal fill, then the own Metal1 to Metal5 fill and the own Activ
@@ -228,7 +237,7 @@ KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT     := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
 DIE_SIDE     = $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(BUILD)/final.def)
 
-$(BUILD)/final.md5: $(BUILD)/11_eco.odb $(FLOW_DIR)/gds.py $(FLOW_DIR)/fill_metal.py $(FLOW_DIR)/fill_feol.py FORCE
+$(BUILD)/final.md5: $(BUILD)/12_eco.odb $(FLOW_DIR)/gds.py $(FLOW_DIR)/fill_metal.py $(FLOW_DIR)/fill_feol.py FORCE
 	@$(stamp)
 $(BUILD)/final.gds: $(BUILD)/final.md5
 	@mkdir -p $(LOGS)
@@ -292,7 +301,7 @@ flow-ci:
 run-table:
 	@cd $(BUILD)/reports && { \
 	  printf "%-6s %9s %10s %9s %9s %7s %10s %10s\n" stage "WNS (ns)" "TNS (ns)" "hold (ns)" overflow DRC "area um2" instances; \
-	  for stage in place cts route eco eco2 eco3; do \
+	  for stage in place cts route eco eco2 eco3 eco4; do \
 	    [ -f figures_$$stage.txt ] || continue; \
 	    awk -v stage=$$stage ' \
 	      FILENAME ~ /^figures/ { value[$$1] = $$2 } \
@@ -326,7 +335,7 @@ SIGNOFF_FLAGS ?=
 POWER_SOURCES := signoff/$(NAME).sources.toml
 
 .PHONY: power-sources
-power-sources: $(BUILD)/11_eco.odb
+power-sources: $(BUILD)/12_eco.odb
 	@mkdir -p $(LOGS)
 	SOURCES_DB=$(BUILD)/final.odb SOURCES_OUT=$(POWER_SOURCES) $(OPENROAD) scripts/power_sources.tcl 2>&1 \
 	  | tee $(LOGS)/power_sources.log | grep "^power_sources"

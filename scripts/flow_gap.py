@@ -4,7 +4,7 @@
 # ============================================================================
 """Compare the flow's timing of its last stage with sign-off's.
 
-The flow's figures are the reports of the last ECO round, eco3 (one session per mode and corner,
+The flow's figures are the reports of the last ECO round, eco4 (one session per mode and corner,
 sign-off's cell library and extraction). Sign-off's are its report.json
 figures and its setup report. The flow's worst setup path is also found in
 sign-off's report and compared point by point.
@@ -16,7 +16,7 @@ import pathlib
 import re
 import sys
 
-STAGE = "eco3"
+STAGE = "eco4"
 MODES = ("func", "shift", "bist")
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 POINT = re.compile(r"^\s*(?:-?[\d.]+\s+)*?(-?[\d.]+)\s+([\^v])\s+(\S+)")
