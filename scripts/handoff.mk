@@ -10,7 +10,7 @@ export FLOW_HOME  ?= /opt/orfs/flow
 
 BUILD            ?= build/chip
 HANDOFF          ?= build/handoff$(VARIANT)
-HANDOFF_RUN      ?= $(if $(VARIANT),R23,R20)
+HANDOFF_RUN      ?= $(if $(VARIANT),R25,R26)
 HANDOFF_COMMIT   ?= handoff$(subst _,/,$(VARIANT))
 HANDOFF_CONFIG   ?= signoff/$(NAME).toml
 HANDOFF_OPENROAD ?= openroad -no_init -exit
