@@ -15,8 +15,10 @@ failing case were reported. R1 to R9 came from the first pass and R10 to R15 fro
 the revised plan. R16 was found by global routing of the placed chip. R17 to R19 came from a reading
 of the floorplan, power grid, clock tree and BIST sections as they stand after the first sign-off,
 against their budgets. D1 to D4 cover the ten-channel derivative, D4 found by its first routed
-build. M1 to M8 are the counterexamples that the protocol models
-found in the receive rules and the commit pipeline (Goji-SFRX protocol models, section 5). Every fix
+build. C1 to C10 came from a review of the clock rules and the ten-channel clock top of release 1.3
+(specification sections 4.5 and 5.2 to 5.5) against the requirements, before that release's
+builds, and L1 to L6 cover the release's other findings. M1 to M8 are the counterexamples that the
+protocol models found in the receive rules and the commit pipeline (Goji-SFRX protocol models, section 5). Every fix
 below is part of the Goji-SFRX Specification and the Goji-SFRX Interface Specification.
 
 2 Findings
@@ -289,6 +291,146 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
      - passes on sign-off's extraction: R23's skew is 0.327 ns. Open on the magic-derived rules,
        where R23 reads 0.700 ns and 3.688 ns at the slow corner (own pending item
        ``clock_tree_c10``)
+   * - C1
+     - The rule asks for double-cut vias from Via2 to Via4, but nothing checked that the router
+       draws them, and OpenROAD's router and checker are partly written for single cuts.
+     - high
+     - An own check counts the cuts of every via on the rule nets of the final DEF and fails on a
+       single cut from Via2 to Via4 (``make clock-rule-vias``, seen to fail on a case and on run
+       R23's layout). Sign-off's DRC judges the cut spacing.
+     - ``make clock-rule-vias`` on runs R25 and R26
+     - STATE_C1
+   * - C2
+     - At ten channels the tree is not the eight-channel structure: the trunk of 1,949 um needs two
+       buffers, the tap would drive nine loads and the west arm ten, so the fanout split adds
+       levels that the plan does not state.
+     - medium
+     - Section 5.2 states the ten-channel top. The tenth SRAM's arm is fed from the nearest trunk
+       net, so the tap keeps eight loads, and a column half with two pin channels gets a leg.
+     - run R25's tree stage log (``core_clk top``, no split at the tap)
+     - STATE_C2
+   * - C3
+     - The column arms are the longest unbuffered clock nets. At ten channels the west arm runs
+       about 3,300 um to channel C, its wire delay on the magic-derived rules puts the row-5 pins
+       0.3 to 0.5 ns late, and the slew at its loads reaches 0.6 ns (run R23).
+     - medium
+     - A leg buffer for each column half that holds more than one pin channel, the wide rule on
+       arms and legs, and the arms placed outside the columns.
+     - clock-tree checks of run R25 on both extractions
+     - STATE_C3
+   * - C4
+     - Section 4.5 gave double-cut and 0.40 um segments 2.40 pF, but every net leaves its driver
+       through a single Via1 and a 0.20 um Metal2 hop, and the claim that no net drives more
+       than 0.4 pF did not hold for the tap and west arm nets at ten channels.
+     - medium
+     - Section 4.5 holds every rule net's whole load to the Via1 and Metal2 limit (1.20 pF for
+       ``core_clk``) and names the magic-derived maximum extraction. The trunk check follows the
+       tree through its buffers and reports each net.
+     - ``make clock-trunk-tree`` on runs R25 and R26
+     - STATE_C4
+   * - C5
+     - The rule query left out branch nets to which balancing had moved a sink and would have
+       put the rule on nets too short to gain from it, at dense pins.
+     - low
+     - Nets whose loads are all tree buffers take a rule, which the router can carry (with the
+       rule on mixed nets global routing stopped, GRT-0229). Nets spanning less than 60 um keep
+       the default rule. The rules are assigned once at the tree stage and kept by all three ECO
+       rounds.
+     - run R25's global route: no overflow
+     - STATE_C5
+   * - C6
+     - At a double-cut via the pad reaches 0.32 um beyond the wire, so a rule net takes one more
+       track there, which global routing does not count.
+     - low
+     - Stated in section 5.5. The detailed router keeps the rule's spacing from the pad.
+     - detailed routing and DRC of runs R25 and R26
+     - STATE_C6
+   * - C7
+     - A 0.20 um Metal2 wire at 0.74 um spacing blocks the same three tracks as a 0.40 um wire,
+       so the reason given for keeping Metal2 narrow did not hold, and two rule pins on one
+       buffer needed access points two tracks apart.
+     - low
+     - Metal2 keeps the default width and spacing in both rules.
+     - runs R25 and R26
+     - STATE_C7
+   * - C8
+     - Both OpenRCX rule sets charge a 0.40 um wire the resistance of a 0.20 um wire and add its
+       ground capacitance, so on both extractions used for the limits a wider wire reads slower.
+     - low
+     - Only the long nets, whose resistance calls for it, are 0.40 um wide (``clock_wide``); the
+       other rule nets are 0.20 um (``clock_top``).
+     - clock-tree checks of runs R25 and R26
+     - STATE_C8
+   * - C9
+     - A spacing that leaves the second track free keeps the same neighbours as the previous
+       rule, and section 5.4 had no coupling figures at the rule's spacing.
+     - low
+     - The long nets leave the third track free. Section 5.5 gives the two-wire figures on every
+       clock layer.
+     - ``make two-wire-extraction``
+     - passes
+   * - C10
+     - Arithmetic: a gated register lies behind four buffers, the extra reach to channel C is
+       about 980 um, and the deck gives 0.44 ohm per um at 0.20 um.
+     - low
+     - Corrected in sections 3.6, 5.2 and 5.5.
+     - reading of the specification
+     - passes
+   * - L1
+     - The flow timed with the kit's cell library (revision 0.1.4) and its own extraction, while
+       sign-off reads the flow scripts' copy (0.1.3): run R23's flow read +0.045 ns of setup where
+       sign-off read +0.270 ns, so the ECO repaired paths that sign-off passes.
+     - medium
+     - Every stage reads sign-off's libraries, and each routed stage reads sign-off's own
+       extraction of its database. ``make flow-gap`` compares the last stage with sign-off in every
+       mode and corner and one path point by point.
+     - ``make flow-gap`` on runs R25 and R26; on R23's database the flow's session now agrees to
+       the picosecond
+     - STATE_L1
+   * - L2
+     - Sign-off's rules read a minimum-spaced clock wire at 0.67 times magic's capacitance and
+       the magic-derived rules at 1.92 times, so neither extraction gives the deck's figure where
+       a clock wire has a neighbour at 0.21 um.
+     - medium
+     - Every clock net above the last buffer level is routed at a spacing where sign-off's rules
+       couple nothing and the magic-derived rules couple a fifth to a third of their minimum-
+       spacing figure (section 5.5).
+     - ``make two-wire-extraction``
+     - passes
+   * - L3
+     - The ten-channel tree missed the requirements' limits on the magic-derived rules: 3.688 ns
+       and 0.700 ns at the slow corner (run R23, own pending item ``clock_tree_c10``).
+     - high
+     - C2, C3 and the wide rule, and the ECO's balancing buffers grouped by place (R23's latest
+       sinks hung on one buffer 420 um from one of its flops).
+     - ``make CHANNELS=10 clock-tree clock-tree-signoff`` on run R25
+     - STATE_L3
+   * - L4
+     - The ``core_clk`` tap net ran through a single-cut Via2 at 62.6% of the allowed current
+       (run R20).
+     - medium
+     - Double-cut vias from Via2 to Via4 on every rule net.
+     - ``make clock-trunk-tree`` on runs R25 and R26
+     - STATE_L4
+   * - L5
+     - At ten channels the credits allow 160 frames outstanding while rule 3 takes an item as a
+       duplicate only at a distance of 1 to 128, and broadcasts and FCTs take numbers outside
+       the credits: with ``host_stop`` held a replay of the oldest of 129 items drew NACK(E) where
+       ACK(E - 1) belonged.
+     - medium
+     - The interface specification (section 4.7) bounds the far end to 128 unacknowledged items
+       at every channel count.
+     - testbench run ``queues`` (replays at distances 128 and 129 with ``host_stop`` held) at
+       eight and ten channels
+     - passes
+   * - L6
+     - The ten-channel register and output checks (BIST_FAIL bits 8 and 9, the CHAN_ENABLE reset,
+       the ID count, ``host_chan`` codes 8 and 9) had never been seen failing.
+     - medium
+     - Four faults in ``tests/faults/``, each breaking one of them, listed as sign-off faults of
+       the ten-channel configuration.
+     - ``make fault-checks`` and sign-off's faults check at ten channels
+     - passes: each fault killed by its named check
    * - M1
      - A frame with a bad CRC drew NACK(E) while ``host_stop`` held it back. The far end timed out
        and resent the frame, which was accepted, so the far end received the NACK after the ACK,

@@ -805,8 +805,8 @@ over their capacity, and they are too short to gain from it. The wide rule
 namely the trunk segments from the pad to the tap, the tap net, the column arms, the legs and the
 arm of an SRAM off the columns. The top rule ``clock_top`` takes the other nets, which are the
 builder's upper levels, the gap and logic branches and the delay buffers in front of them. The
-rules are assigned once, after the tree stage's repairs, and the router and both ECO rounds route
-these nets afresh on them.
+rules are assigned once, after the tree stage's repairs, and the router, the three ECO rounds and
+the sizing round route these nets afresh on them.
 
 The rules are given in the following table. A rule wire is centred on a track. The wide rule's
 spacing is the widest at which the wire leaves the third track on either side free for a
@@ -944,6 +944,14 @@ in the testbench on the final netlist.
 Setup is checked at the slow corner (1.08 V, 125 C, maximum RC) and hold at the slow and fast (1.32
 V, -40 C, minimum RC) corners, in every mode, with extracted parasitics, a timing derate of 5% early
 and late on cells and nets, 0.3 ns setup uncertainty and 50 ps hold uncertainty.
+
+The flow times every stage with the views that sign-off reads at each corner, the installed flow
+scripts' copy of the cell library (revision 0.1.3) and the kit's pad and SRAM views. Each routed
+stage reads sign-off's own extraction of its database, and the ECO rounds repair on it, so that the
+flow's last figures and sign-off's differ only where the sessions do (``make flow-gap``, within
+0.1 ns in every mode at the slow and fast corners). A repair that swaps a gate's pins or adds a
+buffer leaves the changed nets without parasitics until they are routed again, so the last ECO
+round only sizes cells.
 
 7.2 Path budgets
 ----------------

@@ -326,7 +326,7 @@ check of the ten-channel derivative (about 7 minutes in all). Other targets:
 | Target | Result |
 |---|---|
 | `make synth` .. `make place` | flow stages, checkpoints in `build/chip/` |
-| `make cts`, `make groute`, `make route`, `make eco`, `make gds` | clock tree, global and detailed routing, two ECO rounds, GDS with seal ring and fill |
+| `make cts`, `make groute`, `make route`, `make eco`, `make gds` | clock tree, global and detailed routing, three ECO rounds and a sizing round, GDS with seal ring and fill |
 | `make CHANNELS=10 ...` | any target for the ten-channel derivative: its design description `design_c10.json`, configuration `signoff/sfrx_chip_c10.toml`, build folder `build/chip_c10`, hand-off views `handoff/c10/` |
 | `make handoff` | the hand-off views in `build/handoff/` from the final database, with the check of the LEF abstract's pins against its obstructions; `make handoff-commit` copies the small text views into `handoff/` |
 | `make signoff` | every stage from a clean checkout, the IR feed points (`power-sources`), the hand-off views, `signoff run`, the own checks, the path-group and scan-net reports and the SRAM enable check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
