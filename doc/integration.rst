@@ -100,6 +100,18 @@ data comes out of the hold margin.
 The lane and SPI clocks are asynchronous to ``core_clk``. ``host_stop`` is asynchronous and may be
 driven from any FPGA clock.
 
+Each clock pin drives its tree inside the chip through nets on the clock rules of the Goji-SFRX
+Specification, section 5.5, so no board-side change follows from them. The insertion delay from the
+``core_clk`` pad to the registers and SRAM clock pins, on sign-off's extraction, is given in the
+following table. It is part of every arc of the Liberty models in section 5.
+
+============= ================= ================= =================
+Configuration Slow (ns)         Typical (ns)      Fast (ns)
+============= ================= ================= =================
+Eight         2.090 to 2.295    1.328 to 1.499    0.892 to 1.044
+Ten           @C10_S@    @C10_T@    @C10_F@
+============= ================= ================= =================
+
 5 Pin Timing
 ============
 
@@ -108,28 +120,30 @@ with sign-off's extraction of the final database. It has no board driver on the 
 arc starts at the pad. ``host_clk`` is an output arc from the falling edge of ``core_clk``, like
 the host data from its rising edge, so the host bus is timed at the FPGA from the two arcs. The
 main arcs at 10 pF are given in the following table (ns, from the clock pin's edge), from the
-models of run R20.
+models of run R26. A delay is interpolated linearly in load between the points of its table, a
+range covers the rising and falling arcs of every pin in the row, and a setup or hold value is the
+larger of its rising and falling constraints.
 
 ===================================== ==================== =============== ============== ==============
 Arc                                   Clock edge           Slow            Typical        Fast
 ===================================== ==================== =============== ============== ==============
-``host_clk`` out                      ``core_clk`` falling 7.52 to 8.04    4.42 to 4.93   2.89 to 3.31
-``host_data`` out                     ``core_clk`` rising  6.49 to 8.79    3.84 to 5.39   2.58 to 3.63
-other host outputs                    ``core_clk`` rising  6.73 to 7.19    3.95 to 4.43   2.63 to 3.04
-``spi_miso`` out                      ``spi_sclk`` rising  11.08 to 11.29  6.74 to 7.05   4.60 to 4.81
-``lane_data``, ``lane_k`` setup       ``lane_clk`` rising  2.20 at worst   1.29 at worst  0.78 at worst
-``lane_data``, ``lane_k`` hold        ``lane_clk`` rising  0.16 at worst   0.14 at worst  0.13 at worst
-``spi_mosi`` setup, hold              ``spi_sclk`` rising  1.50, -0.71     0.87, -0.38    0.50, -0.20
-``spi_cs_n`` setup, hold              ``spi_sclk`` rising  3.30, -1.89     1.93, -1.06    1.14, -0.59
+``host_clk`` out                      ``core_clk`` falling 7.66 to 8.15    4.50 to 4.99   2.93 to 3.33
+``host_data`` out                     ``core_clk`` rising  6.65 to 8.92    3.90 to 5.55   2.59 to 3.82
+other host outputs                    ``core_clk`` rising  6.63 to 7.11    3.88 to 4.38   2.58 to 3.01
+``spi_miso`` out                      ``spi_sclk`` rising  11.03 to 11.23  6.71 to 7.01   4.58 to 4.79
+``lane_data``, ``lane_k`` setup       ``lane_clk`` rising  2.19 at worst   1.30 at worst  0.80 at worst
+``lane_data``, ``lane_k`` hold        ``lane_clk`` rising  0.08 at worst   0.09 at worst  0.08 at worst
+``spi_mosi`` setup, hold              ``spi_sclk`` rising  2.08, -1.30     1.23, -0.75    0.74, -0.45
+``spi_cs_n`` setup, hold              ``spi_sclk`` rising  2.77, -1.57     1.62, -0.88    0.95, -0.49
 ===================================== ==================== =============== ============== ==============
 
 The host outputs and ``host_clk`` leave the chip from the same ``core_clk`` but on opposite edges,
 so their relation at the FPGA follows from the two arcs and the board's matched routing (section 4).
-At the slow corner ``host_clk`` rises 12.24 to 12.76 ns after the rising ``core_clk`` edge that
-launches a word (half a period of 4.717 ns plus its arc), while the word settles 6.49 to 8.79 ns
+At the slow corner ``host_clk`` rises 12.37 to 12.87 ns after the rising ``core_clk`` edge that
+launches a word (half a period of 4.717 ns plus its arc), while the word settles 6.65 to 8.92 ns
 after that edge. The capture edge for each word is given in the Goji-SFRX Interface
 Specification. The lane inputs arrive 0.8 to 4.5 ns after ``lane_clk``, which leaves 3.3 ns of
-setup margin and 0.6 ns of hold margin at the slow corner. ``host_stop``, ``rst_n`` and the test
+setup margin and 0.7 ns of hold margin at the slow corner. ``host_stop``, ``rst_n`` and the test
 pins are asynchronous, and their arcs in the model are those of their first synchronizer stages.
 
 The pads ``lane_data[7:0]`` are also the scan inputs, and each drives the scan data pin (SCD) of
@@ -140,7 +154,7 @@ every scan register disabled, because SCD is never captured in mode ``func``. Th
 of the lane ports in both models are listed in the following table, at every corner alike.
 
 ==================================== ============ ======================================= =========================
-Port                                 Chain clock  Release 1.0                             Releases 1.0.1 and 1.1
+Port                                 Chain clock  Release 1.0                             Releases 1.0.1 to 1.3
 ==================================== ============ ======================================= =========================
 ``lane_data[0]``                     ``core_clk`` setup, hold: ``lane_clk``, ``core_clk`` setup, hold: ``lane_clk``
 ``lane_data[1]``                     ``core_clk`` setup, hold: ``lane_clk``, ``core_clk`` setup, hold: ``lane_clk``
@@ -156,9 +170,10 @@ Port                                 Chain clock  Release 1.0                   
 Every arc against ``lane_clk`` is kept. The hold arc of ``lane_data[6]`` came from the first
 register of the ``lane_clk`` chain in release 1.0 and now comes from its capture register, which
 moved it from -0.34 to -0.65 ns in release 1.0.1 (rising data, slow corner), below the worst lane
-hold arc, while every other arc kept its value. The values follow the layout: in release 1.1 the
-hold arc of ``lane_data[6]`` is -1.41 ns, and the worst lane hold arc is that of ``lane_data[13]``,
-+0.16 ns. The hand-off has no timing model of scan shift.
+hold arc, while every other arc kept its value. The values follow the layout. In release 1.1 the
+hold arc of ``lane_data[6]`` was -1.41 ns and the worst lane hold arc that of ``lane_data[13]``,
++0.16 ns. In run R26 they are -0.85 ns and +0.08 ns, the worst again that of ``lane_data[13]``.
+The hand-off has no timing model of scan shift.
 
 6 Reset Sequence
 ================
@@ -311,7 +326,8 @@ View                                     Content
 ``sfrx_chip.em_{sustained,bist}.rpt``    supply current density of both windows, worst segment of
                                          each layer and via level with its place, current and share
 ``sfrx_chip.clock_trunk.rpt``            charging current of each clock trunk segment from the pad
-                                         to the first buffer level
+                                         to the first buffer level (the own check follows the
+                                         ``core_clk`` trunk further, through its buffers)
 ``sfrx_chip.ir.rpt``                     static IR drop of VDD and VSS in both windows
 ======================================== ==========================================================
 
@@ -370,41 +386,56 @@ The static drop on VDD and VSS, fed at the supply pads, is 0.36% (4.3 mV) in ope
 (5.6 mV) during the BIST. The worst supply segment carries 37.0% of the allowed current (a Metal1
 rail) during the BIST, and the worst pad strap 15.4 mA, 11.4% of the allowed current.
 
+The main arcs of the derivative's Liberty models, from run R25, are given in the following table
+at 10 pF, read as in section 5 (ns, from the clock pin's edge).
+
+===================================== ==================== =============== ============== ==============
+Arc                                   Clock edge           Slow            Typical        Fast
+===================================== ==================== =============== ============== ==============
+``host_clk`` out                      ``core_clk`` falling 8.06 to 8.59    4.77 to 5.29   3.12 to 3.54
+``host_data`` out                     ``core_clk`` rising  7.00 to 9.18    4.14 to 5.67   2.77 to 3.84
+other host outputs                    ``core_clk`` rising  7.08 to 7.74    4.21 to 4.78   2.83 to 3.29
+``spi_miso`` out                      ``spi_sclk`` rising  11.80 to 12.06  7.18 to 7.52   4.89 to 5.12
+``lane_data``, ``lane_k`` setup       ``lane_clk`` rising  1.55 at worst   0.91 at worst  0.54 at worst
+``lane_data``, ``lane_k`` hold        ``lane_clk`` rising  -0.07 at worst  0.00 at worst  0.02 at worst
+``spi_mosi`` setup, hold              ``spi_sclk`` rising  2.38, -1.62     1.40, -0.94    0.84, -0.56
+``spi_cs_n`` setup, hold              ``spi_sclk`` rising  3.24, -1.36     1.89, -0.74    1.10, -0.39
+===================================== ==================== =============== ============== ==============
+
+The lane ports have the same constraint arcs as those of the eight-channel chip, against
+``lane_clk`` only. At the slow corner ``host_clk`` rises 12.77 to 13.31 ns after the ``core_clk``
+edge that launches a word, which settles 7.00 to 9.18 ns after that edge. The lane inputs keep
+4.0 ns of setup margin and 0.9 ns of hold margin, with the worst hold arc that of ``lane_k[0]``.
+
 12 Open Items
 =============
 
-The state of release 1.2 is given in the following table. The eight-channel chip is release
-1.1's layout (run R20, rebuilt unchanged in run R24), and the derivative's figures come from run
-R23. Both runs are ``make signoff`` from a fresh clone; their figures are in the project's README,
-the release notes and the run records.
+The state of release 1.3 is given in the following table. The eight-channel figures come from
+run R26 and the derivative's from run R25, each ``make signoff`` from a fresh clone; their figures
+are in the project's README, the release notes and the run records.
 
 =========================================== =====================================================
 Item                                        State
 =========================================== =====================================================
-RTL, testbench and protocol models          frozen RTL with the BIST enable fix; every testbench
-                                            run passes, models pass
-Synthesis to GDS                            R20, every stage, seal ring and fill
-Timing in all modes and corners             R20: setup +0.284 ns, hold +0.080 ns (slow)
-Electromigration, clock trunks, IR drop     R20: own checks and sign-off's IR pass
-DRC, LVS and antennas                       R20: clean
-BIST and scan simulation on the netlist     R20: sign-off's gate simulation and the own scan
-                                            shift pass
+RTL, testbench and protocol models          frozen RTL; every testbench run passes at both
+                                            counts, models pass
+Synthesis to GDS                            R26 and R25, every stage, seal ring and fill
+Timing in all modes and corners             R26: setup +0.221 ns, hold +0.052 ns; R25: setup
+                                            @C10_SETUP_S@, hold @C10_HOLD_S@
+Clock trees                                 within the requirements' limits on both extractions
+                                            at both counts; the specification's targets met on
+                                            sign-off's extraction at eight channels@C10_TGT@
+Electromigration, clock trunks, IR drop     own checks and sign-off's IR pass at both counts
+DRC, LVS and antennas                       clean at both counts
+BIST and scan simulation on the netlist     sign-off's gate simulation and the own scan shift
+                                            pass at both counts
 Hand-off views                              built by ``make handoff``, the committed views equal
-                                            R20's, the LEF check passes
+                                            R26's and R25's, the LEF checks pass
 Routing top layer                           open: sign-off counts the bond pads on TopMetal2, a
                                             fault of the command; the own check stands in
-Clock tree against the specification        met on sign-off's extraction (2.373 ns insertion,
-                                            0.229 ns skew, slow); the kit's magic-derived rules
-                                            read 2.901 and 0.405 ns, listed open in release 1.1
 Scan chain ends                             open for chains 5, 6 and 7: the ``host_clk`` divider
                                             and the ``lane_clk`` and ``spi_sclk`` flops stand far
                                             from their pads
-Ten-channel derivative                      R23: every sign-off check passes but the routing
-                                            top-layer count; setup +0.270 ns, hold +0.073 ns
-Derivative's clock tree                     open: 2.784 ns and 0.327 ns at the slow corner on
-                                            sign-off's extraction, over the targets; 3.688 ns
-                                            and 0.700 ns on the magic-derived rules, over the
-                                            limits
 Sign-off verdict                            neither configuration is signed off, see the
                                             release notes
 =========================================== =====================================================

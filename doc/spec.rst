@@ -749,44 +749,41 @@ falling edge brings the divider nearest to the median.
 5.4 Measurement
 ---------------
 
-Insertion delay and skew are measured over every sink with the arrivals of a static timing run, and
-the targets of section 5.1 are judged on sign-off's own extraction, which all of the chip's timing
+Insertion delay and skew are measured over every sink with the arrivals of a static timing run.
+The targets of section 5.1 are judged on sign-off's own extraction, which all of the chip's timing
 uses (``make clock-tree-signoff``). The project's clock-tree check also extracts with the kit's
-magic-derived OpenRCX rules (``make clock-tree``) and reports those figures beside the targets as a
-pessimistic bound, held to the limits only.
+magic-derived OpenRCX rules (``make clock-tree``), and those figures are held to the requirements'
+limits of 3.5 ns and 0.6 ns, at both channel counts.
 
-The two extractions give the clock nets of 200 um and longer 0.136 and two to three times that
-capacitance per um at the slow corner. The difference lies in the same-layer coupling. On Metal2 to
-Metal5 the magic-derived rules couple a minimum-width wire to its neighbour with 1.96 to 2.07 times
-the sidewall capacitance of the kit's magic extraction deck from which they are derived, at every
-spacing from 0.21 to 2.1 um; on Metal3 at 0.21 um they give 0.448 fF per um where the deck gives
-37.679 aF / (0.21 - 0.045) um, or 0.228 fF per um (``scripts/compare_rcx_rules.py``). Each
-neighbour is thus counted about twice. An isolated wire has about the same capacitance in both.
-Sign-off's rules give 0.118 fF per um at 0.21 um and none beyond it, where the capacitance goes to
-ground instead, so crosstalk between wires further apart is not modelled.
+The two extractions differ in the same-layer coupling. Two-wire cases on every clock layer
+(``make two-wire-extraction``, ``runs/two_wires.txt``, section 5.5) show that the magic-derived
+rules couple a wire to its neighbour with 2.01 to 2.03 times the capacitance of magic on the kit's
+deck, from which they are derived, at every spacing from 0.21 to 1.22 um, while sign-off's rules
+couple 0.53 times magic's figure at 0.21 um and nothing beyond it. At the minimum spacing a wire's
+total capacitance reads 17.2 fF per 100 um on sign-off's rules, 49.3 fF on the magic-derived rules
+and 25.7 fF on magic (Metal3). At the clock rules' spacings sign-off's rules read only the ground
+capacitance (10.6 fF at ``clock_top``'s 0.62 um, 9.2 fF at ``clock_wide``'s 0.94 um), magic 10.2
+and 8.3 fF, and the magic-derived rules 17.9 and 13.4 fF. With the clock nets above the last
+buffer level on the rules, the two extractions thus differ mostly in the leaf nets, which keep the
+default rule. Neither rule set credits the wide rule's width with a lower resistance.
 
-An extracted case bears this out. Two 100 um minimum-width Metal3 wires, alone over the substrate,
-were extracted with OpenRCX on both rule sets and with magic on the kit's deck
-(``make two-wire-extraction``, ``runs/two_wires.txt``). Their coupling is given in the following
-table in fF.
+The tree of each configuration in the release runs is given in the following table, at every
+corner on both extractions. The limits hold at every corner on both, and the targets of section
+5.1 on sign-off's extraction at eight channels.
 
-======== ================= ================ ===== ============== ==============
-Spacing  Magic-derived     Sign-off's rules Magic Deck formula   Magic-derived
-(um)     rules                                                   over magic
-======== ================= ================ ===== ============== ==============
-0.21     44.78             11.81            22.16 22.84          2.02
-0.84     9.52              0                4.71  4.74           2.02
-======== ================= ================ ===== ============== ==============
+============= ========= ========================== ========================== ===========
+Configuration Corner    Sign-off's extraction (ns) Magic-derived rules (ns)   Run
+                        insertion, skew            insertion, skew
+============= ========= ========================== ========================== ===========
+Eight         slow      2.090 to 2.295, 0.205      2.353 to 2.841, 0.488      R26
+Eight         typical   1.328 to 1.499, 0.171      1.486 to 1.859, 0.373      R26
+Eight         fast      0.892 to 1.044, 0.152      0.973 to 1.259, 0.286      R26
+Ten           slow      @C10_SO_SLOW@      2.830 to 3.256, 0.426      R25
+Ten           typical   @C10_SO_TYP@      1.756 to 2.109, 0.353      R25
+Ten           fast      @C10_SO_FAST@      1.164 to 1.431, 0.267      R25
+============= ========= ========================== ========================== ===========
 
-OpenRCX writes the table value times the length as one coupling between the two nets, so the
-doubling lies in the rule tables and not in how they are applied. Sign-off's rules couple about
-half of magic's figure at 0.21 um and put the neighbour's share into ground capacitance beyond it.
-A wire's total capacitance, coupling included, is 17.2 fF on sign-off's rules, 49.3 fF on the
-magic-derived rules and 25.7 fF on magic at 0.21 um, and 9.5, 14.4 and 8.5 fF at 0.84 um. Magic's
-figure thus lies between the two extractions for tightly spaced wires, and sign-off's extraction
-reads a clock net low where its neighbours run at minimum spacing. Both rule sets have
-tables for the minimum width only, so the 0.4 um trunk wires (section 4.5) are charged the
-resistance of a 0.2 um wire, and both read the trunks' wire delay high.
+@C10_54@
 
 5.5 Clock rules
 ---------------

@@ -7,297 +7,146 @@ sequence numbers, holds data frames per virtual channel in eight 1024 x 32 two-p
 them to a 32-bit host bus at 53 MHz with ACK, NACK and flow-control requests as sideband words. The
 core runs at 106 MHz. Registers and the memory BIST are reached over SPI. The chip is one flat level,
 `sfrx_chip`, with 88 pads on a 3,006 um die. A ten-channel derivative, `sfrx_chip_c10`, with ten
-SRAMs on a 3,254 um die, is built and judged beside it as a configuration of its own (release 1.2).
+SRAMs on a 3,254 um die, is built and judged beside it as a configuration of its own.
 
-![Routed layout, run R20](runs/layout.png)
+![Routed layout, run R26](runs/r26/layout.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the final DEF of run R20, the release run
-of 1.1, without fill cells: standard cells coloured by unit (clock-tree and repair cells in grey),
-the SRAMs outlined, the top-metal straps faint and the keep-out hatched at the northeast.
-`runs/density.png` (by `scripts/density_picture.py`) shows the standard-cell area per 20 um bin of
-the same run.
+![Routed layout of the ten-channel derivative, run R25](runs/r25/layout.png)
+
+The pictures are drawn by `scripts/layout_picture.py` from the final DEFs of runs R26 (eight
+channels) and R25 (ten channels), without fill cells: standard cells coloured by unit (clock-tree
+and repair cells in grey), the SRAMs outlined, the top-metal straps faint and the keep-out hatched
+at the northeast. `runs/r26/density.png` and `runs/r25/density.png` (by
+`scripts/density_picture.py`) show the standard-cell area per 20 um bin.
+
+## Release 1.3
+
+Release 1.3 is commit `@RELEASE@` (release notes in `doc/release.rst`, run record in
+`runs/r25_r26_release13.rst`); the commits after it change documents and run records only. It
+times every stage of the flow with the views and the extraction that sign-off reads, routes the
+clock nets above the last buffer level on two rules of their own with double-cut vias, gives the
+ten-channel tree a leg for channel C and a trunk-fed arm for the tenth SRAM, adds a sizing round
+after the ECO rounds, chooses the scan chains' end flops at their pins, and bounds the far end to
+128 unacknowledged items. Both layouts changed.
+
+Each configuration was built from a fresh clone with an empty build folder on eight threads, then
+`make signoff SIGNOFF_FLAGS=--record` and `signoff run ... --release` once on the same build:
+
+    R26, eight channels, make signoff --record:  SIGNOFF OPEN sfrx_chip (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
+    R26, eight channels, signoff run --release:  SIGNOFF FAIL sfrx_chip (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
+    R25, ten channels, make signoff --record:    @R25_RECORD@
+    R25, ten channels, signoff run --release:    @R25_RELEASE@
+
+Neither configuration is **signed off**. Every check of the sign-off command passes but one: it
+counts the 68 signal bond pads on TopMetal2 as nets above Metal5, a fault of the command (`tool:`
+rows in `signoff/pending`), for which the own check `signal-layers` stands in and passes. The
+release bars allow no open item, so that item fails there. Every own check passes at both counts,
+the clock-tree limits on both extractions included, so the pending row `clock_tree_c10` is closed.
 
 ## Targets and results
 
-Release 1.2 is commit `f84c52c` (release notes in `doc/release.rst`); the commits after it change
-documents, run records and reports. It adds the ten-channel derivative (next section) and leaves
-the eight-channel chip as release 1.1 built it. Run **R24** rebuilt the eight-channel chip from a fresh clone of `864bc46`
-with an empty build folder after the derivative's changes to the define, the testbench, the
-hand-off and IR feed steps and the sign-off configuration: its final DEF is byte-identical to R20's
-(`cmp`), its GDS, netlist and SPEF sums are R20's, its 13 text views equal the committed ones, and
-`make signoff` at `43a27c8` gave
+Every figure is from runs R26 (eight channels) and R25 (ten channels) unless the row names a bench
+run; timing and clock figures are at the slow corner unless named. The current-density figures are
+shares of the allowed current (70% of the 60%-derated LEF DC limit).
 
-    SIGNOFF OPEN sfrx_chip (not signed off): 31 passed; open: routing; not applicable: frozen, levels
+| Target | Limit | R26, eight channels | R25, ten channels | State |
+|---|---|---|---|---|
+| Setup, every mode and path group | slack >= 0 | +0.221 ns (func and bist), shift +17.591 ns | @C10_SETUP@ | met |
+| Hold, every mode and corner | >= 0 | +0.052 ns (fast) | @C10_HOLD@ | met |
+| Slew, capacitance, fanout | Liberty and SDC | none over | none over | met |
+| core_clk insertion delay | specification 2.5 ns; requirements 3.5 ns | 2.090 to 2.295 ns on sign-off's extraction (typical 1.328 to 1.499, fast 0.892 to 1.044); 2.353 to 2.841 ns on the magic-derived rules | @C10_INS@ | @C10_INS_STATE@ |
+| core_clk skew | specification 0.3 ns; requirements 0.6 ns | 0.205 ns on sign-off's extraction (typical 0.171, fast 0.152); 0.488 ns on the magic-derived rules | @C10_SKEW@ | @C10_SKEW_STATE@ |
+| Flow's timing against sign-off's | within 0.1 ns | equal in every mode at the slow and fast corners (`make flow-gap`) | equal | met |
+| Clock-rule vias, Via2 to Via4 | two cuts | 0 single cuts on 178 rule nets | @C10_VIAS@ | met |
+| Clock trunk and tap currents, followed through the buffers | < 100% | tap net 13.5% (Via2, 2 cuts, and Metal3 0.40 um); trunk 6.0% | @C10_TRUNK@ | met |
+| Global-route overflow, router markers, opens | 0 | 0, 0, none | 0, 0, none | met |
+| DRC (kit decks, density included), LVS, antennas | clean | clean | clean | met |
+| Signal routing layers | Metal1 to Metal5 | Metal5 (own check `signal-layers`); sign-off counts the bond pads | the same | own check met; sign-off `tool:` |
+| Keep-out, nothing below TopMetal2 | empty | 0 shapes (`keepout-gds`) | 0 shapes | met |
+| Link throughput, bench `workload` | >= 49.5 Mwords/s | 50.0 | 50.0 | met |
+| Retry latency, bench `retry` | <= 20 core cycles | 13.6 | 13.53 | met |
+| Memory BIST on the final netlist | passes | passes | passes, ten SRAMs | met |
+| Scan shift, four-state reset | every chain; controls known | 8 chains; 6 of 6 known | 8 chains; 6 of 6 known | met |
+| Static IR drop, sustained and BIST windows | <= 1.6% | 0.31%, 0.40% | @C10_IR@ | met |
+| Grid current density | < 100% | Metal1 rail 43.8% (sustained) | @C10_EM@ | met |
+| Pad straps and their vias | < 100% | TopMetal2 10.0%, TopVia2 6.4% (BIST) | @C10_PAD@ | met |
+| Die area | <= 9,060,100 / 10,627,600 um2 | 9,036,036 um2 | 10,588,516 um2 | met |
+| Cells | about 31,000 / 35,000 | 27,179 at synthesis, 34,011 placed | @C10_CELLS@ | met |
+| Mutants; coverage | 26/30 and 14/20; 90% | 27/30 and 19/20; 100% and 99.3% | @C10_MUT@ | met |
+| Hand-off views rebuilt equal | equal | 13 of 13 | 13 of 13 | met |
 
-with the record check passing on R20's rows (20 of 20). The sign-off command run again at
-`f84c52c`, after the derivative's record rows, gave the same verdict, with the record check again
-passing on 20 of 20 (`runs/r24/`).
+The clock tree and the other figures that this release set out to move are compared with releases
+1.1 (run R20) and 1.2 (run R23) in the following table.
 
-Release 1.1 is commit `e13b974`; the commits after it change documents, run records and reports,
-not the layout or the hand-off views. It draws the `core_clk` tree's trunk and branches from the
-floorplan and balances it in the tree stage, and stitches the scan chains from their pins (release
-notes in `doc/release.rst` at that commit, run record in `runs/r17_r20_clock_tree.rst`). Its figures come from
-run **R20**: a fresh clone of `ab96497` with an empty build folder, built through both ECO rounds,
-brought forward to `e13b974` (the hand-off views, the specification and the pending list), then
-`make signoff SIGNOFF_FLAGS=--record`. The verdict of that run is
+| Figure | R20 | R26 | R23 | R25 |
+|---|---|---|---|---|
+| Insertion, sign-off's extraction | 2.144 to 2.373 ns | 2.090 to 2.295 ns | 2.457 to 2.784 ns | @C10_INS_SO@ |
+| Skew, sign-off's extraction | 0.229 ns | 0.205 ns | 0.327 ns | @C10_SKEW_SO@ |
+| Insertion, magic-derived rules | 2.496 to 2.901 ns | 2.353 to 2.841 ns | 2.987 to 3.688 ns | 2.830 to 3.256 ns |
+| Skew, magic-derived rules | 0.405 ns | 0.488 ns | 0.700 ns | 0.426 ns |
+| Setup (func, bist) | +0.284 ns | +0.221 ns | +0.270 ns | @C10_SETUP_S@ |
+| Hold | +0.080 ns | +0.052 ns | +0.073 ns | @C10_HOLD_S@ |
+| Hold buffers | 239 | 198 | 212 | 170 |
+| Clock power, sustained window | 19.18 mW | 19.56 mW | 23.02 mW | @C10_CLKPWR@ |
+| Tap net, worst via | 62.6% (1 cut) | 13.5% (2 cuts) | 20.4% (1 cut) | @C10_TAP@ |
+| Flow's setup gap to sign-off | 0.170 ns | 0.000 ns | 0.225 ns | 0.000 ns |
+| Scan-in wire, routed, total and longest | 6,283 and 3,298 um | 4,776 and 1,836 um | 5,160 and 1,318 um | 4,763 and 1,589 um |
+| Scan-out wire, routed, total and longest | 10,774 and 2,917 um | 10,182 and 2,776 um | 11,856 and 3,050 um | 11,898 and 2,985 um |
 
-    SIGNOFF OPEN sfrx_chip (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
-
-and `signoff run signoff/sfrx_chip.toml --release` on the same build gives
-
-    SIGNOFF FAIL sfrx_chip (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
-
-The chip is **not signed off**. Every check passes but one: sign-off counts the 68 signal bond pads
-on TopMetal2 as nets above Metal5, a fault of the command (`tool:` in `signoff/pending`), for which
-the own check `signal-layers` stands in and passes. The release bars allow no open item, so that
-item fails there. The current-density figures are shares of the allowed current, which is 70% of
-the 60%-derated LEF DC limit, with the share of the LEF limit itself beside them. Every figure in
-the following table is R20's unless the row names a bench run.
-
-| Target | Limit | Measured | State |
-|---|---|---|---|
-| Setup, slow corner, every path group | 9.434 ns, slack >= 0 | +0.284 ns (func and bist, core_clk register to register, see below); shift +17.544 ns | met |
-| Hold, every mode and corner | >= 0 | +0.080 ns (shift, slow); +0.082 ns (fast) | met |
-| Slew, capacitance, fanout | Liberty and SDC | none over | met |
-| Clock insertion delay, core_clk, slow corner | specification 2.5 ns; requirements 3.5 ns | 2.144 to 2.373 ns over all 4,683 sinks with the 32 SRAM clock pins, on sign-off's extraction (typical 1.366 to 1.514, fast 0.922 to 1.030); 2.496 to 2.901 ns with the kit's magic-derived rules | target met on sign-off's extraction, missed on the magic-derived rules; limit met |
-| Clock skew, core_clk, slow corner | specification 0.3 ns; requirements 0.6 ns | 0.229 ns on sign-off's extraction (typical 0.148, fast 0.108); 0.405 ns with the magic-derived rules | target met on sign-off's extraction, missed on the magic-derived rules; limit met |
-| Flow's extraction against sign-off's | within 0.1 ns | setup +0.114 against +0.284 ns (slow), hold +0.055 against +0.082 ns (fast) | setup not met: the flow reads 0.170 ns below sign-off, on the safe side (1.0.1: 0.072 ns) |
-| Global-route overflow, router markers, opens | 0 | 0, 0, none | met |
-| DRC (kit decks, density included) | clean | clean | met |
-| LVS | clean | clean | met |
-| Antennas | clean | clean | met |
-| Signal routing layers | Metal1 to Metal5 | highest routed layer Metal5 (own check `signal-layers`); sign-off counts the 68 bond pads on TopMetal2 | met by the own check; sign-off item `tool:` |
-| Keep-out, nothing below TopMetal2 | empty | 0 shapes (own check `keepout-gds`) | met |
-| Link throughput of the sustained run | >= 49.5 Mwords/s | 50.0 | met (bench `workload`) |
-| Retry latency | <= 20 core cycles | 13.6 | met (bench `retry`) |
-| Memory BIST on the final netlist | passes | passes (sign-off's gate simulation of bench run `bist`) | met |
-| SRAM enables around BIST_EN | quiet one cycle before and after | passes in `bist` and `hazards` | met |
-| Scan shift through 8 chains | every chain | 8 chains shift on the final netlist | met |
-| Four-state reset, control outputs | known after reset | all 6 known, on RTL and on the final netlist | met |
-| Static IR drop, sustained window | <= 1.6% | 0.31% (3.7 mV), fed at the 10 supply pads (112.9 mW, 73.3 mW of it in the pads) | met |
-| Static IR drop, BIST window | <= 1.6% | 0.40% (4.8 mV), fed at the pads (84.9 mW, 23.1 mW in the pads) | met |
-| Grid current density | < 100% of the allowed current | Metal1 rail 34.4% (14.4% of the LEF limit) sustained, 33.6% in the BIST window | met |
-| Pad straps and their vias | < 100% of the allowed current | TopMetal2 9.9%, TopMetal1 8.2%, TopVia2 6.3% in the BIST window (13.3 mA on one strap) | met |
-| Clock trunk charging current | < 100% of the allowed current | 22.7% at worst on the pads' nets (lane_clk on Metal3); 62.6% on the core_clk tap net's single-cut Via2 when the trunk is followed through its buffers (`make clock-trunk-tree`, after the release) | met |
-| Starting utilization | 52% | 52.3% (core 2,205 um, die 3,006 um) | met |
-| Die area | <= 9,060,100 um2 | 9,036,036 um2 | met |
-| Pads | 88 | 88 (86 bond pads; the 2 unconnected monitor pads have none) | met |
-| Instances | about 31,000 | 27,185 at synthesis, 34,034 placed | met |
-| Mutants | 26/30 and 14/20 | 27/30 and 19/20 | met |
-| Coverage | 90% lines and branches | 100% and 99.3% | met |
-| Hand-off views rebuilt equal to the committed ones | equal | 13 of 13 | met |
-
-The clock tree against release 1.0.1 (run R16), at the slow corner:
-
-| Measurement | R16 (release 1.0.1) | R20 (release 1.1) |
-|---|---|---|
-| core_clk insertion, sign-off's extraction | 2.169 to 2.449 ns | 2.144 to 2.373 ns |
-| core_clk skew, sign-off's extraction | 0.280 ns | 0.229 ns |
-| core_clk insertion, magic-derived rules | 2.563 to 3.039 ns | 2.496 to 2.901 ns |
-| core_clk skew, magic-derived rules | 0.476 ns | 0.405 ns |
-| Sign-off's clock slew, worst | 122.8 ps | 87.9 ps |
-| Setup, func and bist | +0.310 ns (scan data), +0.324 ns core_clk | +0.284 ns core_clk; scan data +1.818 ns |
-| Hold, every mode and corner | +0.033 ns | +0.080 ns |
-| Hold buffers | 389 | 239 |
-| Clock power, sustained window | 20.89 mW | 19.18 mW |
-| Scan-in wire, all chains, routed | 14,478 um (longest 3,530, chain 4) | 6,283 um (longest 3,298, chain 6) |
-| Scan-out wire, all chains, routed | 15,790 um (longest 2,844, chain 5) | 10,774 um (longest 2,917, chain 5) |
-
-The typical and fast corners, the trunk currents and the cell counts are in the release notes.
-
-### Worst path of each path group
-
-The following table gives the worst setup path of each group at the slow corner in R20, timed by
-`scripts/path_groups.tcl` with sign-off's own libraries, database, extraction and SDC
-(`runs/r20/path_groups.txt`). Func and bist give the same figures. The scan-data paths from the
-lane pads to the first register of each chain, timed by the 9.434 ns bound from `lane_clk` to
-`core_clk` because the library's SCD checks carry no condition, led that group in release 1.0.1 at
-+0.310 ns; with the chains started at their pads they no longer do.
-
-| Group | Slack (ns) | Start | End |
-|---|---|---|---|
-| core_clk to core_clk | +0.284 | `u_drain_scheduler.delay2_select_q[3]_reg` | `u_drain_scheduler.data_word_q[23]_reg/D` |
-| lane_clk to core_clk bound, scan data | +1.818 | `lane_data[1]` | `gen_channel[0].u_channel_buffer.read_data_q[1]_reg/SCD` |
-| lane_clk to core_clk bound, functional | +7.357 | `u_lane_fifo.storage_q[117]_reg` | `u_lane_fifo.read_data[9]_reg/D` |
-| spi_sclk to core_clk bound | +8.168 | `u_spi_slave.hold_addr_q[5]_reg` | `u_spi_slave.reg_addr_q[5]_reg/D` |
-| core_clk to lane_clk bound | +7.193 | `rst_n` | `u_lane_reset_sync.stage1_q_reg/RESET_B` |
-| core_clk to spi_sclk bound, and `host_stop`, `rst_n` | +5.574 | `rst_n` | `u_spi_slave.hold_data_q[11]_reg/RESET_B` |
-| Host outputs | +3.850 | `u_host_tx.host_data_q[7]_reg` | `host_data[7]` |
-| SPI (`spi_sclk` to `spi_sclk`, `spi_miso`) | +17.545 | `u_spi_slave.miso_q[31]_reg` | `spi_miso` |
-| Lane inputs | +2.695 | `lane_data[2]` | `u_lane_capture.sample_data_q[2]_reg/D` |
-
-## Ten-channel derivative
-
-![Routed layout of the ten-channel derivative, run R23](runs/r23/layout.png)
-
-The derivative `sfrx_chip_c10` has ten channels and ten SRAMs on a 3,254 um die with the same 88
-pads. It is its own configuration: `design_c10.json` sets the define `SFRX_CHANNELS` to 10, and
-`make CHANNELS=10 ...` builds it in `build/chip_c10` and judges it with
-`signoff/sfrx_chip_c10.toml`, which includes the locked `signoff/sfrx_chip_c10.limits.toml`. Its
-hand-off views are in `handoff/c10/`. Its figures come from run **R23**: a fresh clone of `864bc46`
-with an empty build folder, built through the GDS, brought forward to `43a27c8` (the hand-off
-views of R23), then `make CHANNELS=10 signoff SIGNOFF_FLAGS=--record`.
-The verdict of that run is
-
-    SIGNOFF OPEN sfrx_chip_c10 (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
-
-and `signoff run signoff/sfrx_chip_c10.toml --release` on the same build gives
-
-    SIGNOFF FAIL sfrx_chip_c10 (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
-
-The derivative is **not signed off**. Every check of the sign-off command passes but the same
-routing top-layer count as at eight channels (its own `tool:` row in `signoff/pending`, with the
-own check `signal-layers` standing in). Of the own checks, the clock-tree check on the kit's
-magic-derived extraction rules misses the requirements' limits at the slow corner (own pending row
-`clock_tree_c10`); every other own check passes. Every figure in the following table is R23's
-unless the row names a bench run.
-
-| Target | Limit | Measured | State |
-|---|---|---|---|
-| Setup, slow corner, every path group | 9.434 ns, slack >= 0 | +0.270 ns (func and bist, core_clk); shift +17.313 ns | met |
-| Hold, every mode and corner | >= 0 | +0.073 ns (shift, fast) | met |
-| Slew, capacitance, fanout | Liberty and SDC | none over | met |
-| Clock insertion delay, core_clk, slow corner | specification 2.5 ns; requirements 3.5 ns | 2.457 to 2.784 ns over all 5,352 sinks with the 40 SRAM clock pins, on sign-off's extraction (typical 1.574 to 1.793, fast 1.064 to 1.228); 2.987 to 3.688 ns with the kit's magic-derived rules | target missed on sign-off's extraction; limit met on it, missed by 0.188 ns on the magic-derived rules |
-| Clock skew, core_clk, slow corner | specification 0.3 ns; requirements 0.6 ns | 0.327 ns on sign-off's extraction (typical 0.220, fast 0.164); 0.700 ns with the magic-derived rules | target missed on sign-off's extraction; limit met on it, missed by 0.100 ns on the magic-derived rules |
-| Global-route overflow, router markers, opens | 0 | 0, 0, none | met |
-| DRC (kit decks, density included) | clean | clean | met |
-| LVS | clean | clean | met |
-| Antennas | clean | clean | met |
-| Signal routing layers | Metal1 to Metal5 | highest routed layer Metal5 (own check `signal-layers`); sign-off counts the 68 bond pads on TopMetal2 | met by the own check; sign-off item `tool:` |
-| Keep-out, nothing below TopMetal2 | empty | 0 shapes (own check `keepout-gds`) | met |
-| Link throughput of the sustained run | >= 49.5 Mwords/s | 50.0, over all ten channels with broadcasts | met (bench `workload` at ten channels) |
-| Retry latency | <= 20 core cycles | 13.53 | met (bench `retry` at ten channels) |
-| Memory BIST on the final netlist | passes, ten SRAMs in parallel | passes (sign-off's gate simulation of bench run `bist`); every BIST_FAIL bit seen set by BIST_CHECK | met |
-| SRAM enables around BIST_EN | quiet one cycle before and after | passes in `bist` and `hazards` on 10 SRAMs | met |
-| Scan shift through 8 chains | every chain | 8 chains shift on the final netlist | met |
-| Four-state reset, control outputs | known after reset | all 6 known, on RTL and on the final netlist | met |
-| Static IR drop, sustained window | <= 1.6% | 0.36% (4.3 mV), fed at the 10 supply pads (118.5 mW, 72.9 mW of it in the pads) | met |
-| Static IR drop, BIST window | <= 1.6% | 0.47% (5.6 mV), ten SRAMs in parallel (97.0 mW, 23.1 mW in the pads) | met |
-| Grid current density | < 100% of the allowed current | Metal1 rail 36.7% sustained, 37.0% in the BIST window | met |
-| Pad straps and their vias | < 100% of the allowed current | TopMetal2 11.4%, TopMetal1 9.9%, TopVia2 7.3% in the BIST window (15.4 mA on one strap) | met |
-| Clock trunk charging current | < 100% of the allowed current | 24.8% at worst (lane_clk's first tree net); core_clk followed through its buffers: root 9.2%, trunk 14.2% and 18.5%, tap net 20.4% | met |
-| Starting utilization | 52% | 52.0% (core 2,452 um, die 3,254 um) | met |
-| Die area | <= 10,627,600 um2 | 10,588,516 um2 | met |
-| Pads | 88 | 88 | met |
-| Instances | about 35,000 (ceiling 70,000) | 30,863 at synthesis, 39,907 placed | met |
-| Mutants | 26/30 and 14/20 | 27/30 and 19/20 | met |
-| Coverage | 90% lines and branches | 100% and 99.3% | met |
-| Hand-off views rebuilt equal to the committed ones | equal | 13 of 13 | met |
-
-The worst setup and hold path of each group at the slow corner in R23, timed by
-`scripts/path_groups.tcl` with sign-off's own libraries, database, extraction and SDC
-(`runs/r23/path_groups.txt`), are given in the following table.
-
-| Group | Setup slack, slow (ns) | Hold slack, slow (ns) |
-|---|---|---|
-| core_clk to core_clk | +0.270 (functional) | +0.272 (scan data) |
-| lane_clk to core_clk bound | +1.377 (scan data) | no path |
-| spi_sclk to core_clk bound | +8.167 (functional) | no path |
-| core_clk to lane_clk bound | +6.131 (functional) | no path |
-| core_clk to spi_sclk bound | +6.214 (functional) | no path |
-| host_stop, rst_n bound | +6.130 (functional) | no path |
-| host outputs | +4.021 (functional) | +0.165 (functional) |
-| SPI inputs and registers | +17.313 (functional) | +0.448 (scan data) |
-| SPI output | +17.313 (functional) | +10.914 (functional) |
-| lane inputs | +2.890 (functional) | +0.808 (functional) |
-| lane_clk to lane_clk | +2.890 (functional) | +0.380 (scan data) |
+The worst setup and hold path of each path group, timed by `scripts/path_groups.tcl` with
+sign-off's own libraries, database, extraction and SDC, are in `runs/r26/path_groups.txt` and
+`runs/r25/path_groups.txt`. Every group meets both at both counts; the tightest are core_clk to
+core_clk (setup +0.221 ns at eight channels, @C10_GROUP@ at ten) and the host outputs (hold +0.394
+ns at eight channels).
 
 ## Closed and open
 
-Closed in release 1.2:
+Closed in release 1.3:
 
-* The ten-channel derivative as a configuration of its own (define, design description, sign-off
-  configuration, build, hand-off and record folders), taken through the whole flow and sign-off
-  in run R23, with every check of the sign-off command passing but the routing top-layer count.
-* Its register map (the interface specification, section 7.4) and its function at ten channels:
-  every testbench run, throughput, retry latency, the BIST of all ten SRAMs in parallel, mutants
-  and coverage, in CI as `ci-derivative`.
-* Its floorplan: the floorplan check reads the places and channels of the count, the tenth SRAM's
-  corridors and pin channel are reported (`make sram-surroundings`), its read paths timed, and the
-  supply grid carries the ten SRAMs' BIST with no limit binding.
-* `flow/clock_top.tcl` finds the columns, the SRAM off them, the trunk's corridor and the
-  channels by query, and the clock fanout split leaves antenna diodes aside (found by run R21).
-* The eight-channel chip unchanged by all of it (run R24).
-* The extraction basis of the clock targets: two extracted Metal3 wire pairs show the
-  magic-derived rules give 2.02 times magic's coupling (`runs/two_wires.txt`), so the
-  specification's section 5.4 keeps judging the targets on sign-off's extraction.
+* One timing view: every stage reads sign-off's libraries, routed stages read sign-off's
+  extraction, and the flow's last figures equal sign-off's (`make flow-gap`, which also reads one
+  path both ways). The gap of earlier releases came from the library revision and the extraction.
+* The clock rules (specification 5.5), derived from the two-wire figures on every clock layer and
+  the tracks they take, with double-cut vias checked on the routed layout, and the design review of
+  the rule and the ten-channel top (rows C1 to C10 in `doc/design_review.rst`).
+* The ten-channel tree within the requirements' limits on both extractions at every corner
+  (pending row `clock_tree_c10` removed).
+* The tap net's current: 13.5% through double cuts at eight channels, against 62.6%.
+* The far end's bound (interface specification 4.7) with replays at distances 128 and 129 in the
+  `queues` run, and a fault for each ten-channel register and output check, each killed.
 
-Closed in release 1.1:
-
-* The `core_clk` structure. Its top levels are drawn from the floorplan in `flow/clock_top.tcl`,
-  and the tree stage balances the SRAM clock pins, the gated branches and the plain registers on a
-  wire estimate taken from sign-off's extraction (the specification, sections 5.2 to 5.4). The
-  first ECO round split no clock net and buffered 4 early clock pins.
-* The causes seen in release 1.0: the late gated leaf is gone with the buffer level below each gate,
-  and the early SRAM pins and registers with the balance in the tree stage. The trunk nets are still
-  routed afresh in each ECO round, since keeping them stopped the second round's detailed router
-  with DRT-0206 on 28 trunk nets (run R17, `runs/r17_r20_clock_tree.rst`).
-* Scan chains ordered from their pins (the specification, section 6.1): scan-in wire 6,283 um
-  against 14,478 um, and the shift-mode timing and the scan-shift simulation on the final netlist
-  pass with eight chains.
-* The clock-tree targets on sign-off's extraction, at every corner.
-
-Closed in release 1.0.1: the LEF abstract's obstructions around the bond-pad pins, with a check in
-`make handoff`; the Liberty models' area and scan-data arcs; reproducible GDS and SPEF; the worst
-path of each path group; the list of mutant survivors in `tb/README.rst`.
-
-Closed in release 1.0: setup with two ECO rounds, the pad strap TopVia2 spacing, the hand-off
-views, the memory BIST on the final netlist, and other channel counts for floorplan studies (ten
-channels, die 3,254 um, and six channels, die 2,828 um, placed and globally routed in run R13,
-`runs/r13_channel_counts.rst`, not signed off).
+Closed in release 1.2: the ten-channel derivative as a configuration of its own. Closed in release
+1.1: the `core_clk` structure drawn from the floorplan and balanced in the tree stage, and scan
+chains ordered from their pins. Closed in releases 1.0 and 1.0.1: setup with the ECO rounds, the
+hand-off views and their checks, the memory BIST on the final netlist. The release notes at each
+release's commit say more.
 
 Open:
 
-* Routing top layer: sign-off counts each signal port's bond pad on TopMetal2 as a net above Metal5
-  (tried again with signoff 1.6d in runs R14 to R16, R20, R23 and R24). The rows in `signoff/pending`
-  (one for each configuration) start with `tool:`, and the own check `signal-layers` stands in.
-* The derivative's clock tree at the slow corner: on sign-off's extraction it meets the limits but
-  misses the specification's targets (2.784 ns, 0.327 ns), and on the kit's magic-derived rules it
-  misses the requirements' limits too (3.688 ns against 3.5, 0.700 ns against 0.6; own pending row
-  `clock_tree_c10`). The tree's far end, channel C at the top of the west column, lies about 900 um
-  further from the clock pad than any sink at eight channels, and the magic-derived rules double the
-  coupling on those long arm and trunk nets. Wider spacing on the arms and trunk, or a tap and arm
-  for channel C of their own, are the next steps; neither was tried.
-* Clock-tree targets on the kit's magic-derived extraction rules: 2.901 ns and 0.405 ns at the slow
-  corner, listed in release 1.1 as the own pending item `clock_tree_targets`. After the release
-  commit, `scripts/compare_rcx_rules.py` showed that these rules count each neighbour's coupling
-  about twice (1.96 to 2.07 times the sidewall capacitance of the kit's magic deck they derive from,
-  on Metal2 to Metal5, `runs/rcx_rules.txt`). The specification's section 5.4 on main now judges the
-  targets on sign-off's extraction and keeps the magic-derived figures as a bound held to the
-  limits, and main's pending list no longer holds the row.
-* Scan chain ends of chains 5, 6 and 7: chain 6's scan input also reaches the lane capture flops
-  (3,298 um routed), chain 5 ends at the `host_clk` divider (2,917 um), and the `lane_clk` and
-  `spi_sclk` flops stand far from their pads.
-* The flow's extraction against sign-off's: the flow's worst setup endpoint after the second ECO
-  round in R20, `u_frame_checker.write_data_q[21]_reg` at +0.11 ns, lies 0.17 ns below sign-off's
-  worst of +0.284 ns, against the project's own target of 0.1 ns (0.072 ns in release 1.0.1). On
-  sign-off's worst endpoint, `data_word_q[23]_reg`, the flow reads +0.211 ns, 0.073 ns low, which
-  matches the older standard-cell Liberty that sign-off reads. The larger gap on the frame
-  checker's path is not analysed; the flow errs on the safe side.
-* The six-channel outline starts at 47.5% utilization, below the plan's 52%, because the east pad
-  row sets its die; placed in R13 only, with no design description and not signed off.
+* Routing top layer (both configurations): sign-off counts each signal port's bond pad on
+  TopMetal2 as a net above Metal5 (tried again in R25 and R26 with signoff 1.6d). The rows in
+  `signoff/pending` start with `tool:`, and the own check `signal-layers` stands in.
+* The specification's clock targets on the magic-derived rules, which bound the tree from above
+  and are held to the limits only (section 5.4): 2.841 ns and 0.488 ns at eight channels.
+@C10_OPEN@
+* Scan chain ends: chain 5 ends at the `host_clk` divider and the `lane_clk` and `spi_sclk` flops
+  stand far from their pads, so chain 5's scan-out and the ends of chains 6 and 7 stay long (up to
+  2,985 um routed).
+* The six-channel outline is placed only (run R13) and has no design description.
 
-Noticed and left alone: the `core_clk` tap drives 0.752 pF of branches through a single-cut Via2,
-62.6% of the allowed current on the magic-derived rules, where a double cut would give margin; both
-extraction rule sets have tables for the minimum width only, so the 0.4 um trunk wires are charged
-the resistance of a 0.2 um wire; sign-off's rules couple wires only at the minimum spacing of
-0.21 um; the flow's `report_clock_tree` counts the antenna diodes on clock nets as sinks (4,719 in
-R20), while the own check counts only registers, latches and SRAM pins; the clock-gate output split
-in `flow/cts.tcl` and `split_clock_fanout` in `flow/timing.tcl` repeat one idea, left so that the
-committed flow stays the one that R20 ran; the logic packs into a block of about 830 x 1,100 um
-between the SRAM columns, leaving the core around it nearly empty; the SRAM enable check is built
-with the pad and SRAM models that sign-off's bench run writes, because the sign-off bench refuses a
-bench that reaches inside the design; the flow times with the kit's standard-cell Liberty and
-sign-off with the flow scripts' copy of an older revision, which puts the flow's setup below
-sign-off's; the LEF obstructions stop 70 um inside the die edge, where the seal ring and fill lie.
-At ten channels: the receive credits allow 160 frames while an ACK covers 128 sequence numbers, so
-a far end held back by `host_stop` for long can leave the sequence window (the interface
-specification gives no bound; the bench's `queues` run releases the stop at 128); sign-off's
-extraction couples two minimum-spaced Metal3 wires at 0.53 times magic's figure and not at all at
-0.84 um, so it reads tightly spaced clock nets low; the `core_clk` tap net is split once at the tree
-stage, because the tap has nine branches against the fanout limit of eight; no slot-table entry
-names channel 8 or 9 in the bench's `scheduler` run; the derivative's GDS was streamed twice from
-R23's final DEF to show it reproducible, and its SPEF views extracted twice.
+Noticed and left alone: both OpenRCX rule sets charge a 0.40 um wire the resistance of a 0.20 um
+wire, so both extractions read the wide clock nets high; the clock-rule spacing applies to wires,
+and at a double-cut via the pad takes one more track, which global routing does not count; branch
+nets to which balancing moved a sink, and nets under 60 um, keep the default rule (the router
+stopped with the rule on them, GRT-0229); each ECO round routes the clock-rule nets afresh, and
+rounds that swap or buffer time the changed nets with no wire, which is why the sizing round
+exists; `flow/eco_size.tcl` repeats part of `flow/eco.tcl`, left so that the rounds that R25 and
+R26 ran stay as they ran; the `queues` run now takes 3.4 to 6.9 s of wall time, over the bench's
+3 s figure; the first sign-off run of R25 was stopped by the out-of-memory killer when four
+sign-off runs shared the machine, and was run again; the flow's `report_clock_tree` counts antenna
+diodes on clock nets as sinks; the logic packs into a block between the SRAM columns, leaving the
+core around it nearly empty; the LEF obstructions stop 70 um inside the die edge, where the seal
+ring and fill lie.
 
 The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the review
 findings in `doc/design_review.rst`, notes for chip integration in `doc/integration.rst` and the
@@ -319,8 +168,8 @@ The test command, which CI runs from a clean checkout, is
 
 It runs `signoff` on the lock, design, bench, mutants and coverage checks, the flow through global
 placement with its constraint, macro and supply checks, `signoff --early` on the placed database, the
-floorplan and scan check, the SRAM enable check of design review R4 and the self-test of the LEF
-abstract check, and then the lock, design, bench, mutant and coverage checks and the SRAM enable
+floorplan and scan check, the self-tests of the flow-gap and clock-rule via checks, the SRAM enable
+check of design review R4 and the self-test of the LEF abstract check, and then the lock, design, bench, mutant and coverage checks and the SRAM enable
 check of the ten-channel derivative (about 7 minutes in all). Other targets:
 
 | Target | Result |
@@ -333,9 +182,12 @@ check of the ten-channel derivative (about 7 minutes in all). Other targets:
 | `make own-checks` | current density (grid and pad straps), clock trunks (pads' nets, and followed through their buffers: `clock-trunk-tree`), clock tree (kit's magic-derived rules: `clock-tree`; sign-off's extraction: `clock-tree-signoff`), scan shift, four-state reset, signal layers, keep-out in the GDS, floorplan |
 | `make own-selftests` | each own check on a planted fault, which it must report |
 | `make path-groups`, `make scan-nets` | worst path of each path group on sign-off's timing inputs; scan-in and scan-out wire of each chain |
+| `make flow-gap` | the flow's last figures against sign-off's in every mode and corner, and its worst path point by point |
+| `make clock-rule-vias`, `make clock-rule-tracks` | cut count of every via on the clock-rule nets; the tracks those nets take around the tap and in the pin channels |
+| `make fault-checks` | the bench at ten channels on each fault of `tests/faults/` (outside CI, about two and a half minutes) |
 | `make sram-enable-check` | the bound SRAM enable assertions in the bench runs `bist` and `hazards` |
 | `make sram-surroundings` | routed wire over, beside and above each SRAM off the columns (the derivative's tenth SRAM) |
-| `make two-wire-extraction` | two Metal3 wire pairs extracted with both OpenRCX rule sets and with magic (`runs/two_wires.txt`) |
+| `make two-wire-extraction` | wire pairs at the minimum and the clock rules' spacings on Metal2 to Metal5, extracted with both OpenRCX rule sets and with magic (`runs/two_wires.txt`) |
 | `scripts/compare_rcx_rules.py` | same-layer coupling per um of sign-off's extraction rules and of the kit's magic-derived rules, beside the kit's magic deck (`runs/rcx_rules.txt`) |
 | `make model` | the Murphi protocol models (outside CI, about five minutes) |
 
