@@ -3,35 +3,35 @@ sfrx_chip,bench_link_mwps,50
 sfrx_chip,bench_retry_latency_cycles,13.6
 sfrx_chip,bench_window_from_ns,26070
 sfrx_chip,bench_window_to_ns,56070
-sfrx_chip,cell_area_um2,621764
+sfrx_chip,cell_area_um2,623134
 sfrx_chip,core_area_um2,4.85951e+06
 sfrx_chip,die_area_um2,9.03604e+06
-sfrx_chip,excepted_endpoints,12632
+sfrx_chip,excepted_endpoints,12626
 sfrx_chip,exceptions,18
-sfrx_chip,hold_slack_ns,0.079619
+sfrx_chip,hold_slack_ns,0.052071
 sfrx_chip,max_delays_ns,59.434
 sfrx_chip,multicycles,3
 sfrx_chip,period_ns,9.434
-sfrx_chip,power_mw,112.878
-sfrx_chip,setup_slack_ns,0.284245
-sfrx_chip,synth_cells,27185
-sfrx_chip,timed_endpoints,49734
-sfrx_chip,wire_length_um,2.37684e+06
+sfrx_chip,power_mw,113.284
+sfrx_chip,setup_slack_ns,0.22104
+sfrx_chip,synth_cells,27179
+sfrx_chip,timed_endpoints,49731
+sfrx_chip,wire_length_um,2.38798e+06
 sfrx_chip_c10,bench_link_mwps,50
 sfrx_chip_c10,bench_retry_latency_cycles,13.53
 sfrx_chip_c10,bench_window_from_ns,31250
 sfrx_chip_c10,bench_window_to_ns,61250
-sfrx_chip_c10,cell_area_um2,723632
+sfrx_chip_c10,cell_area_um2,724706
 sfrx_chip_c10,core_area_um2,6.0149e+06
 sfrx_chip_c10,die_area_um2,1.05885e+07
-sfrx_chip_c10,excepted_endpoints,13964
+sfrx_chip_c10,excepted_endpoints,13974
 sfrx_chip_c10,exceptions,18
-sfrx_chip_c10,hold_slack_ns,0.073185
+sfrx_chip_c10,hold_slack_ns,0.054934
 sfrx_chip_c10,max_delays_ns,59.434
 sfrx_chip_c10,multicycles,3
 sfrx_chip_c10,period_ns,9.434
-sfrx_chip_c10,power_mw,118.507
-sfrx_chip_c10,setup_slack_ns,0.270163
-sfrx_chip_c10,synth_cells,30863
-sfrx_chip_c10,timed_endpoints,56456
-sfrx_chip_c10,wire_length_um,3.01504e+06
+sfrx_chip_c10,power_mw,118.501
+sfrx_chip_c10,setup_slack_ns,0.203792
+sfrx_chip_c10,synth_cells,30856
+sfrx_chip_c10,timed_endpoints,56461
+sfrx_chip_c10,wire_length_um,3.0183e+06
