@@ -299,7 +299,7 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
        single cut from Via2 to Via4 (``make clock-rule-vias``, seen to fail on a case and on run
        R23's layout). Sign-off's DRC judges the cut spacing.
      - ``make clock-rule-vias`` on runs R25 and R26
-     - STATE_C1
+     - passes: no single cut from Via2 to Via4 on 178 rule nets (R26) and 196 (R25); DRC clean
    * - C2
      - At ten channels the tree is not the eight-channel structure: the trunk of 1,949 um needs two
        buffers, the tap would drive nine loads and the west arm ten, so the fanout split adds
@@ -308,7 +308,7 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
      - Section 5.2 states the ten-channel top. The tenth SRAM's arm is fed from the nearest trunk
        net, so the tap keeps eight loads, and a column half with two pin channels gets a leg.
      - run R25's tree stage log (``core_clk top``, no split at the tap)
-     - STATE_C2
+     - passes: the tap drives eight loads at ten channels, and the tree stage split no tap net
    * - C3
      - The column arms are the longest unbuffered clock nets. At ten channels the west arm runs
        about 3,300 um to channel C, its wire delay on the magic-derived rules puts the row-5 pins
@@ -317,7 +317,7 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
      - A leg buffer for each column half that holds more than one pin channel, the wide rule on
        arms and legs, and the arms placed outside the columns.
      - clock-tree checks of run R25 on both extractions
-     - STATE_C3
+     - passes: R25 reads 2.830 to 3.256 ns and 0.426 ns on the magic-derived rules, 2.400 to 2.656 ns and 0.256 ns on sign-off's extraction (slow)
    * - C4
      - Section 4.5 gave double-cut and 0.40 um segments 2.40 pF, but every net leaves its driver
        through a single Via1 and a 0.20 um Metal2 hop, and the claim that no net drives more
@@ -327,7 +327,7 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
        ``core_clk``) and names the magic-derived maximum extraction. The trunk check follows the
        tree through its buffers and reports each net.
      - ``make clock-trunk-tree`` on runs R25 and R26
-     - STATE_C4
+     - passes at eight channels: tap net 13.5%, through double cuts. At ten channels the check stops at the first trunk net (7.8%), which feeds two buffers, and does not reach the tap net: open
    * - C5
      - The rule query left out branch nets to which balancing had moved a sink and would have
        put the rule on nets too short to gain from it, at dense pins.
@@ -337,14 +337,14 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
        the default rule. The rules are assigned once at the tree stage and kept by all three ECO
        rounds.
      - run R25's global route: no overflow
-     - STATE_C5
+     - passes: global-route overflow 0 in R25 and R26
    * - C6
      - At a double-cut via the pad reaches 0.32 um beyond the wire, so a rule net takes one more
        track there, which global routing does not count.
      - low
      - Stated in section 5.5. The detailed router keeps the rule's spacing from the pad.
      - detailed routing and DRC of runs R25 and R26
-     - STATE_C6
+     - passes: detailed routing and DRC clean in R25 and R26
    * - C7
      - A 0.20 um Metal2 wire at 0.74 um spacing blocks the same three tracks as a 0.40 um wire,
        so the reason given for keeping Metal2 narrow did not hold, and two rule pins on one
@@ -352,7 +352,7 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
      - low
      - Metal2 keeps the default width and spacing in both rules.
      - runs R25 and R26
-     - STATE_C7
+     - passes
    * - C8
      - Both OpenRCX rule sets charge a 0.40 um wire the resistance of a 0.20 um wire and add its
        ground capacitance, so on both extractions used for the limits a wider wire reads slower.
@@ -360,7 +360,7 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
      - Only the long nets, whose resistance calls for it, are 0.40 um wide (``clock_wide``); the
        other rule nets are 0.20 um (``clock_top``).
      - clock-tree checks of runs R25 and R26
-     - STATE_C8
+     - passes: the limits hold on both extractions at both counts
    * - C9
      - A spacing that leaves the second track free keeps the same neighbours as the previous
        rule, and section 5.4 had no coupling figures at the rule's spacing.
@@ -386,7 +386,7 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
        mode and corner and one path point by point.
      - ``make flow-gap`` on runs R25 and R26; on R23's database the flow's session now agrees to
        the picosecond
-     - STATE_L1
+     - passes: every mode and corner equal to the picosecond in R25 and R26
    * - L2
      - Sign-off's rules read a minimum-spaced clock wire at 0.67 times magic's capacitance and
        the magic-derived rules at 1.92 times, so neither extraction gives the deck's figure where
@@ -404,14 +404,14 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
      - C2, C3 and the wide rule, and the ECO's balancing buffers grouped by place (R23's latest
        sinks hung on one buffer 420 um from one of its flops).
      - ``make CHANNELS=10 clock-tree clock-tree-signoff`` on run R25
-     - STATE_L3
+     - passes: both limits on both extractions at every corner in R25; row ``clock_tree_c10`` closed
    * - L4
      - The ``core_clk`` tap net ran through a single-cut Via2 at 62.6% of the allowed current
        (run R20).
      - medium
      - Double-cut vias from Via2 to Via4 on every rule net.
      - ``make clock-trunk-tree`` on runs R25 and R26
-     - STATE_L4
+     - passes: 13.5% at eight channels (R26); not reached at ten, see C4
    * - L5
      - At ten channels the credits allow 160 frames outstanding while rule 3 takes an item as a
        duplicate only at a distance of 1 to 128, and broadcasts and FCTs take numbers outside

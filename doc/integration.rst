@@ -51,12 +51,12 @@ further out than the pad cells' centres, on TopMetal2.
 
 The supplies are listed in the following table. The currents come from sign-off's power runs of
 the final database at the typical corner (1.2 V, 25 C): the sustained workload's measurement window
-and the BIST's full march (run R20, release 1.1, hand-off step).
+and the BIST's full march (run R26, release 1.3, hand-off step).
 
 =========== ========================= ===== ===================================================
 Supply      Voltage                   Pads  Current
 =========== ========================= ===== ===================================================
-VDD, VSS    1.20 V (1.08 to 1.32 V)   5 + 5 33.0 mA (39.6 mW) in operation, 51.5 mA (61.8 mW)
+VDD, VSS    1.20 V (1.08 to 1.32 V)   5 + 5 33.3 mA (40.0 mW) in operation, 51.8 mA (62.2 mW)
                                             during the BIST
 IOVDD,      3.3 V (3.0 to 3.6 V)      4 + 4 73.3 mW in the pads in operation with 10 pF on each
 IOVSS                                       host output (about 22 mA at 3.3 V), 23.1 mW during
@@ -66,8 +66,8 @@ IOVSS                                       host output (about 22 mA at 3.3 V), 
 Each VDD and VSS pad is joined to the core ring by a 20 um strap of its own, with TopVia2 arrays of
 50 to 90 cuts where it changes layer. The static drop on VDD and VSS, fed at the supply pads, is
 0.31% (3.7 mV) in operation and 0.40% (4.8 mV) during the BIST. The worst supply segment carries
-34.4% of the allowed current (a Metal1 rail) in operation and 33.6% during the BIST, and the worst
-pad strap 13.3 mA, 9.9% of the allowed current. The allowed current is 42% of the technology's DC
+43.8% of the allowed current (a Metal1 rail) in operation and 42.2% during the BIST, and the worst
+pad strap 13.4 mA, 10.0% of the allowed current. The allowed current is 42% of the technology's DC
 limit (60% derating, of which 70% is used). The hand-off reports give the worst segment of each
 layer and via level with its place.
 
@@ -109,7 +109,7 @@ following table. It is part of every arc of the Liberty models in section 5.
 Configuration Slow (ns)         Typical (ns)      Fast (ns)
 ============= ================= ================= =================
 Eight         2.090 to 2.295    1.328 to 1.499    0.892 to 1.044
-Ten           @C10_S@    @C10_T@    @C10_F@
+Ten           2.400 to 2.656    1.537 to 1.737    1.036 to 1.212
 ============= ================= ================= =================
 
 5 Pin Timing
@@ -363,15 +363,15 @@ the same 88 pads in the same order on each edge, the same pins, clocks, reset se
 bring-up, and the register map of the interface specification with the ten-channel values of its
 section 7.4 (ID 0x5F52010A). Its die is a square of 3,254 um, 10,588,516 um2, and the keep-out at
 the core's northeast corner spans x and y from 2,552.16 to 2,852.16 um in die coordinates. The
-hand-off views of run R23 are in ``handoff/c10`` under the same file names as the eight-channel
+hand-off views of run R25 are in ``handoff/c10`` under the same file names as the eight-channel
 chip's (section 10), with the GDS, netlist and SPEF files built by ``make CHANNELS=10 handoff`` in
-``build/handoff_c10``. Their sums are in ``runs/r23/handoff_sums.txt``. The pad positions scale
+``build/handoff_c10``. Their sums are in ``runs/r25/handoff_sums.txt``. The pad positions scale
 with the die, and the pinout is given in the following table.
 
 .. include:: ../handoff/c10/sfrx_chip.pinout.rst
 
 The supplies of the derivative are listed in the following table, from sign-off's power runs of
-R23's final database at the typical corner in the same windows as in section 3.
+R25's final database at the typical corner in the same windows as in section 3.
 
 =========== ========================= ===== ===================================================
 Supply      Voltage                   Pads  Current
@@ -382,8 +382,8 @@ IOVDD,      3.3 V (3.0 to 3.6 V)      4 + 4 72.9 mW in the pads in operation, 23
 IOVSS                                       BIST
 =========== ========================= ===== ===================================================
 
-The static drop on VDD and VSS, fed at the supply pads, is 0.36% (4.3 mV) in operation and 0.47%
-(5.6 mV) during the BIST. The worst supply segment carries 37.0% of the allowed current (a Metal1
+The static drop on VDD and VSS, fed at the supply pads, is 0.35% (4.3 mV) in operation and 0.47%
+(5.6 mV) during the BIST. The worst supply segment carries 44.6% of the allowed current (a Metal1
 rail) during the BIST, and the worst pad strap 15.4 mA, 11.4% of the allowed current.
 
 The main arcs of the derivative's Liberty models, from run R25, are given in the following table
@@ -421,10 +421,10 @@ RTL, testbench and protocol models          frozen RTL; every testbench run pass
                                             counts, models pass
 Synthesis to GDS                            R26 and R25, every stage, seal ring and fill
 Timing in all modes and corners             R26: setup +0.221 ns, hold +0.052 ns; R25: setup
-                                            @C10_SETUP_S@, hold @C10_HOLD_S@
+                                            +0.204 ns, hold +0.055 ns
 Clock trees                                 within the requirements' limits on both extractions
                                             at both counts; the specification's targets met on
-                                            sign-off's extraction at eight channels@C10_TGT@
+                                            sign-off's extraction at eight channels and of skew at ten; the insertion delay at ten is 0.156 ns over the 2.5 ns target
 Electromigration, clock trunks, IR drop     own checks and sign-off's IR pass at both counts
 DRC, LVS and antennas                       clean at both counts
 BIST and scan simulation on the netlist     sign-off's gate simulation and the own scan shift

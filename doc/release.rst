@@ -9,7 +9,7 @@ Goji-SFRX 1.3 Release Notes
 1 Release
 =========
 
-Release 1.3 of Goji-SFRX, the SpaceFibre receiver chip in IHP SG13G2, is commit @RELEASE@. It
+Release 1.3 of Goji-SFRX, the SpaceFibre receiver chip in IHP SG13G2, is commit b0192f0. It
 rebuilds both configurations with one timing view, the views that sign-off reads, and with routing
 rules of their own for the clock nets above the last buffer level, and signs both off again. It
 changes both layouts. Releases 1.1 (e13b974) and 1.2 (f84c52c) stay buildable at their commits.
@@ -25,9 +25,9 @@ build. The verdicts are
 ::
 
    R26  make signoff --record          SIGNOFF OPEN sfrx_chip (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
-   R26  signoff run --release          @R26_RELEASE@
-   R25  make signoff --record          @R25_RECORD@
-   R25  signoff run --release          @R25_RELEASE@
+   R26  signoff run --release          SIGNOFF FAIL sfrx_chip (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
+   R25  make signoff --record          SIGNOFF OPEN sfrx_chip_c10 (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
+   R25  signoff run --release          SIGNOFF FAIL sfrx_chip_c10 (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
 
 Neither configuration is signed off. In both, every check of the sign-off command passes but the
 routing top-layer count, which counts the signal ports' bond pads on TopMetal2 as nets above
@@ -129,7 +129,61 @@ specification's targets at every corner.
 4 Ten-Channel Derivative
 ========================
 
-@C10_SECTION@
+The figures of R25 against release 1.2's run R23 are given in the following table, at the slow
+corner unless named.
+
+=============================================== ================= =================
+Figure                                          R23 (1.2)         R25 (1.3)
+=============================================== ================= =================
+Setup, func and bist (ns)                       +0.270            +0.204
+Setup, shift (ns)                               +17.313           +16.721
+Hold, every mode and corner (ns)                +0.073            +0.055 (shift, fast)
+Hold buffers                                    212               170
+Clock power, sustained window (mW)              23.02             23.00
+Insertion, sign-off's extraction, slow (ns)     2.457 to 2.784    2.400 to 2.656
+Skew, sign-off's extraction, slow (ns)          0.327             0.256
+Insertion, sign-off's extraction, typical       1.574 to 1.793    1.537 to 1.737
+Skew, sign-off's extraction, typical            0.220             0.200
+Insertion, sign-off's extraction, fast          1.064 to 1.228    1.036 to 1.212
+Skew, sign-off's extraction, fast               0.164             0.176
+Insertion, magic-derived rules, slow (ns)       2.987 to 3.688    2.830 to 3.256
+Skew, magic-derived rules, slow (ns)            0.700             0.426
+Insertion, magic-derived rules, typical         1.902 to 2.353    1.756 to 2.109
+Skew, magic-derived rules, typical              0.451             0.353
+Insertion, magic-derived rules, fast            1.253 to 1.562    1.164 to 1.431
+Skew, magic-derived rules, fast                 0.309             0.267
+Sign-off's worst clock slew (ps)                128.3             92.1
+Tap net, worst via (share of allowed current)   20.4%, Via2 1 cut not reached (see below)
+Trunk nets, worst via and segment               18.5%, Via2 1 cut 7.8%, Via2 2 cuts; 5.2%, Metal4 0.40 um
+Rule's extra tracks around the tap, Metal3/4    -                 2.8% / 2.2%
+Rule's extra tracks, worst pin channel, Metal3  -                 2.6%
+Cell area (um2)                                 723,632           724,706
+Cells at synthesis, placed                      30,863, 39,907    30,856, 39,950
+Flow's gap to sign-off, setup and hold (ns)     0.225, -          0.000, 0.000
+Scan-in wire, all chains, routed (um)           5,160             4,763
+Longest scan-in wire, routed (um)               1,318             1,589
+Scan-out wire, all chains, routed (um)          11,856            11,898
+Longest scan-out wire, routed (um)              3,050             2,985
+=============================================== ================= =================
+
+The tree now meets the requirements' limits on both extractions at every corner, so the own
+pending row ``clock_tree_c10`` is closed. The late and early sinks of R23 on the magic-derived
+rules were read on both extractions before the fix was chosen: the latest sinks hung on an ECO
+balancing buffer 420 um from one of its flops, the west column's arm ran 3,312 um from the tap to
+channel C and was the tree's largest single increase on those rules, and the early sink was the
+``host_clk`` divider, 19 ps ahead of the next. A separate arm for channel C alone was estimated to
+gain 0.09 ns and moving the tap little, because the west arm's length lies in the column's height.
+The fix taken was the leg for the half with channels B and C, the wide rule on the long nets, the
+tenth SRAM's arm on the trunk (so the tap keeps eight loads and the tree one level less) and the
+ECO's balancing buffers grouped by place. On sign-off's extraction the insertion delay still misses
+the 2.5 ns target by 0.156 ns.
+
+The trunk check follows the ``core_clk`` trunk through single buffers. At ten channels the first
+trunk net feeds the second trunk buffer and the tenth SRAM's arm, so the check stops there and does
+not reach the tap net, whose figure this release does not give. The hand-off's trunk report covers
+the pads' nets to the first buffer level. The scan-in wire grew on its longest chain (chain 7) while
+its total fell; the ends of chains 5, 6 and 7 stay long because no flop of their clocks lies nearer
+their pins.
 
 5 Flow Against Sign-off
 =======================
@@ -170,10 +224,22 @@ Via4 on the rule nets has two cuts in both layouts (``make clock-rule-vias``).
 The 13 text views of each configuration are committed in ``handoff/`` and ``handoff/c10/`` from R26
 and R25, and sign-off's rebuilt check compares them (13 of 13 at both counts). The LEF checks pass.
 The sizes and SHA-256 sums of all views, the GDS, netlist and SPEF files included, are in
-``runs/r26/handoff_sums.txt`` and ``runs/r25/handoff_sums.txt``. @REPRO@ The worst setup and hold
+``runs/r26/handoff_sums.txt`` and ``runs/r25/handoff_sums.txt``. R26's GDS was streamed a second
+time from its final DEF and its SPEF views extracted a second time (with the committer date of
+db9b198 in the header), with equal sums. The same was not repeated for R25. The worst setup and hold
 path of each path group is in ``runs/r26/path_groups.txt`` and ``runs/r25/path_groups.txt``.
 
 8 Open and Not Covered
 ======================
 
-@OPEN@
+* The routing top-layer count of both configurations (``tool:`` rows; the own check
+  ``signal-layers`` stands in). Neither configuration is signed off.
+* The ten-channel tree's insertion delay on sign-off's extraction, 0.156 ns over the 2.5 ns target
+  at the slow corner; the limits hold.
+* The scan chain ends of chains 5, 6 and 7, which no flop of their clocks can bring nearer.
+* The tap net's current at ten channels, which the trunk check does not reach.
+* The R25 sign-off runs ran side by side with R26's: the first ``--record`` run was killed by the
+  out-of-memory killer and run again, and the ``--release`` run started before the second
+  ``--record`` run had ended (both on the same build; the release run's record check passed).
+* R25's GDS and SPEF were not streamed and extracted a second time.
+* The six-channel outline is placed only (R13) and has no design description.

@@ -778,12 +778,17 @@ Configuration Corner    Sign-off's extraction (ns) Magic-derived rules (ns)   Ru
 Eight         slow      2.090 to 2.295, 0.205      2.353 to 2.841, 0.488      R26
 Eight         typical   1.328 to 1.499, 0.171      1.486 to 1.859, 0.373      R26
 Eight         fast      0.892 to 1.044, 0.152      0.973 to 1.259, 0.286      R26
-Ten           slow      @C10_SO_SLOW@      2.830 to 3.256, 0.426      R25
-Ten           typical   @C10_SO_TYP@      1.756 to 2.109, 0.353      R25
-Ten           fast      @C10_SO_FAST@      1.164 to 1.431, 0.267      R25
+Ten           slow      2.400 to 2.656, 0.256      2.830 to 3.256, 0.426      R25
+Ten           typical   1.537 to 1.737, 0.200      1.756 to 2.109, 0.353      R25
+Ten           fast      1.036 to 1.212, 0.176      1.164 to 1.431, 0.267      R25
 ============= ========= ========================== ========================== ===========
 
-@C10_54@
+At ten channels the slow-corner insertion delay on sign-off's extraction misses the 2.5 ns target
+by 0.156 ns, while the skew meets its target. Channel C at the top of the west column lies about
+980 um further from the clock pad than any sink at eight channels, and every branch is balanced to
+the latest one. On the magic-derived rules the tree meets both limits at every corner, where run
+R23's tree, with one rule at 0.42 um spacing, no leg and the tenth SRAM's arm on the tap, read
+3.688 ns and 0.700 ns at the slow corner.
 
 5.5 Clock rules
 ---------------
@@ -1086,57 +1091,29 @@ microsecond sent by the far end, and buffer occupancy must stop growing over its
 10 Status
 =========
 
-The chip has been built to GDS and judged by the sign-off command in every mode and corner in the
-release run R20 of release 1.1 (run record R17 to R20: core_clk Tree from the Floorplan), a fresh
-clone with the clock tree of section 5 and the scan chains of section 6.1. Every check passes but
+Both configurations have been built to GDS and judged by the sign-off command in every mode and
+corner in the release runs of release 1.3 (run record R25 and R26: Sign-off Libraries and Clock
+Rules), each a fresh clone: R26 at eight channels and R25 at ten. In both every check passes but
 the routing top-layer count, which reads the signal bond pads on TopMetal2 and is a fault of the
-command, so the chip is not signed off. Setup has +0.284 ns of slack at the slow corner, and hold
-+0.080 ns at worst over every mode and corner.
-The power and current figures of section 4.3 are measured at the typical corner in the sustained
-and BIST windows, and the SRAM figures rest on the macro's Liberty model.
-
-The ten-channel derivative has been built to GDS and judged in the same way in run R23 (run record
-R21 to R24: Ten-Channel Derivative), a fresh clone with the clock fanout split of commit 864bc46.
-Every check of the sign-off command passes but the same routing top-layer count, so the derivative
-is not signed off either. Its main figures at the slow corner are given in the following table,
-beside those of the eight-channel chip.
+command, so neither is signed off. The power and current figures of section 4.3 are measured at the
+typical corner in the sustained and BIST windows, and the SRAM figures rest on the macro's Liberty
+model. The main figures at the slow corner are given in the following table.
 
 ============================================= ================ ================
-Figure                                        8 channels (R20) 10 channels (R23)
+Figure                                        8 channels (R26) 10 channels (R25)
 ============================================= ================ ================
-Setup slack, func and bist (ns)               +0.284           +0.270
-Hold slack, every mode and corner (ns)        +0.080           +0.073
-core_clk insertion, sign-off's extraction     2.144 to 2.373   2.457 to 2.784
-core_clk skew, sign-off's extraction (ns)     0.229            0.327
-core_clk insertion, magic-derived rules       2.496 to 2.901   2.987 to 3.688
-core_clk skew, magic-derived rules (ns)       0.405            0.700
-Power, sustained window (mW)                  112.9            118.5
+Setup slack, func and bist (ns)               +0.221           +0.204
+Hold slack, every mode and corner (ns)        +0.052           +0.055
+core_clk insertion, sign-off's extraction     2.090 to 2.295   2.400 to 2.656
+core_clk skew, sign-off's extraction (ns)     0.205            0.256
+core_clk insertion, magic-derived rules       2.353 to 2.841   2.830 to 3.256
+core_clk skew, magic-derived rules (ns)       0.488            0.426
+Power, sustained window (mW)                  113.3            118.5
 Static IR drop, BIST window                   0.40%            0.47%
-Worst supply segment, BIST window             33.6%            37.0%
+Worst supply segment                          43.8%            44.6%
 ============================================= ================ ================
 
-At ten channels the tree misses the targets of section 5.1 at the slow corner on sign-off's
-extraction (2.784 ns and 0.327 ns), and meets them at the typical and fast corners. On the
-magic-derived rules it also misses the requirements' limits at the slow corner, by 0.188 ns of
-insertion and 0.100 ns of skew, which section 5.4 holds them to. The tree's longest paths run from
-the clock pad on the south edge to channel C at the top of the west column, about 900 um further
-than any path at eight channels. The worst read path of each SRAM is given in the following table.
-
-==== =============== ============== ============================
-SRAM Read setup (ns) Read hold (ns) Read register on, setup (ns)
-==== =============== ============== ============================
-0    +0.764          +7.059         +2.644
-1    +0.935          +6.860         +2.739
-2    +0.794          +6.986         +1.868
-3    +0.781          +6.992         +3.999
-4    +0.864          +6.958         +3.009
-5    +0.908          +7.022         +2.200
-6    +0.900          +7.028         +5.087
-7    +0.831          +6.782         +3.023
-8    +0.740          +6.854         +4.128
-9    +0.815          +6.905         +4.947
-==== =============== ============== ============================
-
-The read path is the SRAM's clock-to-output time to its read data register, and the register's
-paths on lead to the drain scheduler and the BIST comparators. The tenth SRAM's figures lie within
-the spread of the column SRAMs'.
+At ten channels the tree misses the insertion target of section 5.1 at the slow corner on
+sign-off's extraction by 0.156 ns and meets the skew target; it meets the requirements' limits on
+both extractions at every corner (section 5.4). The worst setup and hold path of each path group,
+and at ten channels each SRAM's read path, are kept with the run records.

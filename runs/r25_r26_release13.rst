@@ -105,3 +105,56 @@ The sizing round resized 13 cells at eight channels and 3 at ten, and its sessio
 +0.204 ns, which sign-off's extraction of its result confirmed (+0.221 and +0.204 ns). Placement
 and the tree stage are timed on estimated wires.
 
+3 Sign-off Runs
+===============
+
+Each clone was brought forward to the commit with its hand-off views (db9b198 for R26, c8f352d for
+R25), which changes no stage's inputs, and ran ``make signoff SIGNOFF_FLAGS=--record``. The release
+run, ``signoff run ... --release --out build/signoff-release``, was started on the same build once
+the recording run was under way, so that both shared the machine, and its record check ran after
+the recording run had written its rows. R25's first recording run was stopped by the kernel's
+out-of-memory killer while four sign-off runs ran at once, R25's early release run was stopped by
+hand to free memory, and both were run again, the recording run first. The verdicts are::
+
+  R26 --record   SIGNOFF OPEN sfrx_chip (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
+  R26 --release  SIGNOFF FAIL sfrx_chip (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
+  R25 --record   SIGNOFF OPEN sfrx_chip_c10 (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
+  R25 --release  SIGNOFF FAIL sfrx_chip_c10 (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
+
+The only failing item is the routing top-layer count, the ``tool:`` rows of both configurations,
+tried again here. The release runs' record checks passed on 20 of 20 figures, and the ten-channel
+faults check on 5 of 5 (the four new faults and the slow drain). The command's lines and the own
+checks' summaries are in ``runs/r26/`` and ``runs/r25/``.
+
+The record rows that these runs wrote replace R20's and R23's. The rows that changed are given in
+the following table; the others are unchanged.
+
+======================== ============ ============ ============ ============
+Figure                   R20          R26          R23          R25
+======================== ============ ============ ============ ============
+cell_area_um2            621,764      623,134      723,632      724,706
+excepted_endpoints       12,632       12,626       13,964       13,974
+hold_slack_ns            0.079619     0.052071     0.073185     0.054934
+power_mw                 112.878      113.284      118.507      118.501
+setup_slack_ns           0.284245     0.22104      0.270163     0.203792
+synth_cells              27,185       27,179       30,863       30,856
+timed_endpoints          49,734       49,731       56,456       56,461
+wire_length_um           2.37684e+06  2.38798e+06  3.01504e+06  3.0183e+06
+======================== ============ ============ ============ ============
+
+4 Reproducibility
+=================
+
+R26's GDS was streamed a second time from its final DEF with the flow's own steps (seal ring, top
+metal fill, metal and FEOL fill): SHA-256 8ce41001..., equal to the committed sum. Its SPEF views
+were extracted a second time by sign-off's parasitics run into another folder; with the committer
+date of db9b198 in the header they equal the hand-off's files. This was not repeated for R25.
+
+5 Not Checked
+=============
+
+* The trunk check follows single buffers; at ten channels it stops at the first trunk net, which
+  feeds the second trunk buffer and the tenth SRAM's arm, so the tap net's current is not given.
+* R25's GDS and SPEF were not built a second time.
+* The typical corner was judged by sign-off and the clock checks only; the flow repairs at the slow
+  and fast corners.

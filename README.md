@@ -21,7 +21,7 @@ at the northeast. `runs/r26/density.png` and `runs/r25/density.png` (by
 
 ## Release 1.3
 
-Release 1.3 is commit `@RELEASE@` (release notes in `doc/release.rst`, run record in
+Release 1.3 is commit `b0192f0` (release notes in `doc/release.rst`, run record in
 `runs/r25_r26_release13.rst`); the commits after it change documents and run records only. It
 times every stage of the flow with the views and the extraction that sign-off reads, routes the
 clock nets above the last buffer level on two rules of their own with double-cut vias, gives the
@@ -34,8 +34,8 @@ Each configuration was built from a fresh clone with an empty build folder on ei
 
     R26, eight channels, make signoff --record:  SIGNOFF OPEN sfrx_chip (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
     R26, eight channels, signoff run --release:  SIGNOFF FAIL sfrx_chip (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
-    R25, ten channels, make signoff --record:    @R25_RECORD@
-    R25, ten channels, signoff run --release:    @R25_RELEASE@
+    R25, ten channels, make signoff --record:    SIGNOFF OPEN sfrx_chip_c10 (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
+    R25, ten channels, signoff run --release:    SIGNOFF FAIL sfrx_chip_c10 (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
 
 Neither configuration is **signed off**. Every check of the sign-off command passes but one: it
 counts the 68 signal bond pads on TopMetal2 as nets above Metal5, a fault of the command (`tool:`
@@ -51,14 +51,14 @@ shares of the allowed current (70% of the 60%-derated LEF DC limit).
 
 | Target | Limit | R26, eight channels | R25, ten channels | State |
 |---|---|---|---|---|
-| Setup, every mode and path group | slack >= 0 | +0.221 ns (func and bist), shift +17.591 ns | @C10_SETUP@ | met |
-| Hold, every mode and corner | >= 0 | +0.052 ns (fast) | @C10_HOLD@ | met |
+| Setup, every mode and path group | slack >= 0 | +0.221 ns (func and bist), shift +17.591 ns | +0.204 ns (func and bist), shift +16.721 ns | met |
+| Hold, every mode and corner | >= 0 | +0.052 ns (fast) | +0.055 ns (shift, fast) | met |
 | Slew, capacitance, fanout | Liberty and SDC | none over | none over | met |
-| core_clk insertion delay | specification 2.5 ns; requirements 3.5 ns | 2.090 to 2.295 ns on sign-off's extraction (typical 1.328 to 1.499, fast 0.892 to 1.044); 2.353 to 2.841 ns on the magic-derived rules | @C10_INS@ | @C10_INS_STATE@ |
-| core_clk skew | specification 0.3 ns; requirements 0.6 ns | 0.205 ns on sign-off's extraction (typical 0.171, fast 0.152); 0.488 ns on the magic-derived rules | @C10_SKEW@ | @C10_SKEW_STATE@ |
+| core_clk insertion delay | specification 2.5 ns; requirements 3.5 ns | 2.090 to 2.295 ns on sign-off's extraction (typical 1.328 to 1.499, fast 0.892 to 1.044); 2.353 to 2.841 ns on the magic-derived rules | 2.400 to 2.656 ns on sign-off's extraction (typical 1.537 to 1.737, fast 1.036 to 1.212); 2.830 to 3.256 ns on the magic-derived rules | limit met on both extractions at both counts; target met at eight channels, missed by 0.156 ns at ten |
+| core_clk skew | specification 0.3 ns; requirements 0.6 ns | 0.205 ns on sign-off's extraction (typical 0.171, fast 0.152); 0.488 ns on the magic-derived rules | 0.256 ns on sign-off's extraction (typical 0.200, fast 0.176); 0.426 ns on the magic-derived rules | limit met on both extractions; target met on sign-off's extraction at both counts |
 | Flow's timing against sign-off's | within 0.1 ns | equal in every mode at the slow and fast corners (`make flow-gap`) | equal | met |
-| Clock-rule vias, Via2 to Via4 | two cuts | 0 single cuts on 178 rule nets | @C10_VIAS@ | met |
-| Clock trunk and tap currents, followed through the buffers | < 100% | tap net 13.5% (Via2, 2 cuts, and Metal3 0.40 um); trunk 6.0% | @C10_TRUNK@ | met |
+| Clock-rule vias, Via2 to Via4 | two cuts | 0 single cuts on 178 rule nets | 0 single cuts on 196 rule nets | met |
+| Clock trunk and tap currents, followed through the buffers | < 100% | tap net 13.5% (Via2, 2 cuts, and Metal3 0.40 um); trunk 6.0% | trunk 7.8% (Via2, 2 cuts); the check follows single buffers and stops at the first trunk net, which feeds the second trunk buffer and the tenth SRAM's arm | met |
 | Global-route overflow, router markers, opens | 0 | 0, 0, none | 0, 0, none | met |
 | DRC (kit decks, density included), LVS, antennas | clean | clean | clean | met |
 | Signal routing layers | Metal1 to Metal5 | Metal5 (own check `signal-layers`); sign-off counts the bond pads | the same | own check met; sign-off `tool:` |
@@ -67,12 +67,12 @@ shares of the allowed current (70% of the 60%-derated LEF DC limit).
 | Retry latency, bench `retry` | <= 20 core cycles | 13.6 | 13.53 | met |
 | Memory BIST on the final netlist | passes | passes | passes, ten SRAMs | met |
 | Scan shift, four-state reset | every chain; controls known | 8 chains; 6 of 6 known | 8 chains; 6 of 6 known | met |
-| Static IR drop, sustained and BIST windows | <= 1.6% | 0.31%, 0.40% | @C10_IR@ | met |
-| Grid current density | < 100% | Metal1 rail 43.8% (sustained) | @C10_EM@ | met |
-| Pad straps and their vias | < 100% | TopMetal2 10.0%, TopVia2 6.4% (BIST) | @C10_PAD@ | met |
+| Static IR drop, sustained and BIST windows | <= 1.6% | 0.31%, 0.40% | 0.35%, 0.47% | met |
+| Grid current density | < 100% | Metal1 rail 43.8% (sustained) | Metal1 rail 44.6% (BIST) | met |
+| Pad straps and their vias | < 100% | TopMetal2 10.0%, TopVia2 6.4% (BIST) | TopMetal2 11.4%, TopVia2 7.3% (BIST) | met |
 | Die area | <= 9,060,100 / 10,627,600 um2 | 9,036,036 um2 | 10,588,516 um2 | met |
-| Cells | about 31,000 / 35,000 | 27,179 at synthesis, 34,011 placed | @C10_CELLS@ | met |
-| Mutants; coverage | 26/30 and 14/20; 90% | 27/30 and 19/20; 100% and 99.3% | @C10_MUT@ | met |
+| Cells | about 31,000 / 35,000 | 27,179 at synthesis, 34,011 placed | 30,856 at synthesis, 39,950 placed | met |
+| Mutants; coverage | 26/30 and 14/20; 90% | 27/30 and 19/20; 100% and 99.3% | 27/30 and 19/20; 100% and 99.3% | met |
 | Hand-off views rebuilt equal | equal | 13 of 13 | 13 of 13 | met |
 
 The clock tree and the other figures that this release set out to move are compared with releases
@@ -80,15 +80,15 @@ The clock tree and the other figures that this release set out to move are compa
 
 | Figure | R20 | R26 | R23 | R25 |
 |---|---|---|---|---|
-| Insertion, sign-off's extraction | 2.144 to 2.373 ns | 2.090 to 2.295 ns | 2.457 to 2.784 ns | @C10_INS_SO@ |
-| Skew, sign-off's extraction | 0.229 ns | 0.205 ns | 0.327 ns | @C10_SKEW_SO@ |
+| Insertion, sign-off's extraction | 2.144 to 2.373 ns | 2.090 to 2.295 ns | 2.457 to 2.784 ns | 2.400 to 2.656 ns |
+| Skew, sign-off's extraction | 0.229 ns | 0.205 ns | 0.327 ns | 0.256 ns |
 | Insertion, magic-derived rules | 2.496 to 2.901 ns | 2.353 to 2.841 ns | 2.987 to 3.688 ns | 2.830 to 3.256 ns |
 | Skew, magic-derived rules | 0.405 ns | 0.488 ns | 0.700 ns | 0.426 ns |
-| Setup (func, bist) | +0.284 ns | +0.221 ns | +0.270 ns | @C10_SETUP_S@ |
-| Hold | +0.080 ns | +0.052 ns | +0.073 ns | @C10_HOLD_S@ |
+| Setup (func, bist) | +0.284 ns | +0.221 ns | +0.270 ns | +0.204 ns |
+| Hold | +0.080 ns | +0.052 ns | +0.073 ns | +0.055 ns |
 | Hold buffers | 239 | 198 | 212 | 170 |
-| Clock power, sustained window | 19.18 mW | 19.56 mW | 23.02 mW | @C10_CLKPWR@ |
-| Tap net, worst via | 62.6% (1 cut) | 13.5% (2 cuts) | 20.4% (1 cut) | @C10_TAP@ |
+| Clock power, sustained window | 19.18 mW | 19.56 mW | 23.02 mW | 23.00 mW |
+| Tap net, worst via | 62.6% (1 cut) | 13.5% (2 cuts) | 20.4% (1 cut) | not reached by the check |
 | Flow's setup gap to sign-off | 0.170 ns | 0.000 ns | 0.225 ns | 0.000 ns |
 | Scan-in wire, routed, total and longest | 6,283 and 3,298 um | 4,776 and 1,836 um | 5,160 and 1,318 um | 4,763 and 1,589 um |
 | Scan-out wire, routed, total and longest | 10,774 and 2,917 um | 10,182 and 2,776 um | 11,856 and 3,050 um | 11,898 and 2,985 um |
@@ -96,7 +96,7 @@ The clock tree and the other figures that this release set out to move are compa
 The worst setup and hold path of each path group, timed by `scripts/path_groups.tcl` with
 sign-off's own libraries, database, extraction and SDC, are in `runs/r26/path_groups.txt` and
 `runs/r25/path_groups.txt`. Every group meets both at both counts; the tightest are core_clk to
-core_clk (setup +0.221 ns at eight channels, @C10_GROUP@ at ten) and the host outputs (hold +0.394
+core_clk (setup +0.221 ns at eight channels, +0.204 ns at ten) and the host outputs (hold +0.394
 ns at eight channels).
 
 ## Closed and open
@@ -128,7 +128,10 @@ Open:
   `signoff/pending` start with `tool:`, and the own check `signal-layers` stands in.
 * The specification's clock targets on the magic-derived rules, which bound the tree from above
   and are held to the limits only (section 5.4): 2.841 ns and 0.488 ns at eight channels.
-@C10_OPEN@
+* The ten-channel tree's insertion delay on sign-off's extraction at the slow corner: 2.656 ns
+  against the specification's 2.5 ns target (the requirements' 3.5 ns limit holds). Channel C lies
+  about 980 um further from the clock pad than any eight-channel sink, and every branch is
+  balanced to the latest one.
 * Scan chain ends: chain 5 ends at the `host_clk` divider and the `lane_clk` and `spi_sclk` flops
   stand far from their pads, so chain 5's scan-out and the ends of chains 6 and 7 stay long (up to
   2,985 um routed).
