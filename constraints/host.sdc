@@ -11,6 +11,8 @@ create_generated_clock -name host_clk -source [get_ports core_clk] -edges {2 4 6
   [get_ports host_clk]
 set_clock_uncertainty -setup 0.30 [get_clocks host_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks host_clk]
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks host_clk] -setup [expr {0.30 + $core_duty_shift}]
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks host_clk] -hold  [expr {0.05 + $core_duty_shift}]
 
 # Created after the pad clocks, so it takes their propagation here
 if {[info exists clock_tree_built] && $clock_tree_built} {

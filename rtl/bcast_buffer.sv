@@ -15,6 +15,7 @@ module bcast_buffer (
 
   // Read side to the drain
   output logic        bcast_valid,
+  output logic        bcast_more,
   output logic [7:0]  bcast_type,
   output logic [31:0] bcast_word0,
   output logic [31:0] bcast_word1,
@@ -59,6 +60,7 @@ module bcast_buffer (
 
   assign full        = (write_pointer_q[2] != read_pointer_q[2]) && (write_pointer_q[1:0] == read_pointer_q[1:0]);
   assign bcast_valid = (write_pointer_q != read_pointer_q);
+  assign bcast_more  = (3'(write_pointer_q - read_pointer_q) > 3'd1);
   assign push        = commit;
   assign pop         = bcast_pop && bcast_valid;
 

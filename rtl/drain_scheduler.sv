@@ -30,6 +30,7 @@ module drain_scheduler
 
   // Broadcast buffer
   input  logic                bcast_valid,
+  input  logic                bcast_more,
   input  logic [7:0]          bcast_type,
   input  logic [31:0]         bcast_word0,
   input  logic [31:0]         bcast_word1,
@@ -202,9 +203,12 @@ module drain_scheduler
     end
   end
 
+  // The buffer shows only its head entry, which stays the last broadcast
+  // until that one's pop. A frame waits while a second entry stands behind
+  // it, so that every waiting broadcast goes ahead at a frame boundary.
   assign arbitrate   = !frame_active_q && !bcast_active_q && !pick_valid_q;
   assign start_bcast = arbitrate && bcast_valid && !bcast_pending_q;
-  assign start_frame = arbitrate && !start_bcast && (available != '0);
+  assign start_frame = arbitrate && !start_bcast && !(bcast_pending_q && bcast_more) && (available != '0);
 
   // Rule by rule request masks
   logic [CHANNELS-1:0] slot_request;

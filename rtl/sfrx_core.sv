@@ -96,6 +96,7 @@ module sfrx_core #(
   logic                bcast_commit;
   logic                bcast_full;
   logic                bcast_valid;
+  logic                bcast_more;
   logic [7:0]          bcast_type;
   logic [31:0]         bcast_word0;
   logic [31:0]         bcast_word1;
@@ -431,6 +432,7 @@ module sfrx_core #(
     .commit       (bcast_commit),
     .full         (bcast_full),
     .bcast_valid  (bcast_valid),
+    .bcast_more   (bcast_more),
     .bcast_type   (bcast_type),
     .bcast_word0  (bcast_word0),
     .bcast_word1  (bcast_word1),
@@ -484,6 +486,7 @@ module sfrx_core #(
     .chan_priority    (channel_priority),
     .chan_reserve     (reserve),
     .bcast_valid      (bcast_valid),
+    .bcast_more       (bcast_more),
     .bcast_type       (bcast_type),
     .bcast_word0      (bcast_word0),
     .bcast_word1      (bcast_word1),
@@ -530,6 +533,7 @@ module sfrx_core #(
     .spi_mosi    (spi_mosi),
     .spi_miso    (spi_miso),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .clk         (core_clk),
     .core_rst_n  (core_rst_n),
     .reg_request (reg_request),

@@ -8,6 +8,7 @@ module spi_slave (
   input  logic        spi_mosi,
   output logic        spi_miso,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        clk,
   input  logic        core_rst_n,
@@ -21,6 +22,21 @@ module spi_slave (
   // ==========================================================================
   // SPI clock domain
   // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // SPI-side reset
+  // --------------------------------------------------------------------------
+  // rst_n leaves the SPI flops at a spi_sclk edge, so that a release inside a
+  // frame is timed against the clock. A frame whose header edge comes before
+  // the release finds the holding register cleared and is lost.
+  logic spi_rst_n;
+
+  reset_sync u_spi_reset_sync (
+    .clk       (spi_sclk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (spi_rst_n)
+  );
 
   // --------------------------------------------------------------------------
   // Bit counter and shift register
@@ -64,8 +80,8 @@ module spi_slave (
 
   assign frame_write = shift_q[14];
 
-  always_ff @(posedge spi_sclk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge spi_sclk or negedge spi_rst_n) begin
+    if (!spi_rst_n) begin
       request_toggle_q <= 1'b0;
       hold_write_q     <= 1'b0;
       hold_addr_q      <= '0;
@@ -97,7 +113,7 @@ module spi_slave (
 
   sync_2ff u_answer_sync (
     .clk   (spi_sclk),
-    .rst_n (rst_n),
+    .rst_n (spi_rst_n),
     .d     (answer_toggle_q),
     .q     (answer_toggle_spi)
   );

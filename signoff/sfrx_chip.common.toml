@@ -160,16 +160,6 @@ from   = ["host_stop"]
 reason = "asynchronous host input, two core_clk stages"
 
 # Resets
-# The SPI side of the handshake is cleared by rst_n without a synchronizer.
-# Its release can't meet a spi_sclk edge, because no frame may start within
-# 200 ns of rst_n rising.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-to     = ["u_core.u_spi_slave.request_toggle_q*", "u_core.u_spi_slave.hold_*", "u_core.u_spi_slave.u_answer_sync.*"]
-modes  = ["func", "bist"]
-reason = "spi_sclk stands still while rst_n rises, because the first frame starts at least 200 ns later"
-
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "u_core.lane_reset_q*"]
