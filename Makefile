@@ -175,11 +175,13 @@ signoff run $(SIGNOFF_CONFIG) --only parasitics -j 8 -D chip=$(BUILD) -D databas
   --out $(BUILD)/$(1)_signoff > $(LOGS)/$(1)_signoff.log 2>&1 || true
 endef
 
-$(BUILD)/7_cts.md5: $(BUILD)/6_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report_corner.tcl $(STAGE_TCL) FORCE
+$(BUILD)/7_cts.md5: $(BUILD)/6_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/host_hold.tcl $(FLOW_DIR)/report_corner.tcl \
+                    $(STAGE_TCL) FORCE
 	@$(stamp)
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.md5
 	@mkdir -p $(LOGS)
 	$(OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/7_cts.log > /dev/null
+	$(OPENROAD) $(FLOW_DIR)/host_hold.tcl 2>&1 | tee $(LOGS)/7_host_hold.log > /dev/null
 	$(call corner_reports,cts,$@,estimate)
 
 $(BUILD)/8_groute.md5: $(BUILD)/7_cts.odb $(FLOW_DIR)/global_route.tcl $(STAGE_TCL) FORCE

@@ -299,6 +299,17 @@ set ::cts_setup_margin        0.05
 set ::cts_hold_margin         0.05
 set ::cts_hold_buffer_percent 20
 
+# Host output hold at the slow corner, on the estimated tree: the host_clk
+# source's sizes, then delay cells in front of the pads up to the margin,
+# while the setup kept stays above its own (ns)
+set ::host_clk_divider_cell sg13g2_sdfrbpq_2
+set ::host_clk_mux_cell     sg13g2_mux2_2
+set ::host_hold_delay       sg13g2_dlygate4sd3_1
+set ::host_hold_margin      0.30
+set ::host_hold_steps       3
+set ::host_setup_keep       1.00
+set ::host_hold_setup_cost  1.80
+
 # SRAM clock pins, and the ECO's buffer for clock pins that routing left
 # early
 set ::sram_clock_pins        {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
