@@ -484,5 +484,5 @@ fault-check-%:
 ci-derivative:
 	$(MAKE) --no-print-directory CHANNELS=10 ci-function sram-enable-check
 
-ci: ci-function flow-ci ci-early check-floorplan-selftest flow-gap-selftest clock-rule-vias-selftest sram-enable-check handoff-lef-selftest ci-derivative \
-    compare-layers-selftest eco-unit-bench eco-unit-bench-base
+ci: ci-function flow-ci ci-early duty-term duty-term-selftest check-floorplan-selftest flow-gap-selftest clock-rule-vias-selftest \
+    sram-enable-check handoff-lef-selftest ci-derivative

@@ -30,9 +30,9 @@ TREE_CORNERS := slow typ fast
 TREE_MODES   := func shift bist
 
 OWN_CHECKS    := clock-rule-vias em-grid em-grid-bist clock-trunk clock-trunk-tree clock-tree clock-tree-signoff scan-shift xprop-reset xprop-reset-netlist \
-                 floorplan-routed signal-layers keepout-gds
+                 floorplan-routed signal-layers keepout-gds duty-term
 OWN_SELFTESTS := flow-gap-selftest clock-rule-vias-selftest em-grid-selftest clock-trunk-selftest clock-trunk-tree-selftest clock-tree-selftest scan-shift-selftest xprop-reset-selftest \
-                 signal-layers-selftest keepout-gds-selftest
+                 signal-layers-selftest keepout-gds-selftest duty-term-selftest
 
 # Each check's log is kept, its summary lines are shown and its own exit
 # status is the recipe's
@@ -339,3 +339,31 @@ two-wire-extraction:
 	  --magicrc $(TWO_WIRES_KIT)/libs.tech/magic/ihp-sg13g2.magicrc \
 	  --magic-tech $(TWO_WIRES_KIT)/libs.tech/magic/ihp-sg13g2-extract.tech \
 	  --build $(TWO_WIRES_BUILD) --report runs/two_wires.txt
+
+# ============================================================================
+# core_clk duty-cycle term
+# ============================================================================
+# Runs on the placed database in CI. The self-test strips the term from a
+# copy of the constraints, which the check must then fail.
+.PHONY: duty-term duty-term-func duty-term-bist duty-term-selftest
+DUTY_DB ?= $(BUILD)/5_gplace.odb
+
+duty-term: duty-term-func duty-term-bist
+
+duty-term-func duty-term-bist: duty-term-%: $(DUTY_DB)
+	@$(call own_run,FLOW_DIR=$(OWN_FLOW_DIR) DUTY_DB=$(DUTY_DB) DUTY_MODE=$* DUTY_REPORT=$(OWN_BUILD)/duty_term_$*.txt \
+	  $(OWN_OPENROAD) scripts/check_duty_term.tcl,duty_term_$*,DUTY TERM)
+
+duty-term-selftest: $(DUTY_DB)
+	@rm -rf $(OWN_CASES)/duty_term && mkdir -p $(OWN_CASES)/duty_term/constraints
+	@cp constraints/*.sdc $(OWN_CASES)/duty_term/constraints/
+	@sed -i -e '/core_duty_shift/d' -e '/^foreach {from_edge to_edge}/,/^}/d' $(OWN_CASES)/duty_term/constraints/clocks.sdc
+	@sed -i '/core_duty_shift/d' $(OWN_CASES)/duty_term/constraints/host.sdc
+	@if grep -q 'core_duty_shift\|from_edge' $(OWN_CASES)/duty_term/constraints/*.sdc; then \
+	  echo "duty term self-test: the term is still in the stripped copy"; exit 1; fi
+	@if (cd $(OWN_CASES)/duty_term && FLOW_DIR=$(CURDIR)/$(OWN_FLOW_DIR) DUTY_DB=$(CURDIR)/$(DUTY_DB) DUTY_MODE=func \
+	  DUTY_REPORT=duty_term.txt $(OWN_OPENROAD) $(CURDIR)/scripts/check_duty_term.tcl > duty_term.log 2>&1); then \
+	  echo "check_duty_term passed constraints without the duty-cycle term"; exit 1; fi
+	@grep -q "^DUTY TERM FAIL: func, 6 checks" $(OWN_CASES)/duty_term/duty_term.log || { \
+	  echo "check_duty_term did not report all 6 missing terms"; tail -5 $(OWN_CASES)/duty_term/duty_term.log; exit 1; }
+	@echo "DUTY TERM SELFTEST PASS: 6 of 6 missing terms reported in mode func"

@@ -76,3 +76,9 @@ built     = "build/handoff/sfrx_chip.ir.rpt"
 [[fault]]
 patch = "tests/faults/slow_drain.patch"
 fails = "bench:run/test=workload,seed=1"
+
+# A frame that takes a boundary ahead of a waiting broadcast must fail the
+# scheduler run (Goji-SFRX Interface Specification, section 5.4)
+[[fault]]
+patch = "tests/faults/bcast_behind_frame.patch"
+fails = "bench:run/test=scheduler,seed=9"
