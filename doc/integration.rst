@@ -120,31 +120,33 @@ with sign-off's extraction of the final database. It has no board driver on the 
 arc starts at the pad. ``host_clk`` is an output arc from the falling edge of ``core_clk``, like
 the host data from its rising edge, so the host bus is timed at the FPGA from the two arcs. The
 main arcs at 10 pF are given in the following table (ns, from the clock pin's edge), from the
-models of run R26. A delay is interpolated linearly in load between the points of its table, a
+models of run R27. A delay is interpolated linearly in load between the points of its table, a
 range covers the rising and falling arcs of every pin in the row, and a setup or hold value is the
 larger of its rising and falling constraints.
 
 ===================================== ==================== =============== ============== ==============
 Arc                                   Clock edge           Slow            Typical        Fast
 ===================================== ==================== =============== ============== ==============
-``host_clk`` out                      ``core_clk`` falling 7.66 to 8.15    4.50 to 4.99   2.93 to 3.33
-``host_data`` out                     ``core_clk`` rising  6.65 to 8.92    3.90 to 5.55   2.59 to 3.82
-other host outputs                    ``core_clk`` rising  6.63 to 7.11    3.88 to 4.38   2.58 to 3.01
-``spi_miso`` out                      ``spi_sclk`` rising  11.03 to 11.23  6.71 to 7.01   4.58 to 4.79
-``lane_data``, ``lane_k`` setup       ``lane_clk`` rising  2.19 at worst   1.30 at worst  0.80 at worst
+``host_clk`` out                      ``core_clk`` falling 7.79 to 8.33    4.58 to 5.10   2.97 to 3.40
+``host_data`` out                     ``core_clk`` rising  6.66 to 8.99    3.91 to 5.57   2.60 to 3.80
+other host outputs                    ``core_clk`` rising  6.61 to 7.14    3.88 to 4.40   2.58 to 3.03
+``spi_miso`` out                      ``spi_sclk`` rising  11.03 to 11.24  6.71 to 7.01   4.58 to 4.79
+``lane_data``, ``lane_k`` setup       ``lane_clk`` rising  2.39 at worst   1.44 at worst  0.88 at worst
 ``lane_data``, ``lane_k`` hold        ``lane_clk`` rising  0.08 at worst   0.09 at worst  0.08 at worst
-``spi_mosi`` setup, hold              ``spi_sclk`` rising  2.08, -1.30     1.23, -0.75    0.74, -0.45
-``spi_cs_n`` setup, hold              ``spi_sclk`` rising  2.77, -1.57     1.62, -0.88    0.95, -0.49
+``spi_mosi`` setup, hold              ``spi_sclk`` rising  2.07, -1.27     1.23, -0.74    0.74, -0.45
+``spi_cs_n`` setup, hold              ``spi_sclk`` rising  2.70, -1.54     1.58, -0.86    0.94, -0.48
 ===================================== ==================== =============== ============== ==============
 
 The host outputs and ``host_clk`` leave the chip from the same ``core_clk`` but on opposite edges,
 so their relation at the FPGA follows from the two arcs and the board's matched routing (section 4).
-At the slow corner ``host_clk`` rises 12.37 to 12.87 ns after the rising ``core_clk`` edge that
-launches a word (half a period of 4.717 ns plus its arc), while the word settles 6.65 to 8.92 ns
-after that edge. The capture edge for each word is given in the Goji-SFRX Interface
-Specification. The lane inputs arrive 0.8 to 4.5 ns after ``lane_clk``, which leaves 3.3 ns of
-setup margin and 0.7 ns of hold margin at the slow corner. ``host_stop``, ``rst_n`` and the test
-pins are asynchronous, and their arcs in the model are those of their first synchronizer stages.
+The falling ``core_clk`` edge half a period after the launch of a word makes ``host_clk`` fall, and
+the next falling edge makes it rise and capture the word, as the Goji-SFRX Interface
+Specification, section 5.1, gives. At the slow corner this rising ``host_clk`` edge comes 22.48 ns
+after the rising ``core_clk`` edge that launches the word (1.5 periods of 9.434 ns, 14.151 ns, plus
+the rising arc of 8.33 ns), while the word settles 6.61 to 8.99 ns after the launching edge. The
+lane inputs arrive 0.8 to 4.5 ns after ``lane_clk``, which leaves 3.1 ns of setup margin and 0.7 ns
+of hold margin at the slow corner. ``host_stop``, ``rst_n`` and the test pins are asynchronous,
+and their arcs in the model are those of their first synchronizer stages.
 
 The pads ``lane_data[7:0]`` are also the scan inputs, and each drives the scan data pin (SCD) of
 the first register of one chain. The kit's SCD setup and hold checks carry no condition, so
@@ -154,7 +156,7 @@ every scan register disabled, because SCD is never captured in mode ``func``. Th
 of the lane ports in both models are listed in the following table, at every corner alike.
 
 ==================================== ============ ======================================= =========================
-Port                                 Chain clock  Release 1.0                             Releases 1.0.1 to 1.3
+Port                                 Chain clock  Release 1.0                             Releases 1.0.1 to 1.4
 ==================================== ============ ======================================= =========================
 ``lane_data[0]``                     ``core_clk`` setup, hold: ``lane_clk``, ``core_clk`` setup, hold: ``lane_clk``
 ``lane_data[1]``                     ``core_clk`` setup, hold: ``lane_clk``, ``core_clk`` setup, hold: ``lane_clk``
@@ -172,7 +174,7 @@ register of the ``lane_clk`` chain in release 1.0 and now comes from its capture
 moved it from -0.34 to -0.65 ns in release 1.0.1 (rising data, slow corner), below the worst lane
 hold arc, while every other arc kept its value. The values follow the layout. In release 1.1 the
 hold arc of ``lane_data[6]`` was -1.41 ns and the worst lane hold arc that of ``lane_data[13]``,
-+0.16 ns. In run R26 they are -0.85 ns and +0.08 ns, the worst again that of ``lane_data[13]``.
++0.16 ns. In run R27 they are -0.41 ns and +0.08 ns, the worst again that of ``lane_data[13]``.
 The hand-off has no timing model of scan shift.
 
 6 Reset Sequence
@@ -386,26 +388,27 @@ The static drop on VDD and VSS, fed at the supply pads, is 0.35% (4.3 mV) in ope
 (5.6 mV) during the BIST. The worst supply segment carries 44.6% of the allowed current (a Metal1
 rail) during the BIST, and the worst pad strap 15.4 mA, 11.4% of the allowed current.
 
-The main arcs of the derivative's Liberty models, from run R25, are given in the following table
+The main arcs of the derivative's Liberty models, from run R28, are given in the following table
 at 10 pF, read as in section 5 (ns, from the clock pin's edge).
 
 ===================================== ==================== =============== ============== ==============
 Arc                                   Clock edge           Slow            Typical        Fast
 ===================================== ==================== =============== ============== ==============
-``host_clk`` out                      ``core_clk`` falling 8.06 to 8.59    4.77 to 5.29   3.12 to 3.54
-``host_data`` out                     ``core_clk`` rising  7.00 to 9.18    4.14 to 5.67   2.77 to 3.84
-other host outputs                    ``core_clk`` rising  7.08 to 7.74    4.21 to 4.78   2.83 to 3.29
-``spi_miso`` out                      ``spi_sclk`` rising  11.80 to 12.06  7.18 to 7.52   4.89 to 5.12
-``lane_data``, ``lane_k`` setup       ``lane_clk`` rising  1.55 at worst   0.91 at worst  0.54 at worst
-``lane_data``, ``lane_k`` hold        ``lane_clk`` rising  -0.07 at worst  0.00 at worst  0.02 at worst
-``spi_mosi`` setup, hold              ``spi_sclk`` rising  2.38, -1.62     1.40, -0.94    0.84, -0.56
-``spi_cs_n`` setup, hold              ``spi_sclk`` rising  3.24, -1.36     1.89, -0.74    1.10, -0.39
+``host_clk`` out                      ``core_clk`` falling 8.23 to 8.83    4.86 to 5.42   3.18 to 3.62
+``host_data`` out                     ``core_clk`` rising  7.09 to 9.08    4.21 to 5.63   2.82 to 3.83
+other host outputs                    ``core_clk`` rising  7.12 to 7.80    4.25 to 4.84   2.87 to 3.35
+``spi_miso`` out                      ``spi_sclk`` rising  11.88 to 12.16  7.23 to 7.59   4.92 to 5.16
+``lane_data``, ``lane_k`` setup       ``lane_clk`` rising  1.43 at worst   0.83 at worst  0.48 at worst
+``lane_data``, ``lane_k`` hold        ``lane_clk`` rising  -0.05 at worst  0.02 at worst  0.05 at worst
+``spi_mosi`` setup, hold              ``spi_sclk`` rising  2.45, -1.69     1.44, -0.97    0.85, -0.58
+``spi_cs_n`` setup, hold              ``spi_sclk`` rising  3.24, -1.32     1.88, -0.71    1.09, -0.37
 ===================================== ==================== =============== ============== ==============
 
 The lane ports have the same constraint arcs as those of the eight-channel chip, against
-``lane_clk`` only. At the slow corner ``host_clk`` rises 12.77 to 13.31 ns after the ``core_clk``
-edge that launches a word, which settles 7.00 to 9.18 ns after that edge. The lane inputs keep
-4.0 ns of setup margin and 0.9 ns of hold margin, with the worst hold arc that of ``lane_k[0]``.
+``lane_clk`` only. At the slow corner the rising ``host_clk`` edge that captures a word comes
+22.98 ns after the rising ``core_clk`` edge that launches it (14.151 ns plus the rising arc of
+8.83 ns), and the word settles 7.09 to 9.08 ns after the launching edge. The lane inputs keep 4.1 ns
+of setup margin and 0.8 ns of hold margin, with the worst hold arc that of ``lane_k[0]``.
 
 12 Release 1.4.1
 ================

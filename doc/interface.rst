@@ -440,6 +440,21 @@ An FCT_REQ sideband word is requested for a channel while the channel is enabled
 and its outstanding count is below its ``CREDIT_LIMIT``. The request is withdrawn if this stops
 holding before its word is launched.
 
+The request becomes pending at most the number of ``core_clk`` cycles in the following table after
+its condition starts to hold. From then on it takes part in the order of section 5.4 at every later
+edge at which the host outputs change (section 5.1).
+
+================================== ============================================== ==========
+Condition                          Counted from                                   Cycles
+================================== ============================================== ==========
+``rst_n`` released                 the rising edge of ``rst_n``                   4
+a grant transferred                the ``core_clk`` edge that launched the        2
+                                   channel's FCT_REQ word
+a token returned                   the end of the cycle in which the count falls  1
+a limit raised or channel enabled  SPI edge 48 of the write                       7
+the BIST ended                     the end of the cycle that clears BIST_BUSY     1
+================================== ============================================== ==========
+
 The count changes in each core cycle by the sum of its events: +1 for an FCT_REQ word of the channel
 transferred on the host bus, -1 when the drain reads the last word of a frame of the channel or pops
 an empty frame, and -1 when rule 2b returns a token. All three can fall in one cycle. A far end that
@@ -555,7 +570,7 @@ Type Name         Field     Meaning
 For every host cycle the chip launches the first word available in the following order:
 
 1. a pending sideband word, taken in the order ACK_REQ, NACK_REQ, forwards (in arrival order),
-   FCT_REQ (channels in round robin),
+   FCT_REQ (channels in round robin, section 5.6),
 2. the next word of the data frame or broadcast in progress,
 3. at a frame boundary, a waiting broadcast,
 4. at a frame boundary, the first word of the frame chosen by the drain scheduler (section 5.6).
@@ -609,19 +624,23 @@ committed frame, by the first rule that applies:
 
 1. If ``CONTROL.SLOT_ENABLE`` is 1 and the current ``SLOT_TABLE`` entry is valid and names a ready
    channel, that channel.
-2. Otherwise, the ready channels whose words drained in the current window are below their
-   ``RESERVE``, in round robin.
+2. Otherwise, the ready channels whose words read from the channel buffer in the current window are
+   below their ``RESERVE``, in round robin.
 3. Otherwise, the ready channels of the highest ``PRIORITY``, in round robin.
 
 Round robin takes the first ready channel by number after the last channel served, whichever rule
-served it. The slot index starts at 0 after ``rst_n`` and advances every ``SLOT_LENGTH`` host
-cycles, modulo 64. The window restarts every ``WINDOW_LENGTH`` host cycles and clears every
-channel's count of drained words. Both counters run whether or not slots are enabled, and a new
-length applies from the next count. A slot entry naming a channel at or above ``CHANNELS`` never
-matches.
+served it, and the FCT_REQ words of section 5.4 take the first requesting channel after the last
+one served in the same way. After ``rst_n`` both round robins start at channel 0.
 
-Because of the read-ahead, the choice is made up to 8 host words before the chosen frame's first
-word appears on the bus. A check of the scheduling rules must allow for this near slot and window
+The slot index starts at 0 after ``rst_n`` and advances every ``SLOT_LENGTH`` host cycles, modulo
+64. The window restarts every ``WINDOW_LENGTH`` host cycles and clears every channel's count of
+words read. Both counters run whether or not slots are enabled, and a new length applies from the
+next count. A length written below the count already reached ends the current slot or window at
+the next host cycle. A slot entry naming a channel at or above ``CHANNELS`` never matches.
+
+Because of the read-ahead, the choice is made when at most 8 data or broadcast words remain to be
+launched ahead of the chosen frame's first word, and sideband words and ``host_stop`` can put it
+any time earlier. A check of the scheduling rules must allow for this near slot and window
 boundaries. The drain sustains one word per host cycle across frame and channel changes.
 
 5.7 Retry latency
@@ -715,7 +734,8 @@ Address         Name               Access  Reset        Fields
 0x00E           BCAST_DROPPED      counter 0            [15:0]
 0x00F           BCAST_GOOD         counter 0            [15:0]
 0x010 + n       CREDIT_LIMIT[n]    RW      0x00000010   [4:0] slots granted at most, 1 to 16. A write
-                                                        of a value outside 1 to 16 is ignored.
+                                                        whose 32-bit value is outside 1 to 16 is
+                                                        ignored.
 0x020 + n       CHAN_SCHED[n]      RW      0x00000000   [1:0] PRIORITY (3 highest), [25:16] RESERVE
                                                         in words per window
 0x030 + n       CHAN_STATUS[n]     RO      0x00000000   [10:0] occupancy C - R, [20:16] boundary
@@ -854,22 +874,22 @@ While no BIST runs, a write of 1 to ``CONTROL.BIST_START`` clears BIST_DONE and 
 is accepted only if, at that time, all of the following hold:
 
 * ``CONTROL.LANE_RESET`` is 1, set by an earlier write or by the same one,
-* the drain is idle, with no data word in the output FIFO or output register and no SRAM read in
-  flight,
+* the drain is idle, with no data or broadcast word in the output FIFO or output register and no
+  SRAM read in flight,
 * every channel is empty, with W = C = R and an empty boundary queue,
 * no frame is open in the receive pipeline.
 
-Otherwise BIST_REFUSED is set and nothing else changes. Waiting broadcasts, pending sideband words
-and ``host_stop`` do not prevent a start.
+Otherwise BIST_REFUSED is set and nothing else changes. Pending sideband words and ``host_stop`` do
+not prevent a start, but an accepted broadcast does until its last word has been launched.
 
 8.2 Run
 -------
 
 An accepted start sets BIST_BUSY, clears every BIST_FAIL bit and holds the lane capture and FIFO in
 reset whatever LANE_RESET says, until the final clear is complete. No FCT_REQ is requested while the
-BIST runs, and the host bus carries only pending sideband words and waiting broadcasts. The march
-runs on all SRAMs in parallel, one operation per core cycle, with the elements listed in the
-following table. Data 0 is 0x00000000 and data 1 is 0xFFFFFFFF.
+BIST runs, and the host bus carries only pending sideband words. The march runs on all SRAMs in
+parallel, one operation per core cycle, with the elements listed in the following table. Data 0 is
+0x00000000 and data 1 is 0xFFFFFFFF.
 
 ======= =========== ================================
 Element Addresses   Operations at each address
@@ -975,7 +995,8 @@ The outcome wherever two requests meet on one address or resource is given in th
    * - CONTROL written during the BIST
      - LANE_RESET and BIST_START ignored, SLOT_ENABLE and BIST_CHECK applied
    * - BIST_START and LANE_RESET set by the same write
-     - judged with LANE_RESET at 1, so accepted if the other conditions of section 8.1 hold
+     - judged with LANE_RESET at 1, so accepted if the other conditions of section 8.1 hold. A
+       frame open when the write lands refuses the start, although the same write aborts it.
    * - Lane reset while a frame is open
      - the frame is discarded and its written words are rewound, with no verdict, request or count
        (boundary in section 9)

@@ -177,8 +177,8 @@ generated from ``core_clk`` at its output port, with the edges 2, 4 and 6 of ``c
 ----------
 
 The chip has three reset sources, and their minimum lengths are given in the Goji-SFRX Interface
-Specification, section 9. Every reset is asserted asynchronously. The core and lane domains each
-release through a two-stage reset synchronizer.
+Specification, section 9. Every reset is asserted asynchronously. The core, lane and SPI domains
+each release through a two-stage reset synchronizer.
 
 ``rst_n`` resets the whole chip. It clears the core, the lane domain, the SPI side of the register
 handshake (request toggle and holding register) and the host outputs, and the core's copy of the
@@ -188,10 +188,11 @@ everywhere. It has to cover the ``rst_n`` pad, the reset trees and the library's
 pulse, which together take a few nanoseconds. 100 ns is also more than nine periods of ``core_clk``
 and ``lane_clk``, so any SRAM cycle, FIFO crossing or handshake transfer in progress at assertion
 has ended before the release. The release takes two or three edges of each clock in its own domain
-(at most 28.3 ns in the core and 30 ns in the lane domain). The SPI-side flops have no synchronizer,
-because ``spi_sclk`` runs only during frames, so the first SPI frame must start 200 ns after
-``rst_n`` rises. That keeps the first ``spi_sclk`` edge well clear of their release and lets the
-core leave reset first.
+(at most 28.3 ns in the core and 30 ns in the lane domain). The SPI-side flops leave reset at the
+second ``spi_sclk`` edge after the release, which comes in the next frame when ``spi_sclk`` stands
+still. A frame whose edge 16 comes before that edge finds the holding register cleared, so its
+access is lost, and a later one is served at its own address. The first SPI frame starts 200 ns
+after ``rst_n`` rises, so that the core has left reset before its request arrives.
 
 The lane domain alone is reset by ``CONTROL.LANE_RESET`` or by the BIST hold. This clears the
 capture registers, the alignment, both sides of the FIFO with their pointer synchronizers and the
@@ -217,7 +218,9 @@ see one.
 ---------
 
 The three modes are listed in the following table. Setup uncertainty is 0.3 ns and hold uncertainty
-50 ps on every clock in every mode.
+50 ps on every clock in every mode. Paths between the rising and falling edges of ``core_clk``, and
+the host outputs against ``host_clk``, take 5% of the period more on both, for the duty cycle of
+45% to 55% that the board may give ``core_clk``.
 
 ========= =========================================== ======================================= ============================
 Mode      Clocks                                      Case analysis                           Purpose
