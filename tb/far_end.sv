@@ -79,6 +79,7 @@ module far_end (
     item.seq = 0;
     item.force_seq = 0;
     item.no_credit = 0;
+    item.idle_before = 0;
     item.fault = FAULT_NONE;
     item.fault_value = 0;
     return item;
@@ -338,7 +339,7 @@ module far_end (
       return;
     end
 
-    for (int i = 0; i < gap_words; i++)
+    for (int i = 0; i < gap_words + item.idle_before; i++)
       raw.push_back(idle_word(8'(i)));
     if (item.kind == ITEM_ACK || item.kind == ITEM_NACK) begin
       encode(item, 1);

@@ -117,8 +117,12 @@ module host_model (
   int      transfers;
   int      host_cycles;
 
-  always @(negedge rst_n)
+  // A reset starts the count of words after a stop afresh, because
+  // host_clk stops while it lasts
+  always @(negedge rst_n) begin
     host_cycles = 0;
+    stop_seen = 0;
+  end
 
   // Set by a test: from the next transfer on, a word must come at every
   // edge while buffered words remain.

@@ -89,6 +89,17 @@ package sfrx_model_pkg;
     int        bcast_accepted;
     int        bcast_started;
 
+    // Broadcast order at frame boundaries. A broadcast is surely waiting
+    // 24 core cycles after its EOF, which covers the verdict within the
+    // retry latency and four cycles to reach the drain, or 4 core cycles
+    // after an ACK_REQ that covers it. A data frame is chosen no earlier
+    // than its EOF and than the launch of the ninth data or broadcast word
+    // ahead of it.
+    bit [7:0]  bcast_wait_seq  [$];
+    realtime   bcast_wait_from [$];
+    realtime   expect_ready    [CHANNEL_CODES][$];
+    realtime   stream_times    [$];
+
     // Data words acknowledged at the pins, for the occupancy figure and the
     // gap check
     bit [7:0]  commit_seq  [$];
@@ -184,10 +195,14 @@ package sfrx_model_pkg;
         expect_words[c].delete();
         expect_len[c].delete();
         expect_eop[c].delete();
+        expect_ready[c].delete();
       end
       expect_bcast.delete();
       bcast_accepted = 0;
       bcast_started = 0;
+      bcast_wait_seq.delete();
+      bcast_wait_from.delete();
+      stream_times.delete();
       commit_seq.delete();
       commit_size.delete();
       commit_chan.delete();
@@ -375,6 +390,8 @@ package sfrx_model_pkg;
               expect_bcast.push_back(frame_data[0]);
               expect_bcast.push_back(frame_data[1]);
               bcast_accepted++;
+              bcast_wait_seq.push_back(seq);
+              bcast_wait_from.push_back(t + 24.0 * period_ns);
               counter[CNT_BGOOD]++;
               advance_expected();
               request_ack(seq, t, 1);
@@ -432,6 +449,7 @@ package sfrx_model_pkg;
           expect_words[frame_chan].push_back(frame_data[i]);
         expect_len[frame_chan].push_back(frame_count);
         expect_eop[frame_chan].push_back(frame_eop);
+        expect_ready[frame_chan].push_back(t);
         committed_frames[frame_chan]++;
         committed_words[frame_chan] += frame_count;
         committed_sizes[frame_chan].push_back(frame_count);
@@ -657,6 +675,25 @@ package sfrx_model_pkg;
         fail($sformatf("%s took %0.2f core cycles from the lane, limit 20", what, cycles));
     endfunction
 
+    // Transfer times of the last nine data and broadcast words
+    function void note_stream(realtime t);
+      stream_times.push_back(t);
+      if (stream_times.size() > 9)
+        void'(stream_times.pop_front());
+    endfunction
+
+    // A data frame starts: no broadcast may have waited when it was chosen
+    function void check_bcast_order(int chan, realtime ready);
+      realtime chosen = ready;
+      if (bcast_wait_seq.size() == 0)
+        return;
+      if (stream_times.size() == 9 && stream_times[0] - 1.5 * period_ns > chosen)
+        chosen = stream_times[0] - 1.5 * period_ns;
+      if (bcast_wait_from[0] < chosen)
+        fail($sformatf("broadcast order: channel %0d frame chosen after %0.3f ns, broadcast %0d waited from %0.3f ns",
+                       chan, chosen, bcast_wait_seq[0], bcast_wait_from[0]));
+    endfunction
+
     function void check_host_word(bit [31:0] data, bit [3:0] chan, bit eop, bit side, realtime t);
       int kind;
       int found;
@@ -694,6 +731,9 @@ package sfrx_model_pkg;
                 void'(commit_size.pop_front());
                 void'(commit_chan.pop_front());
               end
+              foreach (bcast_wait_seq[i])
+                if (8'(data[7:0] - bcast_wait_seq[i]) < 128 && t + 4.0 * period_ns < bcast_wait_from[i])
+                  bcast_wait_from[i] = t + 4.0 * period_ns;
               ack_seen = 1;
               ack_last = data[7:0];
               feedback_ack.push_back(data[7:0]);
@@ -768,6 +808,10 @@ package sfrx_model_pkg;
         if (bcast_index < 0) begin
           bcast_index = 0;
           bcast_started++;
+          if (bcast_wait_seq.size() > 0) begin
+            void'(bcast_wait_seq.pop_front());
+            void'(bcast_wait_from.pop_front());
+          end
           frame_order.push_back(BCAST_CHANNEL);
           frame_times.push_back(t);
         end
@@ -779,6 +823,7 @@ package sfrx_model_pkg;
           fail($sformatf("broadcast word %0d is %08h, expected %08h", bcast_index, data, expect_bcast[0]));
         if (eop != (bcast_index == 2))
           fail($sformatf("broadcast word %0d has host_eop %0d", bcast_index, eop));
+        note_stream(t);
         void'(expect_bcast.pop_front());
         bcast_index++;
         if (bcast_index == 3)
@@ -799,12 +844,14 @@ package sfrx_model_pkg;
         while (expect_len[chan].size() > 0 && expect_len[chan][0] == 0) begin
           void'(expect_len[chan].pop_front());
           void'(expect_eop[chan].pop_front());
+          void'(expect_ready[chan].pop_front());
           delivered_frames[chan]++;
         end
         if (expect_len[chan].size() == 0) begin
           fail($sformatf("data word %08h on channel %0d with no committed frame", data, chan));
           return;
         end
+        check_bcast_order(chan, expect_ready[chan][0]);
         host_chan = chan;
         host_index = 0;
         host_len = expect_len[chan][0];
@@ -821,11 +868,13 @@ package sfrx_model_pkg;
       if (eop != (host_index == host_len - 1 && host_frame_eop))
         fail($sformatf("channel %0d word %0d of %0d has host_eop %0d", chan, host_index, host_len, eop));
       void'(expect_words[chan].pop_front());
+      note_stream(t);
       delivered_words[chan]++;
       host_index++;
       if (host_index == host_len) begin
         void'(expect_len[chan].pop_front());
         void'(expect_eop[chan].pop_front());
+        void'(expect_ready[chan].pop_front());
         delivered_frames[chan]++;
         host_chan = -1;
       end

@@ -1007,6 +1007,31 @@ module sfrx_tb;
   // ==========================================================================
   // Run: reset_steps
   // ==========================================================================
+  // Differs from the reset value of CHAN_ENABLE at every channel count and
+  // would set every CONTROL bit
+  localparam bit [31:0] ENABLE_PATTERN = 32'h0000_005F;
+
+  // Releases of rst_n in a read, by edge and offset from it in ns
+  int  read_edges   [5] = '{15, 16, 16, 16, 17};
+  real read_offsets [5] = '{0.0, -0.3, 0.0, 0.3, 0.0};
+
+  // rst_n low for 100 ns and released at the given rising spi_sclk edge of
+  // a frame to CHAN_ENABLE, which the master completes
+  task automatic release_in_frame(bit write, int edge_number, real offset_ns, output bit [31:0] value);
+    value = 0;
+    fork
+      if (write)
+        u_spi.write(REG_CHAN_ENABLE, ENABLE_PATTERN);
+      else
+        u_spi.read(REG_CHAN_ENABLE, value);
+      begin
+        wait (spi_cs_n === 1'b0);
+        #(u_spi.lead_ns + (edge_number - 1) * 2.0 * u_spi.half_ns + offset_ns - 100.0);
+        chip_reset(100.0, 0);
+      end
+    join
+  endtask
+
   task automatic test_reset_steps();
     realtime sample_time;
     bit [31:0] value;
@@ -1128,6 +1153,42 @@ module sfrx_tb;
       end
     join
     wait_first_ack("rst_n in a read header");
+
+    // rst_n released at an edge of a read of CHAN_ENABLE: zero or the
+    // register's value, never that of an address with bits lost
+    foreach (read_edges[i]) begin
+      release_in_frame(0, read_edges[i], read_offsets[i], value);
+      $display("rst_n released %0.1f ns after edge %0d of a read: CHAN_ENABLE reads %08h", read_offsets[i],
+               read_edges[i], value);
+      if (value !== 0 && value !== ENABLE_ALL)
+        model.fail($sformatf("read of CHAN_ENABLE with rst_n released %0.1f ns after edge %0d returned %08h",
+                             read_offsets[i], read_edges[i], value));
+      wait_first_ack("rst_n released in a read");
+    end
+
+    // rst_n released at an edge of a write of CHAN_ENABLE: the write is
+    // lost or lands once, and never reaches CONTROL. host_stop holds the
+    // FCT_REQ words back while the written value may disable channels.
+    u_host.set_stop(1);
+    u_far.timeout_ns = 1.0e6;
+    for (int edge_number = 15; edge_number <= 17; edge_number++) begin
+      release_in_frame(1, edge_number, 0.0, value);
+      reg_read(REG_CHAN_ENABLE, value);
+      $display("rst_n released at edge %0d of a write: CHAN_ENABLE reads %08h", edge_number, value);
+      if (value !== ENABLE_ALL && value !== (ENABLE_PATTERN & ENABLE_ALL))
+        model.fail($sformatf("CHAN_ENABLE reads %08h after a write with rst_n released at edge %0d", value,
+                             edge_number));
+      reg_expect(REG_CONTROL, 0, $sformatf("CONTROL after a write with rst_n released at edge %0d", edge_number));
+      if (edge_number == 16) begin
+        reg_expect(REG_ID, ID_VALUE, "ID after a write with rst_n released at edge 16");
+        check_status("STATUS after a write with rst_n released at edge 16");
+      end
+    end
+    if (value !== ENABLE_ALL)
+      reg_write(REG_CHAN_ENABLE, ENABLE_ALL);
+    u_host.set_stop(0);
+    u_far.timeout_ns = 2000.0;
+    wait_first_ack("rst_n released in a write");
 
     wait_credits(CREDIT_MAX, "reset_steps end");
     u_far.generate_min_words = 1;
@@ -2263,6 +2324,58 @@ module sfrx_tb;
     check_channel(1, 1, 1, 0, 0, "scheduler");
     check_channel(5, 1, 1, 0, 0, "scheduler");
     check_channel(7, 1, 1, 0, 0, "scheduler");
+
+    broadcasts_first();
+  endtask
+
+  // Four broadcasts and then a data frame wait behind host_stop from a
+  // fresh rst_n, so every register is at its reset value
+  task automatic broadcasts_first();
+    item_t frame;
+    realtime stop_time;
+    string order;
+    int count;
+    int expected [$] = '{BCAST_CHANNEL, BCAST_CHANNEL, BCAST_CHANNEL, BCAST_CHANNEL, 1};
+
+    bring_up(0, 100.0);
+    wait_credits(CREDIT_MAX, "broadcasts first");
+    settle("broadcasts first");
+    model.frame_order.delete();
+    model.frame_times.delete();
+    u_host.set_stop(1);
+    stop_time = $realtime;
+    #200;
+
+    // Broadcasts back to back, ten IDLE words, then the frame
+    for (int i = 0; i < 4; i++)
+      u_far.push_bcast(8'h20 + 8'(i));
+    frame = u_far.frame_item(1, 5, 1);
+    frame.idle_before = 10;
+    u_far.push(frame);
+    settle_sent("broadcasts first");
+    if ($realtime < stop_time + 2000.0)
+      #(stop_time + 2000.0 - $realtime);
+
+    release_and_drain("broadcasts first");
+    if (model.frame_order != expected) begin
+      // Broadcasts leave in the order of acceptance, which the model checks
+      order = "";
+      count = 0;
+      foreach (model.frame_order[i]) begin
+        if (model.frame_order[i] == BCAST_CHANNEL) begin
+          order = {order, (i > 0) ? ", " : "", $sformatf("0x%02h", 8'h20 + 8'(count))};
+          count++;
+        end else begin
+          order = {order, (i > 0) ? ", " : "", $sformatf("channel %0d", model.frame_order[i])};
+        end
+      end
+      model.fail($sformatf("broadcast order at a frame boundary: %s on the host bus, expected the broadcasts first",
+                           order));
+    end
+
+    wait_quiet("broadcasts first");
+    check_status("broadcasts first");
+    check_counters(8'b1000_0000, "broadcasts first");
   endtask
 
   task automatic release_and_drain(string where);

@@ -131,6 +131,7 @@ package sfrx_tb_pkg;
     bit [7:0]    seq;
     bit          force_seq;
     bit          no_credit;
+    int          idle_before;
     fault_t      fault;
     int          fault_value;
   } item_t;
