@@ -358,20 +358,21 @@ if {[llength $unrouted]} {
 # Antennas
 # ============================================================================
 # Each pass adds diodes where check_antennas still finds a violation and
-# routes their nets again. The sizing round adds none and stops on a
-# violation, for the same reason as on a hold miss.
+# routes their nets again. The sizing round does so too, because its
+# reroute of a resized path can leave a long wire on a small gate (run R30:
+# net5524, Metal4 at 2.2 times the cumulative ratio). A diode's few fF go
+# unextracted until sign-off, as the rerouted wires do. The last round stops
+# on a violation that the passes leave.
 set antenna_round 0
-if {$round < 4} {
-  while {[check_antennas -report_file $reports/${stage}_antennas.rpt] > 0 && $antenna_round < 3} {
-    repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_ratio_margin
-    destroy_trunk_wires
-    detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
-    incr antenna_round
-  }
+while {[check_antennas -report_file $reports/${stage}_antennas.rpt] > 0 && $antenna_round < 3} {
+  repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_ratio_margin
+  destroy_trunk_wires
+  detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+  incr antenna_round
 }
 set antenna_nets [check_antennas -report_file $reports/${stage}_antennas.rpt]
 if {$round == 4 && $antenna_nets > 0} {
-  error "$antenna_nets nets break the antenna rule after sizing"
+  error "$antenna_nets nets break the antenna rule after sizing and $antenna_round antenna passes"
 }
 puts "antenna violations left: $antenna_nets nets after $antenna_round rounds"
 
