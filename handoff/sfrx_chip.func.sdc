@@ -22,6 +22,18 @@ create_generated_clock -name host_clk -source [get_ports {core_clk}] -edges {2 4
 set_clock_uncertainty -setup 0.3000 host_clk
 set_clock_uncertainty -hold 0.0500 host_clk
 set_propagated_clock [get_clocks {host_clk}]
+set_clock_uncertainty -rise_from [get_clocks {core_clk}] -fall_to [get_clocks {core_clk}]  -hold 0.5217
+set_clock_uncertainty -rise_from [get_clocks {core_clk}] -fall_to [get_clocks {core_clk}]  -setup 0.7717
+set_clock_uncertainty -fall_from [get_clocks {core_clk}] -rise_to [get_clocks {core_clk}]  -hold 0.5217
+set_clock_uncertainty -fall_from [get_clocks {core_clk}] -rise_to [get_clocks {core_clk}]  -setup 0.7717
+set_clock_uncertainty -rise_from [get_clocks {core_clk}] -rise_to [get_clocks {host_clk}]  -hold 0.5217
+set_clock_uncertainty -rise_from [get_clocks {core_clk}] -rise_to [get_clocks {host_clk}]  -setup 0.7717
+set_clock_uncertainty -rise_from [get_clocks {core_clk}] -fall_to [get_clocks {host_clk}]  -hold 0.5217
+set_clock_uncertainty -rise_from [get_clocks {core_clk}] -fall_to [get_clocks {host_clk}]  -setup 0.7717
+set_clock_uncertainty -fall_from [get_clocks {core_clk}] -rise_to [get_clocks {host_clk}]  -hold 0.5217
+set_clock_uncertainty -fall_from [get_clocks {core_clk}] -rise_to [get_clocks {host_clk}]  -setup 0.7717
+set_clock_uncertainty -fall_from [get_clocks {core_clk}] -fall_to [get_clocks {host_clk}]  -hold 0.5217
+set_clock_uncertainty -fall_from [get_clocks {core_clk}] -fall_to [get_clocks {host_clk}]  -setup 0.7717
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay [get_ports {host_stop}]
 set_input_delay 0.8000 -clock [get_clocks {lane_clk}] -min -add_delay [get_ports {lane_data[0]}]
 set_input_delay 4.5000 -clock [get_clocks {lane_clk}] -max -add_delay [get_ports {lane_data[0]}]

@@ -18,6 +18,10 @@ create_clock -name spi_sclk -period 50.0000 [get_ports {spi_sclk}]
 set_clock_uncertainty -setup 0.3000 spi_sclk
 set_clock_uncertainty -hold 0.0500 spi_sclk
 set_propagated_clock [get_clocks {spi_sclk}]
+set_clock_uncertainty -rise_from [get_clocks {core_clk}] -fall_to [get_clocks {core_clk}]  -hold 2.5500
+set_clock_uncertainty -rise_from [get_clocks {core_clk}] -fall_to [get_clocks {core_clk}]  -setup 2.8000
+set_clock_uncertainty -fall_from [get_clocks {core_clk}] -rise_to [get_clocks {core_clk}]  -hold 2.5500
+set_clock_uncertainty -fall_from [get_clocks {core_clk}] -rise_to [get_clocks {core_clk}]  -setup 2.8000
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay [get_ports {host_stop}]
 set_input_delay 0.8000 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {lane_data[0]}]
 set_input_delay 4.5000 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {lane_data[0]}]
