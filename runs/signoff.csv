@@ -3,35 +3,35 @@ sfrx_chip,bench_link_mwps,50
 sfrx_chip,bench_retry_latency_cycles,13.6
 sfrx_chip,bench_window_from_ns,26070
 sfrx_chip,bench_window_to_ns,56070
-sfrx_chip,cell_area_um2,637266
+sfrx_chip,cell_area_um2,646104
 sfrx_chip,core_area_um2,4.85951e+06
 sfrx_chip,die_area_um2,9.03604e+06
-sfrx_chip,excepted_endpoints,12628
+sfrx_chip,excepted_endpoints,12268
 sfrx_chip,exceptions,18
-sfrx_chip,hold_slack_ns,0.079325
+sfrx_chip,hold_slack_ns,0.087772
 sfrx_chip,max_delays_ns,59.434
 sfrx_chip,multicycles,3
 sfrx_chip,period_ns,9.434
-sfrx_chip,power_mw,113.299
-sfrx_chip,setup_slack_ns,0.220819
-sfrx_chip,synth_cells,27179
-sfrx_chip,timed_endpoints,49732
-sfrx_chip,wire_length_um,2.40287e+06
+sfrx_chip,power_mw,113.64
+sfrx_chip,setup_slack_ns,0.2019
+sfrx_chip,synth_cells,27102
+sfrx_chip,timed_endpoints,49747
+sfrx_chip,wire_length_um,2.50864e+06
 sfrx_chip_c10,bench_link_mwps,50
 sfrx_chip_c10,bench_retry_latency_cycles,13.53
 sfrx_chip_c10,bench_window_from_ns,31250
 sfrx_chip_c10,bench_window_to_ns,61250
-sfrx_chip_c10,cell_area_um2,742289
+sfrx_chip_c10,cell_area_um2,739876
 sfrx_chip_c10,core_area_um2,6.0149e+06
 sfrx_chip_c10,die_area_um2,1.05885e+07
-sfrx_chip_c10,excepted_endpoints,13962
+sfrx_chip_c10,excepted_endpoints,13602
 sfrx_chip_c10,exceptions,18
-sfrx_chip_c10,hold_slack_ns,0.053923
+sfrx_chip_c10,hold_slack_ns,0.015633
 sfrx_chip_c10,max_delays_ns,59.434
 sfrx_chip_c10,multicycles,3
 sfrx_chip_c10,period_ns,9.434
-sfrx_chip_c10,power_mw,118.502
-sfrx_chip_c10,setup_slack_ns,0.172436
-sfrx_chip_c10,synth_cells,30856
-sfrx_chip_c10,timed_endpoints,56455
-sfrx_chip_c10,wire_length_um,3.03925e+06
+sfrx_chip_c10,power_mw,118.008
+sfrx_chip_c10,setup_slack_ns,0.209133
+sfrx_chip_c10,synth_cells,30819
+sfrx_chip_c10,timed_endpoints,56470
+sfrx_chip_c10,wire_length_um,3.0317e+06
