@@ -91,11 +91,13 @@ Clock        Source                         Frequency      Notes
 
 ``host_clk`` is made by a register on the falling edge of ``core_clk``, so the duty cycle of
 ``core_clk`` moves ``host_clk`` against the host data. Each percent of duty above 50% takes 94 ps
-from the host hold margin, which the plan estimates at 0.9 ns, and each percent below 50% takes as
-much from the setup margin. The FPGA captures the host outputs on the rising edge of ``host_clk``,
-with 8.5 ns of setup and 2 ns of hold at its pins. Route ``host_clk`` and the host outputs as one
-matched group, with at most 10 pF on each, because any skew that delays ``host_clk`` against the
-data comes out of the hold margin.
+from the host hold margin, and each percent below 50% takes as much from the setup margin. The chip
+is timed over the whole range of 45% to 55%, and at its ends the host outputs keep 0.284 ns of hold
+and 3.154 ns of setup at the slow corner, 1.227 and 4.118 ns at the fast corner (run R30; at ten
+channels 0.016, 3.081, 1.140 and 4.220 ns, run R31). The FPGA captures the host outputs on the
+rising edge of ``host_clk``, with 8.5 ns of setup and 2 ns of hold at its pins. Route ``host_clk``
+and the host outputs as one matched group, with at most 10 pF on each, because any skew that delays
+``host_clk`` against the data comes out of the hold margin.
 
 The lane and SPI clocks are asynchronous to ``core_clk``. ``host_stop`` is asynchronous and may be
 driven from any FPGA clock.
@@ -108,8 +110,8 @@ following table. It is part of every arc of the Liberty models in section 5.
 ============= ================= ================= =================
 Configuration Slow (ns)         Typical (ns)      Fast (ns)
 ============= ================= ================= =================
-Eight         2.090 to 2.295    1.328 to 1.499    0.892 to 1.044
-Ten           2.400 to 2.656    1.537 to 1.737    1.036 to 1.212
+Eight         2.060 to 2.557    1.305 to 1.707    0.875 to 1.207
+Ten           2.381 to 2.669    1.530 to 1.696    1.044 to 1.156
 ============= ================= ================= =================
 
 5 Pin Timing
@@ -120,31 +122,31 @@ with sign-off's extraction of the final database. It has no board driver on the 
 arc starts at the pad. ``host_clk`` is an output arc from the falling edge of ``core_clk``, like
 the host data from its rising edge, so the host bus is timed at the FPGA from the two arcs. The
 main arcs at 10 pF are given in the following table (ns, from the clock pin's edge), from the
-models of run R27. A delay is interpolated linearly in load between the points of its table, a
+models of run R30. A delay is interpolated linearly in load between the points of its table, a
 range covers the rising and falling arcs of every pin in the row, and a setup or hold value is the
 larger of its rising and falling constraints.
 
 ===================================== ==================== =============== ============== ==============
 Arc                                   Clock edge           Slow            Typical        Fast
 ===================================== ==================== =============== ============== ==============
-``host_clk`` out                      ``core_clk`` falling 7.79 to 8.33    4.58 to 5.10   2.97 to 3.40
-``host_data`` out                     ``core_clk`` rising  6.66 to 8.99    3.91 to 5.57   2.60 to 3.80
-other host outputs                    ``core_clk`` rising  6.61 to 7.14    3.88 to 4.40   2.58 to 3.03
-``spi_miso`` out                      ``spi_sclk`` rising  11.03 to 11.24  6.71 to 7.01   4.58 to 4.79
-``lane_data``, ``lane_k`` setup       ``lane_clk`` rising  2.39 at worst   1.44 at worst  0.88 at worst
-``lane_data``, ``lane_k`` hold        ``lane_clk`` rising  0.08 at worst   0.09 at worst  0.08 at worst
-``spi_mosi`` setup, hold              ``spi_sclk`` rising  2.07, -1.27     1.23, -0.74    0.74, -0.45
-``spi_cs_n`` setup, hold              ``spi_sclk`` rising  2.70, -1.54     1.58, -0.86    0.94, -0.48
+``host_clk`` out                      ``core_clk`` falling 7.53 to 7.90    4.44 to 4.85   2.89 to 3.27
+``host_data`` out                     ``core_clk`` rising  6.76 to 8.89    3.96 to 5.43   2.63 to 3.74
+other host outputs                    ``core_clk`` rising  6.73 to 7.19    3.95 to 4.43   2.63 to 3.05
+``spi_miso`` out                      ``spi_sclk`` rising  11.24 to 11.50  6.83 to 7.17   4.66 to 4.88
+``lane_data``, ``lane_k`` setup       ``lane_clk`` rising  2.23 at worst   1.31 at worst  0.80 at worst
+``lane_data``, ``lane_k`` hold        ``lane_clk`` rising  0.08 at worst   0.09 at worst  0.09 at worst
+``spi_mosi`` setup, hold              ``spi_sclk`` rising  2.43, -1.73     1.42, -1.00    0.86, -0.60
+``spi_cs_n`` setup, hold              ``spi_sclk`` rising  3.26, -1.63     1.91, -0.91    1.14, -0.51
 ===================================== ==================== =============== ============== ==============
 
 The host outputs and ``host_clk`` leave the chip from the same ``core_clk`` but on opposite edges,
 so their relation at the FPGA follows from the two arcs and the board's matched routing (section 4).
 The falling ``core_clk`` edge half a period after the launch of a word makes ``host_clk`` fall, and
 the next falling edge makes it rise and capture the word, as the Goji-SFRX Interface
-Specification, section 5.1, gives. At the slow corner this rising ``host_clk`` edge comes 22.48 ns
+Specification, section 5.1, gives. At the slow corner this rising ``host_clk`` edge comes 22.06 ns
 after the rising ``core_clk`` edge that launches the word (1.5 periods of 9.434 ns, 14.151 ns, plus
-the rising arc of 8.33 ns), while the word settles 6.61 to 8.99 ns after the launching edge. The
-lane inputs arrive 0.8 to 4.5 ns after ``lane_clk``, which leaves 3.1 ns of setup margin and 0.7 ns
+the rising arc of 7.90 ns), while the word settles 6.73 to 8.89 ns after the launching edge. The
+lane inputs arrive 0.8 to 4.5 ns after ``lane_clk``, which leaves 3.3 ns of setup margin and 0.7 ns
 of hold margin at the slow corner. ``host_stop``, ``rst_n`` and the test pins are asynchronous,
 and their arcs in the model are those of their first synchronizer stages.
 
@@ -174,7 +176,7 @@ register of the ``lane_clk`` chain in release 1.0 and now comes from its capture
 moved it from -0.34 to -0.65 ns in release 1.0.1 (rising data, slow corner), below the worst lane
 hold arc, while every other arc kept its value. The values follow the layout. In release 1.1 the
 hold arc of ``lane_data[6]`` was -1.41 ns and the worst lane hold arc that of ``lane_data[13]``,
-+0.16 ns. In run R27 they are -0.41 ns and +0.08 ns, the worst again that of ``lane_data[13]``.
++0.16 ns. In run R30 they are -0.67 ns and +0.08 ns, the worst that of ``lane_data[14]``.
 The hand-off has no timing model of scan shift.
 
 6 Reset Sequence
@@ -365,9 +367,9 @@ the same 88 pads in the same order on each edge, the same pins, clocks, reset se
 bring-up, and the register map of the interface specification with the ten-channel values of its
 section 7.4 (ID 0x5F52010A). Its die is a square of 3,254 um, 10,588,516 um2, and the keep-out at
 the core's northeast corner spans x and y from 2,552.16 to 2,852.16 um in die coordinates. The
-hand-off views of run R25 are in ``handoff/c10`` under the same file names as the eight-channel
+hand-off views of run R31 are in ``handoff/c10`` under the same file names as the eight-channel
 chip's (section 10), with the GDS, netlist and SPEF files built by ``make CHANNELS=10 handoff`` in
-``build/handoff_c10``. Their sums are in ``runs/r25/handoff_sums.txt``. The pad positions scale
+``build/handoff_c10``. Their sums are in ``runs/r31/handoff_sums.txt``. The pad positions scale
 with the die, and the pinout is given in the following table.
 
 .. include:: ../handoff/c10/sfrx_chip.pinout.rst
@@ -388,93 +390,79 @@ The static drop on VDD and VSS, fed at the supply pads, is 0.35% (4.3 mV) in ope
 (5.6 mV) during the BIST. The worst supply segment carries 44.6% of the allowed current (a Metal1
 rail) during the BIST, and the worst pad strap 15.4 mA, 11.4% of the allowed current.
 
-The main arcs of the derivative's Liberty models, from run R28, are given in the following table
+The main arcs of the derivative's Liberty models, from run R31, are given in the following table
 at 10 pF, read as in section 5 (ns, from the clock pin's edge).
 
 ===================================== ==================== =============== ============== ==============
 Arc                                   Clock edge           Slow            Typical        Fast
 ===================================== ==================== =============== ============== ==============
-``host_clk`` out                      ``core_clk`` falling 8.23 to 8.83    4.86 to 5.42   3.18 to 3.62
-``host_data`` out                     ``core_clk`` rising  7.09 to 9.08    4.21 to 5.63   2.82 to 3.83
-other host outputs                    ``core_clk`` rising  7.12 to 7.80    4.25 to 4.84   2.87 to 3.35
-``spi_miso`` out                      ``spi_sclk`` rising  11.88 to 12.16  7.23 to 7.59   4.92 to 5.16
-``lane_data``, ``lane_k`` setup       ``lane_clk`` rising  1.43 at worst   0.83 at worst  0.48 at worst
-``lane_data``, ``lane_k`` hold        ``lane_clk`` rising  -0.05 at worst  0.02 at worst  0.05 at worst
-``spi_mosi`` setup, hold              ``spi_sclk`` rising  2.45, -1.69     1.44, -0.97    0.85, -0.58
-``spi_cs_n`` setup, hold              ``spi_sclk`` rising  3.24, -1.32     1.88, -0.71    1.09, -0.37
+``host_clk`` out                      ``core_clk`` falling 7.94 to 8.34    4.70 to 5.12   3.07 to 3.45
+``host_data`` out                     ``core_clk`` rising  6.91 to 9.37    4.08 to 5.72   2.73 to 3.82
+other host outputs                    ``core_clk`` rising  7.04 to 7.80    4.15 to 4.82   2.78 to 3.31
+``spi_miso`` out                      ``spi_sclk`` rising  12.30 to 12.55  7.51 to 7.84   5.11 to 5.33
+``lane_data``, ``lane_k`` setup       ``lane_clk`` rising  1.66 at worst   0.98 at worst  0.58 at worst
+``lane_data``, ``lane_k`` hold        ``lane_clk`` rising  0.01 at worst   0.04 at worst  0.05 at worst
+``spi_mosi`` setup, hold              ``spi_sclk`` rising  2.38, -1.74     1.37, -0.98    0.81, -0.57
+``spi_cs_n`` setup, hold              ``spi_sclk`` rising  3.24, -1.76     1.86, -0.96    1.07, -0.51
 ===================================== ==================== =============== ============== ==============
 
 The lane ports have the same constraint arcs as those of the eight-channel chip, against
 ``lane_clk`` only. At the slow corner the rising ``host_clk`` edge that captures a word comes
-22.98 ns after the rising ``core_clk`` edge that launches it (14.151 ns plus the rising arc of
-8.83 ns), and the word settles 7.09 to 9.08 ns after the launching edge. The lane inputs keep 4.1 ns
-of setup margin and 0.8 ns of hold margin, with the worst hold arc that of ``lane_k[0]``.
+22.49 ns after the rising ``core_clk`` edge that launches it (14.151 ns plus the rising arc of
+8.34 ns), and the word settles 6.91 to 9.37 ns after the launching edge. The lane inputs keep 3.8 ns
+of setup margin and 0.8 ns of hold margin, with the worst hold arc that of ``lane_data[7]``.
 
 12 Release 1.4.1
 ================
 
-Release 1.4.1, in preparation, will make the error counters of both configurations stop at 0xFFFF
-(Goji-SFRX Interface Specification, section 7.3). It is a metal-only change of release 1.4 on the
-spare cells of its layout (Goji-SFRX Specification, section 3.8). The mask layers that change from
-1.4 to 1.4.1 are listed in the following table.
-
-============================================================ ============
-Mask layers                                                  1.4 to 1.4.1
-============================================================ ============
-Metal1 to Metal5 and Via1 to Via4, with their fill           changed
-Front-end layers, with their fill                            unchanged
-TopVia1, TopMetal1, TopVia2 and TopMetal2, with their fill   unchanged
-Seal ring                                                    unchanged
-============================================================ ============
-
-The first eight-channel trial (run R29) passed sign-off's frozen check: no cell added, removed,
-resized or moved, and TopVia1 to TopMetal2, the pins, the outline, the ports and the clock tree as
-in release 1.4. The layer comparison of the whole GDS waits for an ECO layout that is clean.
-
-An integrator will see the same pinout and LEF abstract. The counter paths that the ECO changes
-reach no port, so the Liberty and SDC views are expected to stay those of release 1.4. The
-netlist and the SPEF files hold the spare cells' new connections and nets. The ID register reads
-the same in both releases (0x5F520108, or 0x5F52010A at ten channels), so software cannot tell
-them apart by it. The hand-off views of release 1.4.1 will be in ``handoff/eco1`` and
-``handoff/c10/eco1`` under the same file names as those of section 10.
+Release 1.4.1 would make the error counters of both configurations stop at 0xFFFF (Goji-SFRX
+Interface Specification, section 7.3) as a metal-only change on the spare cells of release 1.4
+(Goji-SFRX Specification, section 3.8). It is not released. Its ECO was built on release 1.4's
+layouts, which release 1.5 replaces, and its scripts run at commit 49c47e2 on those layouts.
+Release 1.5 has no part of it, so its counters wrap, and its ID register reads as in release 1.4
+(0x5F520108, or 0x5F52010A at ten channels).
 
 13 Open Items
 =============
 
-The state of release 1.4 is given in the following table. The eight-channel figures come from
-run R27 and the derivative's from run R28, each ``make signoff`` from a fresh clone; their figures
+The state of release 1.5 is given in the following table. The eight-channel figures come from
+run R30 and the derivative's from run R31, each ``make signoff`` from a fresh clone; their figures
 are in the project's README, the release notes and the run records. The figures of the sections
 above that name runs R26 and R25 are those of release 1.3 and were not read again from the views
-of release 1.4, which are committed in ``handoff`` and ``handoff/c10``.
+of release 1.5, which are committed in ``handoff`` and ``handoff/c10``.
 
 =========================================== =====================================================
 Item                                        State
 =========================================== =====================================================
-RTL, testbench and protocol models          frozen RTL; every testbench run passes at both
-                                            counts, models pass
-Synthesis to GDS                            R27 and R28, every stage, spare cells, seal ring and
+RTL, testbench and protocol models          every testbench run passes at both counts; the
+                                            protocol models were not run again
+Synthesis to GDS                            R30 and R31, every stage, spare cells, seal ring and
                                             fill
-Timing in all modes and corners             R27: setup +0.221 ns, hold +0.079 ns; R28: setup
-                                            +0.172 ns, hold +0.054 ns, and one slew over an
-                                            SRAM pin's limit (open)
-Clock trees                                 within the requirements' limits on both extractions
-                                            at both counts; the specification's targets met on
-                                            sign-off's extraction at eight channels and of skew
-                                            at ten; the insertion delay at ten is 0.218 ns over
-                                            the 2.5 ns target
-Electromigration, clock trunks, IR drop     own checks and sign-off's IR pass at both counts
+Timing in all modes and corners             R30: setup +0.202 ns, hold +0.088 ns; R31: setup
+                                            +0.209 ns, hold +0.016 ns
+Host outputs at 45% to 55% duty             R30: hold +0.284 ns, setup +3.154 ns at the slow
+                                            corner; R31: hold +0.016 ns, setup +3.081 ns
+Clock trees                                 R30: skew 0.805 ns on the magic-derived rules, over
+                                            the requirements' 0.6 ns, and 0.497 ns on sign-off's
+                                            extraction, over the specification's 0.3 ns target
+                                            (open); R31: within the limits on both
+                                            extractions, 0.169 ns over the 2.5 ns insertion
+                                            target
+Electromigration, clock trunks, IR drop     own checks and sign-off's IR pass at eight channels;
+                                            at ten, sign-off's IR and the sustained grid check
+                                            pass, the rest had not run
 DRC, LVS and antennas                       clean at both counts
-BIST and scan simulation on the netlist     sign-off's gate simulation and the own scan shift
-                                            pass at both counts
+BIST and scan simulation on the netlist     sign-off's gate simulation passes at both counts, the
+                                            own scan shift at eight channels; at ten it had
+                                            not run
 Hand-off views                              built by ``make handoff``, the committed views equal
-                                            R27's and R28's, the LEF checks pass
-Spare cells                                 666 at eight channels and 774 at ten, all free
+                                            R30's and R31's, the LEF checks pass
+Spare cells                                 666 at eight channels, all free, and 810 at ten
 Routing top layer                           open: sign-off counts the bond pads on TopMetal2, a
                                             fault of the command; the own check stands in
 Scan chain ends                             open for chains 5, 6 and 7: the ``host_clk`` divider
                                             and the ``lane_clk`` and ``spi_sclk`` flops stand far
                                             from their pads
-Release 1.4.1                               in preparation (section 12)
 Sign-off verdict                            neither configuration is signed off, see the
                                             release notes
 =========================================== =====================================================

@@ -1,54 +1,46 @@
 .. ============================================================================
-.. release.rst : release notes of Goji-SFRX 1.4
+.. release.rst : release notes of Goji-SFRX 1.5
 .. ============================================================================
 
 ===========================
-Goji-SFRX 1.4 Release Notes
+Goji-SFRX 1.5 Release Notes
 ===========================
 
 1 Release
 =========
 
-Release 1.4 of Goji-SFRX, the SpaceFibre receiver chip in IHP SG13G2, is commit 4fa5399, and the
-commits after it change documents and run records only. It places spare cells in both configurations
-(Goji-SFRX Specification, section 3.7), so that a functional fix after the masks can be made in
-metal only, and it answers findings H15, H17 and H18 of the review of release 1.3 (Goji-SFRX Design
-Review). Both layouts change, because the spares are placed after global placement. Release 1.3
-(b0192f0) stays buildable at its commit.
+Release 1.5 of Goji-SFRX, the SpaceFibre receiver chip in IHP SG13G2, is commit 74c610e, and the
+commits after it change documents and run records only. It mends three faults of release 1.4 in
+the RTL and the constraints, and both layouts are built again from the RTL with them. Release 1.4
+(4fa5399) stays buildable at its commit.
 
-Release 1.4 is the base of release 1.4.1, which makes the error counters stop at 0xFFFF as a
-metal-only ECO on these spares (finding H16). Release 1.4.1 is not released. Its patches, flow
-stages, checks and configurations are part of this commit, and section 6 gives the state of its
-first trial build.
-
-Each base was built from a fresh clone of 7987bd7 with an empty build folder on eight threads, the
-two side by side: run R27 at eight channels and run R28 at ten. Both were brought forward during
-their repair rounds to 1e4c38c, which merged the sizing round into the repair script, and then to
-their hand-off commits, each time rebuilding from the first stage whose inputs had changed. Each
-clone ran ``make signoff SIGNOFF_FLAGS=--record`` and then ``signoff run ... --release`` on the same
-build. The verdicts are
+Both layouts were built from fresh clones with empty build folders on eight threads, side by side:
+run R30 at eight channels and run R31 at ten. Each started at 952989d and was brought forward to
+790e318 before its sizing round (section 2), rebuilding only from the first stage whose inputs had
+changed. Each clone then ran ``make signoff SIGNOFF_FLAGS=--record`` and, after the recording run's
+rows were written, ``signoff run ... --release`` on the same build. The verdicts are
 
 ::
 
-   R27  make signoff --record          SIGNOFF OPEN sfrx_chip (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
-   R27  signoff run --release          SIGNOFF FAIL sfrx_chip (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
-   R28  make signoff --record          SIGNOFF FAIL sfrx_chip_c10 (not signed off): 29 passed; failed: electrical; open: routing; not applicable: frozen, levels, record
-   R28  signoff run --release          not run
+   R30  make signoff --record          SIGNOFF OPEN sfrx_chip (not signed off): 29 passed; open: routing; not applicable: lock, frozen, levels, record
+   R30  signoff run --release          SIGNOFF FAIL sfrx_chip (not signed off): 30 passed; failed: routing, rebuilt; not applicable: frozen, levels
+   R31  make signoff --record          SIGNOFF OPEN sfrx_chip_c10 (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
+   R31  signoff run --release          not run
 
-Neither configuration is signed off. At eight channels every check of the sign-off command passes
+Neither configuration is signed off. At both counts every check of the sign-off command passes
 but the routing top-layer count, which counts the signal ports' bond pads on TopMetal2 as nets
-above Metal5 (the ``tool:`` rows of ``signoff/pending``; the own check ``signal-layers`` stands in
-and passes). It is open in the recording run and fails under the release bars, which allow no
-open item. At ten channels the recording run failed the electrical check on one slew (section 4) and passed every
-other check, DRC and LVS included. R28's release run was not started in this session, because it
-must follow the recording run's rows. R27's first release run was started while the recording run was still writing
-``runs/signoff.csv`` and compared its figures with R26's rows: it failed the record check on the
-spares' cell area (637,266 against 623,134 um2, over the 2% band) and on two more excepted
-endpoints, and was run again after R27's rows were committed. Every own check passes at eight
-channels, and the clock-tree and trunk checks at ten. The run record is
-``runs/r27_r28_release14.rst``.
+above Metal5 (the ``tool:`` rows of ``signoff/pending``; the own check ``signal-layers`` stands in).
+It is open in the recording runs and fails under the release bars. R30's release run also failed
+the hand-off check on a header line: its clone held the views of a520692, whose first line still
+named release 1.4's run, while its build folder held them with R30's name (386d1bc changes that
+line only). ``signoff run --only rebuilt`` after pulling 386d1bc passes 13 of 13. R30's recording
+run had no lock copy beside its clone, so its lock check was not applicable; the later runs' lock
+checks pass. R31's release run was not started, since its recording run ended too late in the
+session. Of the own checks, ``make clock-tree`` fails at eight channels (section 3), and at ten
+channels the own checks after sign-off had not finished when the release landed. The run record is
+``runs/r30_r31_release15.rst``.
 
-2 Changes since 1.3
+2 Changes since 1.4
 ===================
 
 The changes are listed in the following table.
@@ -56,206 +48,161 @@ The changes are listed in the following table.
 ==================================== ===========================================================
 Change                               Effect
 ==================================== ===========================================================
-Spare cells                          Clusters of 18 cells on a 150 um grid over the logic
-                                     region, added after global placement and scan stitching,
-                                     outside the scan chains, with tied inputs. The gates and
-                                     tie cells are ``dont_touch``. ``make spare-cells`` reports
-                                     each cluster's mix, free and used, and the layout picture
-                                     frames the clusters (H15).
-One repair script                    ``flow/eco.tcl`` runs the three repair rounds and the
-                                     sizing round (``ECO_ROUND=4``), and ``flow/eco_size.tcl`` is
-                                     gone (H18).
-Clock-rule widths                    ``make clock-rule-vias`` also tables each rule's wire length
-                                     by layer at the rule's width and in pin tapers, and fails on
-                                     a taper over 3 um on Metal3 to Metal5 (H17).
-Constraint check and spares          The flow's check of ``check_setup`` accepts the spare
-                                     flip-flops' tied clock pins as unclocked, by name.
-Faults                               The ``slow_drain`` fault moved from the shared settings to
-                                     each configuration, so that an ECO configuration can rebuild
-                                     its patched copy after planting a fault.
-Release 1.4.1 preparation            Patches, unit bench, ECO flow stages (``make ECO=eco1``),
-                                     layer comparison and ECO configurations, not released.
+Broadcast order                      The drain holds a frame start while a broadcast waits
+                                     behind the one whose last word is still in the pipeline,
+                                     so every waiting broadcast goes ahead at a frame boundary
+                                     (Goji-SFRX Interface Specification, sections 5.4 and 10).
+                                     Before, a ready frame took the boundary in the two to three
+                                     cycles before the previous broadcast's pop.
+SPI reset release                    The SPI side of the register handshake leaves reset through
+                                     a reset synchronizer on ``spi_sclk``, so that ``rst_n``
+                                     released inside a frame loses the access or serves it at its
+                                     own address (interface specification, section 10). The
+                                     crossing waiver that assumed ``spi_sclk`` stands still while
+                                     ``rst_n`` rises is gone.
+``core_clk`` duty cycle              Paths between the rising and falling edges of ``core_clk``
+                                     and the host outputs against ``host_clk`` carry 5% of the
+                                     period (0.472 ns) on top of their uncertainty, at setup and
+                                     hold, for the 45% to 55% duty that the integration notes
+                                     allow.
+Host output hold                     After the tree, ``flow/host_hold.tcl`` sizes the
+                                     ``host_clk`` divider flop and its test-mode multiplexer up
+                                     and adds delay cells in front of any host pad whose hold is
+                                     still below 0.3 ns on the estimated wires.
+Sizing round                         ``flow/eco.tcl`` repairs antennas in the sizing round as in
+                                     the other rounds, where it stopped before.
+Checks                               Testbench cases for both RTL faults, a sign-off fault that
+                                     takes the broadcast mend out again, and the own check
+                                     ``make duty-term`` with its self-test, in CI.
+Release 1.4.1                        Its ECO stages, patches and benches leave ``make signoff``
+                                     and CI (section 6).
 ==================================== ===========================================================
+
+The tests and what failed before each mend are listed in the following table.
+
+=============================== ======================================= ===========================================
+Fault                           Test                                    Before the mend
+=============================== ======================================= ===========================================
+Broadcast order                 scheduler run, four broadcasts under    fails: 0x20, 0x21, 0x22, the frame of
+                                ``host_stop`` ahead of a frame of       channel 1, then 0x23; the model's order
+                                channel 1; every run, the model's       check also fails the limits, queues and
+                                order check; sign-off's fault           hazards runs
+                                ``bcast_behind_frame``
+SPI reset release               sign-off's crossing check without the   fails: ``rst_n`` reaches
+                                waiver; reset_steps run, ``rst_n``      ``hold_addr_q`` and 43 more flops with no
+                                released at edges 15, 16 and 17 of a    synchronizer (placed database of
+                                write and a read                        release 1.4's RTL); the bench cases pass,
+                                                                        since a zero-delay simulation cannot show
+                                                                        flops leaving reset one by one
+``core_clk`` duty cycle         ``make duty-term``: the uncertainty of  its self-test strips the term from a copy
+                                the host outputs and of both            of the constraints and sees 6 of 6 checks
+                                half-cycle directions, setup and hold,  fail; on the mended RTL's tree without the
+                                in modes func and bist                  sizing, host output hold was -0.404 ns
+=============================== ======================================= ===========================================
 
 3 Eight-Channel Chip
 ====================
 
-The figures of R27 against release 1.3's run R26 are given in the following table, at the slow
-corner unless named.
+The figures of R30 against release 1.4's run R27 are given in the following table, at the slow
+corner unless named. R27's host output figures are read without the duty-cycle term, R30's with
+it.
 
 =============================================== ================= =================
-Figure                                          R26 (1.3)         R27 (1.4)
+Figure                                          R27 (1.4)         R30 (1.5)
 =============================================== ================= =================
-Setup, func and bist (ns)                       +0.221            +0.221
-Setup, shift (ns)                               +17.591           +17.584
-Hold, every mode and corner (ns)                +0.052 (fast)     +0.079 (fast)
-Hold buffers                                    198               200
-Clock power, sustained window (mW)              19.56             19.58
-Leakage (mW)                                    0.01357           0.01371
-Insertion, sign-off's extraction (ns)           2.090 to 2.295    2.091 to 2.249
-Skew, sign-off's extraction (ns)                0.205             0.159
-Insertion, magic-derived rules (ns)             2.353 to 2.841    2.355 to 2.684
-Skew, magic-derived rules (ns)                  0.488             0.329
-Tap net, worst via (share of allowed current)   13.5%, 2 cuts     25.9%, 2 cuts
-Clock-rule vias, single cuts from Via2 to Via4  0 of 178 nets     0 of 178 nets
-Clock-rule tapers over 3 um, Metal3 to Metal5   not checked       0
-Worst supply segment                            43.8%             43.7%
-Static IR drop, sustained and BIST windows      0.31%, 0.40%      0.31%, 0.40%
-Cell area (um2)                                 623,134           637,266
-Cells at synthesis, placed                      27,179, 34,011    27,179, 34,933
-Utilization (%)                                 56.3              56.6
-Densest 20 um bin, bins over 90%                97.5%, 29         100%, 89
-Spare cells and tie cells, free                 none              666 and 259, all
-Scan-in wire, routed, total and longest (um)    4,776 and 1,836   4,420 and 1,494
-Scan-out wire, routed, total and longest (um)   10,182 and 2,776  10,205 and 2,803
-RTL simulation of the twelve bench runs (s)     37.1              27.9
+Setup, func and bist (ns)                       +0.221            +0.202
+Setup, shift (ns)                               +17.584           +17.312
+Hold, every mode and corner (ns)                +0.079 (fast)     +0.088 (fast)
+Host outputs, setup and hold, slow (ns)         +3.895, +0.189    +3.154, +0.284
+Host outputs, setup and hold, fast (ns)         not read          +4.118, +1.227
+Clock power, sustained window (mW)              19.58             19.67
+Leakage (mW)                                    0.01371           0.01394
+Insertion, sign-off's extraction (ns)           2.091 to 2.249    2.060 to 2.557
+Skew, sign-off's extraction (ns)                0.159             0.497
+Insertion, magic-derived rules (ns)             2.355 to 2.684    2.364 to 3.169
+Skew, magic-derived rules (ns)                  0.329             0.805
+Tap net, worst via (share of allowed current)   25.9%, 2 cuts     15.2%, 2 cuts
+Clock-rule vias, single cuts from Via2 to Via4  0 of 178 nets     0 of 172 nets
+Clock-rule tapers over 3 um, Metal3 to Metal5   0                 0
+Static IR drop, sustained and BIST windows      0.31%, 0.40%      0.31%, 0.41%
+Cell area (um2)                                 637,266           646,104
+Cells at synthesis, placed                      27,179, 34,933    27,102, 35,312
+Utilization (%)                                 56.6              56.8
+Spare cells and tie cells, free                 666 and 259, all  666 and 259, all
+RTL simulation of the twelve bench runs (s)     27.9              40.1
 =============================================== ================= =================
 
-The spares add 922 placed cells (666 spares, 259 tie cells, three fewer repair cells) and 14,132
-um2 of cell area, 2.3%, of which the 148 spare flip-flops take about half. Timing did not move:
-the worst setup path is the same, and hold rose by 27 ps at the fast corner. The clusters pack 25
-cells into three rows, so the densest 20 um bins are now full. The tap net carries twice the
-charge of R26's (0.622 pF beyond it against 0.323) and stays at a quarter of its limit. Where the
-tree builder moved that load was not looked into. The RTL simulation time of sign-off's
-bench depends on the machine's load, since sign-off starts the runs side by side.
+Setup lost 19 ps, on the same worst path from a channel's write pointer to the frame checker. The
+host outputs keep +0.284 ns of hold at the slow corner with the 0.472 ns duty-cycle term, against
++0.189 ns without it in R27, so the sized ``host_clk`` source gained them 0.567 ns. It took 0.269 ns
+from their setup, which keeps +3.154 ns with the term. The tree is worse: the branch that feeds
+channels 6 and 7 in the north-east arrives about 0.3 ns after the others (its SRAM clock pins at
+2.557 ns on sign-off's extraction, against 2.060 ns at the earliest register), and the repair
+rounds balance only early sinks. The skew of 0.497 ns on sign-off's extraction meets the
+requirements' 0.6 ns and misses the specification's 0.3 ns target. On the kit's magic-derived rules
+the skew is 0.805 ns at the slow corner and 0.603 ns at the typical corner, over the requirements'
+0.6 ns limit, so ``make clock-tree`` fails. The flow's clock report read a latest arrival of
+2.412 ns after the tree stage and 2.716 ns after detailed routing, so the late branch comes from
+routing. Why its trunk routes longer than in R27 was not traced in this release. The bench's RTL
+simulation time was measured with R31's sign-off run beside it.
 
 4 Ten-Channel Derivative
 ========================
 
-The figures of R28 against release 1.3's run R25 are given in the following table, at the slow
-corner unless named.
+The figures of R31 against release 1.4's run R28 are given in the following table, at the slow
+corner unless named. R31's tree figures are of mode func, read apart from ``make signoff``, whose own
+checks had not finished.
 
 ============================================== ================ ================
-Figure                                         R25 (1.3)        R28 (1.4)
+Figure                                         R28 (1.4)        R31 (1.5)
 ============================================== ================ ================
-Setup, func and bist (ns)                      +0.204           +0.172
-Setup, shift (ns)                              +16.721          +16.620
-Hold, every mode and corner (ns)               +0.055 (fast)    +0.054 (fast)
-Hold buffers                                   170              218
-Clock power, sustained window (mW)             23.00            23.00
-Leakage (mW)                                   0.01640          0.01659
-Insertion, sign-off's extraction (ns)          2.400 to 2.656   2.467 to 2.718
-Skew, sign-off's extraction (ns)               0.256            0.251
-Insertion, magic-derived rules (ns)            2.830 to 3.256   2.820 to 3.333
-Skew, magic-derived rules (ns)                 0.426            0.513
-Trunk, worst via (share of allowed current)    7.8%, 2 cuts     8.4%, 2 cuts
-Clock-rule vias, single cuts from Via2 to Via4 0 of 196 nets    0 of 196 nets
-Clock-rule tapers over 3 um, Metal3 to Metal5  not checked      0
-Worst supply segment                           44.6%            44.3%
-Static IR drop, sustained and BIST windows     0.35%, 0.47%     0.36%, 0.47%
-Cell area (um2)                                724,706          742,289
-Cells at synthesis, placed                     30,856, 39,950   30,856, 41,117
-Densest 20 um bin, bins over 90%               98.7%, 42        99.5%, 123
-Spare cells and tie cells, free                none             774 and 301, all
-Scan-in wire, routed, total and longest (um)   4,763 and 1,589  4,866 and 1,627
-Scan-out wire, routed, total and longest (um)  11,898 and 2,985 12,217 and 3,320
-RTL simulation of the twelve bench runs (s)    25.0             48
+Setup, func and bist (ns)                      +0.172           +0.209
+Setup, shift (ns)                              +16.620          +16.202
+Hold, every mode and corner (ns)               +0.054 (fast)    +0.016 (slow)
+Host outputs, setup and hold, slow (ns)        not read         +3.081, +0.016
+Host outputs, setup and hold, fast (ns)        not read         +4.220, +1.140
+Slews over the limit                           1 (SRAM pin)     0
+Insertion, sign-off's extraction (ns)          2.467 to 2.718   2.381 to 2.669
+Skew, sign-off's extraction (ns)               0.251            0.288
+Insertion, magic-derived rules (ns)            2.820 to 3.333   2.816 to 3.333
+Skew, magic-derived rules (ns)                 0.513            0.516
+Clock-rule vias, single cuts from Via2 to Via4 0 of 196 nets    0 of 181 nets
+Static IR drop, sustained window               0.36%            0.34%
+Cell area (um2)                                742,289          739,876
+Cells at synthesis, placed                     30,856, 41,117   30,819, 40,885
+Spare cells and tie cells                      774 and 301      810 and 315
+RTL simulation of the twelve bench runs (s)    48               41.2
 ============================================== ================ ================
 
-The spares add 1,167 placed cells (774 spares, 301 tie cells and 92 more repair and hold cells)
-and 17,583 um2 of cell area, 2.4%. Setup lost 32 ps on the worst path, and hold repair added 48
-buffers. The insertion delay on sign-off's extraction rose by 62 ps and misses the specification's
-2.5 ns target by 0.218 ns, against 0.156 ns in R25, while the skew fell. On the magic-derived
-rules the skew rose to 0.513 ns, inside the 0.6 ns limit. The RTL simulation time of 48 s was
-measured while sign-off's other checks ran beside the bench, and sign-off noted it as over its
-40 s figure. Where the tree builder and hold repair moved was not looked into.
+The slew at channel 3's SRAM pin of R28 does not recur. The worst hold path is now a host output at
+the slow corner, ``host_data[22]`` with 16 ps, which the duty-cycle term takes 0.472 ns from; the
+host-hold step aims at 0.3 ns on the estimated tree and placed no delay cell, because the estimate
+read more than that. The tree's insertion delay misses the 2.5 ns target by 0.169 ns, against
+0.218 ns in R28, and its skew meets the 0.3 ns target on sign-off's extraction. Global placement
+filled 45 tiles to 25% instead of 43, so the spares are 810, 3.1% of the 25,905 logic cells, 0.1
+point over the upper end of section 3.7's range.
 
-Sign-off's electrical check failed on one pin, at the slow corner in every mode::
+5 Release 1.4.1
+===============
 
-  fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.gen_channel[3].u_channel_buffer.u_sram.u_macro/A_DIN[6] 0.7358 ns (at most 0.5952)
+Release 1.4.1 would make the error counters stop at 0xFFFF (Goji-SFRX Interface Specification,
+section 7.3) as a metal-only ECO on the spares of release 1.4 (specification section 3.8). It is not
+released. Its ECO was built on release 1.4's layouts, which this release replaces, and none of it
+is in release 1.5's RTL. Its patches, unit bench, ECO stages (``make ECO=eco1``), layer comparison
+and ECO configurations stay in the tree, outside ``make signoff`` and CI, and run at commit 49c47e2
+on release 1.4's bases, whose release notes give the state of its two trials (run R29): the second
+routed clean and missed setup to the counters by 2.857 ns.
 
-The net, ``net6693``, runs from the repair buffer ``wire6693`` beside the SRAM to its pin and on to
-the next buffer ``wire6692``, 420 um north, but its route goes about 600 um east to x 1,130 um and
-back on Metal4 and Metal5. The flow's repair rounds did not report the slew. R25 had no slew over
-any limit. The fix, a repair of that net on sign-off's extraction, is open.
-
-5 Clock-Rule Widths
-===================
-
-The trunk report of R26 read ``lane_clk_core`` at 0.20 um on Metal3 and ``clknet_0_lane_clk_core``
-at 0.20 um on Metal2, against the README's and the specification's wording, which put the pads'
-nets at 0.40 um. Both nets are on their rules (design review H17). ``lane_clk_core`` is 0.40 um on
-Metal3 except a 2.2 um taper at the pad pin, where the router narrows it to 0.20 um, and that taper
-carries the trunk check's worst segment. ``clock_wide`` is 0.20 um on Metal2 by its rule, and
-``clknet_0_lane_clk_core`` is a ``clock_top`` net behind the root buffer. The wire length of each
-rule by layer is given in the following table (um, at the rule's width and tapered at pins).
-
-=========== ================= ================= =================== ===================
-Rule, layer R26               R27               R25                 R28
-=========== ================= ================= =================== ===================
-wide, M2    1,062.5 and 36.6  1,045.0 and 24.1  1,442.0 and 94.8    1,243.7 and 173.9
-wide, M3    5,392.3 and 2.2   5,182.6 and 2.2   5,806.3 and 2.2     5,560.9 and 2.2
-wide, M4    3,956.2           3,669.5           5,953.0             5,998.2
-wide, M5    407.0             606.5             601.3               1,789.9
-top, M2     2,025.5 and 734.5 1,588.6 and 778.6 3,352.8 and 1,072.7 2,954.2 and 1,096.5
-top, M3-M5  32,997.0          33,293.3          43,723.8            44,277.3
-=========== ================= ================= =================== ===================
-
-No taper on Metal3 to Metal5 is longer than 2.2 um in any of the four layouts, and every via from
-Via2 to Via4 on a rule net has two cuts.
-
-6 Release 1.4.1 in Preparation
-==============================
-
-Release 1.4.1 makes the error counters stop at 0xFFFF (Goji-SFRX Interface Specification,
-section 7.3) as a metal-only ECO on the spares of release 1.4 (specification section 3.8). Its RTL
-and testbench patches, the register file unit bench, the ECO's flow stages, the layer comparison
-and the two ECO configurations are in this commit. The register file unit bench passes on the
-patched RTL and fails on the base's at both counts (``make eco-unit-bench``,
-``make eco-unit-bench-base``), and the chip bench's ``registers`` run takes PROTOCOL_ERRORS past
-0xFFFF through the lane. Two eight-channel trials were built on R27's base in R27's clone, as run
-R29, and the ten-channel ECO was not built. Their figures are given in the following table.
-
-=============================================== ============================= =============================
-Figure                                          First trial                   Second trial
-=============================================== ============================= =============================
-Mapping                                         four ``nand4`` and a ``nor4`` tree over neighbouring bits
-                                                per counter while the pool    (commit e19fb4d)
-                                                held them
-Spares used                                     180 of 666                    226 of 666
-Nets changed by the netlist step                570                           605
-Routing passes, violations left                 10, 3                         6, 0
-Nets rerouted, own count and sign-off's         656 and 655                   663 and not run
-Layers outside Metal1-5 and Via1-4 differing    not run                       0 of 35, supply 0 of 4
-Cells added, removed, resized, moved            0, 0, 0, 0 (frozen passes)    not run
-Equivalence, RTL, bench, gate simulation        pass                          not run
-DRC spacing markers, LVS shorts                 170, 7                        not run
-Antenna violations                              2                             0 (router's check)
-Setup to the counter registers, slow (ns)       -1.017                        -2.857
-Hold to the counter registers, fast (ns)        +0.082 (whole chip)           +0.247
-=============================================== ============================= =============================
-
-The first trial's held wiring lacked the router's patches, which the wire path iterator leaves out,
-so new wires came within spacing of them. Holding the patches (commit 6455add) took the second
-trial to no violation in six passes. Its setup is worse, because each counter's tree takes spares
-from several clusters, up to 750 um apart on the worst path, and a spare of drive 1 at the far end
-of such a wire switches in over 2 ns. The worst counter path of the base has +3.736 ns at the slow
-corner, and the ECO's gating puts four to six gates and their wires in front of the counter's
-adder. The 15 counters need 226 spares, 14 gates to a cluster at most, so they take spares from
-most of the logic region's 37 clusters. Sign-off's run of the
-first trial is ``runs/r29/signoff_lines.txt``, and ``runs/r29`` holds both mappings' reports and
-routing passes.
-
-With a reach of 150 um from the centre of its inputs' drivers (``ECO_REACH_UM=150``), the
-mapping finds 100 spares for the counters and 94 functions find none. The ECO's report lists each
-of them with its place (``runs/r29/eco_netlist_reach150.txt``). The spares in reach therefore
-cannot hold the change with its timing, and the change is not moved to a base respin in this
-release. Two ways are left for the next step. The gating can be taken off the counter's adder path with a
-spare flip-flop per counter that holds the full state, which needs a change of the RTL patch and
-of the mapping, or the mapping can keep each counter's tree within one or two clusters and take
-fewer counters per cluster. Neither was tried.
-
-7 Open and Not Covered
+6 Open and Not Covered
 ======================
 
-* Release 1.4.1 (section 6).
-* The slew at channel 3's SRAM pin ``A_DIN[6]`` at ten channels (section 4), R28's release run.
+* The eight-channel ``core_clk`` tree: skew 0.805 ns on the magic-derived rules, over the
+  requirements' 0.6 ns, and 0.497 ns on sign-off's extraction, over the 0.3 ns target (section 3).
+* R31's release run, and R31's own checks after sign-off.
 * The routing top-layer count (``tool:`` rows) at both counts.
-* The ten-channel tree's insertion delay on sign-off's extraction against the 2.5 ns target
-  (2.718 ns at the slow corner, 0.218 ns over; the requirements' 3.5 ns limit holds).
+* The ten-channel tree's insertion delay against the 2.5 ns target (2.669 ns at the slow corner).
+* The ten-channel host output hold at the slow corner, 16 ps with the duty-cycle term.
+* The testbench cases of the SPI reset release pass on release 1.4's RTL as well.
 * The scan chain ends of chains 5, 6 and 7.
-* The tap net's current at ten channels, which the trunk check does not reach.
-* Rounds 2 and 3 of the repair were not compared between the old and the new script on R26's
-  databases (rounds 1 and 4 gave byte-identical databases and DEF).
-* The ID register reads the same in releases 1.4 and 1.4.1.
+* The ID register reads the same in releases 1.4 and 1.5.
 * The six-channel outline is placed only (R13) and has no design description.

@@ -578,8 +578,8 @@ following table.
 ======== ======== ====== ========= ============== ===
 Channels Clusters Spares Tie cells Share of logic Run
 ======== ======== ====== ========= ============== ===
-8        37       666    259       2.9%           R27
-10       43       774    301       3.0%           R28
+8        37       666    259       2.9%           R30
+10       45       810    315       3.1%           R31
 ======== ======== ====== ========= ============== ===
 
 Every spare input is tied through a tie cell, in groups of at most eight pins for the library's
@@ -1207,12 +1207,19 @@ Let Dd be the delay from a rising ``core_clk`` edge at its pad to a host output 
 delay from the falling ``core_clk`` edge at its pad to the ``host_clk`` pin. With the board's 8.5 ns
 setup and 2 ns hold, the two checks become the window
 
-* setup: Dd - Dc <= 14.151 - 8.5 - 0.3 = 5.351 ns,
-* hold: Dd - Dc >= 2 + 0.05 - 4.717 = -2.667 ns.
+* setup: Dd - Dc <= 14.151 - 8.5 - 0.3 - 0.472 = 4.879 ns,
+* hold: Dd - Dc >= 2 + 0.05 + 0.472 - 4.717 = -2.195 ns.
 
-Matched 16 mA pads on data and ``host_clk`` keep Dd - Dc near zero. The hold margin is the smaller
-one, about 0.9 ns at the slow corner, because the divider sees the slower falling edge of the clock
-pad. The testbench checks that the host outputs change only at launch edges.
+The 0.472 ns in both is 5% of T. The board may give ``core_clk`` a duty cycle of 45% to 55%, which
+moves each falling edge, and with it every ``host_clk`` edge, by up to that much against the launch
+edges. Matched 16 mA pads on data and ``host_clk`` keep Dd - Dc near zero, and hold is the smaller
+margin, because the divider sees the slower falling edge of the clock pad and its own clock-to-output
+delay. After the tree the flow sizes the divider flop and its test-mode multiplexer up
+(``flow/host_hold.tcl``), which brings ``host_clk`` about 0.8 ns earlier. Sign-off gives the host
+outputs +0.284 ns of hold and +3.154 ns of setup at the slow corner and +1.227 and +4.118 ns at the
+fast corner (run R30, eight channels), and +0.016, +3.081, +1.140 and +4.220 ns at ten channels
+(run R31). The testbench checks
+that the host outputs change only at launch edges.
 
 7.4 Clock-domain crossings
 --------------------------
@@ -1287,34 +1294,33 @@ microsecond sent by the far end, and buffer occupancy must stop growing over its
 10 Status
 =========
 
-Both configurations have been built to GDS with their spare cells and judged by the sign-off
-command in every mode and corner in the release runs of release 1.4 (run record R27 to R29: Spare
-Cells and the First ECO), each a fresh clone: R27 at eight channels and R28 at ten. At eight
-channels every check passes but the routing top-layer count, which reads the signal bond pads on
-TopMetal2 and is a fault of the command. At ten channels one slew at an SRAM data pin is over the
-SRAM's limit (0.736 ns against 0.595 ns), and every other check passes. Neither configuration is
-signed off. The power and current figures of section 4.3
-are measured at the typical corner in the sustained and BIST windows, and the SRAM figures rest
-on the macro's Liberty model. The main figures at the slow corner are given in the following
-table.
+Both configurations have been built to GDS with the mends of release 1.5 and judged by the sign-off
+command in every mode and corner (run record R30 and R31: Three Mends in a New Layout), each a
+fresh clone: R30 at eight channels and R31 at ten. At both counts every check of the command passes
+but the routing top-layer count, which reads the signal bond pads on TopMetal2 and is a fault of
+the command. Neither configuration is signed off. At eight channels the ``core_clk`` tree misses the
+requirements' skew limit on the magic-derived rules and the skew target of section 5.1 on sign-off's
+extraction, because the branch of channels 6 and 7 arrives about 0.3 ns late after routing. The
+power and current figures of section 4.3 are measured at the typical corner in the sustained and
+BIST windows, and the SRAM figures rest on the macro's Liberty model. The main figures at the slow
+corner are given in the following table.
 
 ============================================= ================ ================
-Figure                                        8 channels (R27) 10 channels (R28)
+Figure                                        8 channels (R30) 10 channels (R31)
 ============================================= ================ ================
-Setup slack, func and bist (ns)               +0.221           +0.172
-Hold slack, every mode and corner (ns)        +0.079           +0.054
-core_clk insertion, sign-off's extraction     2.091 to 2.249   2.467 to 2.718
-core_clk skew, sign-off's extraction (ns)     0.159            0.251
-core_clk insertion, magic-derived rules       2.355 to 2.684   2.820 to 3.333
-core_clk skew, magic-derived rules (ns)       0.329            0.513
-Power, sustained window (mW)                  113.3            118.5
-Static IR drop, BIST window                   0.40%            0.47%
-Worst supply segment                          43.7%            44.3%
-Spare cells (section 3.7)                     666, all free    774, all free
+Setup slack, func and bist (ns)               +0.202           +0.209
+Hold slack, every mode and corner (ns)        +0.088           +0.016
+Host outputs with the duty term, setup, hold  +3.154, +0.284   +3.081, +0.016
+core_clk insertion, sign-off's extraction     2.060 to 2.557   2.381 to 2.669
+core_clk skew, sign-off's extraction (ns)     0.497            0.288
+core_clk insertion, magic-derived rules       2.364 to 3.169   2.816 to 3.333
+core_clk skew, magic-derived rules (ns)       0.805            0.516
+Power, sustained window (mW)                  113.6            118.0
+Static IR drop, BIST window                   0.41%            not read
+Worst supply segment                          31.6%            41.1% (sustained)
+Spare cells (section 3.7)                     666, all free    810
 ============================================= ================ ================
 
-At ten channels the tree misses the insertion target of section 5.1 at the slow corner on
-sign-off's extraction by 0.218 ns and meets the skew target; it meets the requirements' limits on
-both extractions at every corner (section 5.4). The worst setup and hold path of each path group, and at ten channels each SRAM's
-read path, are kept with the run records. Release 1.4.1 (section 3.8) is in preparation and has
-no status of its own yet.
+The worst setup and hold path of each path group, and at ten channels each SRAM's read path, are
+kept with the run records. Release 1.4.1 (section 3.8) is not released, and its ECO runs on the
+bases of release 1.4.

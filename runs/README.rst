@@ -49,6 +49,8 @@ R27   7987bd7 whole sign-off    +0.221    0.000 +0.079   0        0       637,26
 R28   7987bd7 whole sign-off    +0.172    0.000 +0.054   0        0       742,289    41,117
 R29   1e4c38c ECO trial (8 ch)  -1.017   -4.807 +0.082   0        170     637,266    34,933
 R29b  e19fb4d ECO route (8 ch)  -2.857   -      +0.247   0        0       637,266    34,933
+R30   790e318 whole sign-off    +0.202    0.000 +0.088   0        0       646,104    35,312
+R31   790e318 whole sign-off    +0.209    0.000 +0.016   0        0       739,876    40,885
 ===== ======= ================ ======= ======== ======= ======== ===== ========== =========
 
 R02 to R04 ran on the RTL of commit 6d7c3b8 with the placement, tree and routing scripts of
@@ -152,3 +154,10 @@ check counted 179). R29b is the second mapping on the same base, built to the fi
 the GDS in ``build/chip_eco1b`` and judged by the flow's own reports only: setup and hold are the
 worst slack to the counter registers on sign-off's extraction (``eco/touched_paths.tcl``), the DRC
 column the ECO router's count after its last pass.
+
+R30 (eight channels) and R31 (ten) are the runs of release 1.5, fresh clones with empty build
+folders that started at 952989d and were brought forward to 790e318, whose sizing round repairs
+antennas, R30 before its sizing round and R31 before its third repair round. R30's first sizing
+round had stopped on one antenna violation; its rounds 1 to 3 were kept, since 790e318 changes only
+the sizing round. Their figures are the
+flow's last reports on sign-off's extraction (r30_r31_release15.rst).
