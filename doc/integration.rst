@@ -448,16 +448,13 @@ Clock trees                                 R30: skew 0.805 ns on the magic-deri
                                             (open); R31: within the limits on both
                                             extractions, 0.169 ns over the 2.5 ns insertion
                                             target
-Electromigration, clock trunks, IR drop     own checks and sign-off's IR pass at eight channels;
-                                            at ten, sign-off's IR and the sustained grid check
-                                            pass, the rest had not run
+Electromigration, clock trunks, IR drop     own checks and sign-off's IR pass at both counts
 DRC, LVS and antennas                       clean at both counts
-BIST and scan simulation on the netlist     sign-off's gate simulation passes at both counts, the
-                                            own scan shift at eight channels; at ten it had
-                                            not run
+BIST and scan simulation on the netlist     sign-off's gate simulation and the own scan shift
+                                            pass at both counts
 Hand-off views                              built by ``make handoff``, the committed views equal
                                             R30's and R31's, the LEF checks pass
-Spare cells                                 666 at eight channels, all free, and 810 at ten
+Spare cells                                 666 at eight channels and 810 at ten, all free
 Routing top layer                           open: sign-off counts the bond pads on TopMetal2, a
                                             fault of the command; the own check stands in
 Scan chain ends                             open for chains 5, 6 and 7: the ``host_clk`` divider

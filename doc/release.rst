@@ -25,7 +25,8 @@ rows were written, ``signoff run ... --release`` on the same build. The verdicts
    R30  make signoff --record          SIGNOFF OPEN sfrx_chip (not signed off): 29 passed; open: routing; not applicable: lock, frozen, levels, record
    R30  signoff run --release          SIGNOFF FAIL sfrx_chip (not signed off): 30 passed; failed: routing, rebuilt; not applicable: frozen, levels
    R31  make signoff --record          SIGNOFF OPEN sfrx_chip_c10 (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
-   R31  signoff run --release          not run
+   R31  signoff run --release          SIGNOFF FAIL sfrx_chip_c10 (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
+   R30  signoff run --release, again   SIGNOFF FAIL sfrx_chip (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
 
 Neither configuration is signed off. At both counts every check of the sign-off command passes
 but the routing top-layer count, which counts the signal ports' bond pads on TopMetal2 as nets
@@ -33,12 +34,12 @@ above Metal5 (the ``tool:`` rows of ``signoff/pending``; the own check ``signal-
 It is open in the recording runs and fails under the release bars. R30's release run also failed
 the hand-off check on a header line: its clone held the views of a520692, whose first line still
 named release 1.4's run, while its build folder held them with R30's name (386d1bc changes that
-line only). ``signoff run --only rebuilt`` after pulling 386d1bc passes 13 of 13. R30's recording
-run had no lock copy beside its clone, so its lock check was not applicable; the later runs' lock
-checks pass. R31's release run was not started, since its recording run ended too late in the
-session. Of the own checks, ``make clock-tree`` fails at eight channels (section 3), and at ten
-channels the own checks after sign-off had not finished when the release landed. The run record is
-``runs/r30_r31_release15.rst``.
+line only). ``signoff run --only rebuilt`` after pulling 386d1bc passes 13 of 13, and the release
+run on the same build, run again at 0e4f87e, gives the last line above. R30's recording run had no
+lock copy beside its clone, so its lock check was not applicable; the later runs' lock checks pass.
+R31's release run ran at db5c687 on its recording run's build. Of the own checks, ``make
+clock-tree`` fails at eight channels (section 3); every other own check passes at eight channels,
+and every own check at ten. The run record is ``runs/r30_r31_release15.rst``.
 
 2 Changes since 1.4
 ===================
@@ -143,15 +144,18 @@ requirements' 0.6 ns and misses the specification's 0.3 ns target. On the kit's 
 the skew is 0.805 ns at the slow corner and 0.603 ns at the typical corner, over the requirements'
 0.6 ns limit, so ``make clock-tree`` fails. The flow's clock report read a latest arrival of
 2.412 ns after the tree stage and 2.716 ns after detailed routing, so the late branch comes from
-routing. Why its trunk routes longer than in R27 was not traced in this release. The bench's RTL
-simulation time was measured with R31's sign-off run beside it.
+routing: the east arm's wire to the column's north half runs round the column's outer edge, 2,880
+um for pins whose box has a half-perimeter of 1,417 um, and reaches the branch heads there with a
+1.04 ns slew on the magic-derived rules. Of six repairs tried on the routed database, five routed
+the arm the same way again; the sixth, leg buffers at the arm's place with the arm moved into the
+logic, routed it directly and gave 0.351 ns, and is not in R30's layout (run record, section 5). The bench's RTL simulation
+time was measured with R31's sign-off run beside it.
 
 4 Ten-Channel Derivative
 ========================
 
 The figures of R31 against release 1.4's run R28 are given in the following table, at the slow
-corner unless named. R31's tree figures are of mode func, read apart from ``make signoff``, whose own
-checks had not finished.
+corner unless named. R31's own checks after sign-off all pass.
 
 ============================================== ================ ================
 Figure                                         R28 (1.4)        R31 (1.5)
@@ -168,6 +172,7 @@ Insertion, magic-derived rules (ns)            2.820 to 3.333   2.816 to 3.333
 Skew, magic-derived rules (ns)                 0.513            0.516
 Clock-rule vias, single cuts from Via2 to Via4 0 of 196 nets    0 of 181 nets
 Static IR drop, sustained window               0.36%            0.34%
+Static IR drop, BIST window                    not read         0.46%
 Cell area (um2)                                742,289          739,876
 Cells at synthesis, placed                     30,856, 41,117   30,819, 40,885
 Spare cells and tie cells                      774 and 301      810 and 315
@@ -180,7 +185,7 @@ host-hold step aims at 0.3 ns on the estimated tree and placed no delay cell, be
 read more than that. The tree's insertion delay misses the 2.5 ns target by 0.169 ns, against
 0.218 ns in R28, and its skew meets the 0.3 ns target on sign-off's extraction. Global placement
 filled 45 tiles to 25% instead of 43, so the spares are 810, 3.1% of the 25,905 logic cells, 0.1
-point over the upper end of section 3.7's range.
+point over the upper end of section 3.7's range; all of them are free.
 
 5 Release 1.4.1
 ===============
@@ -197,8 +202,8 @@ routed clean and missed setup to the counters by 2.857 ns.
 ======================
 
 * The eight-channel ``core_clk`` tree: skew 0.805 ns on the magic-derived rules, over the
-  requirements' 0.6 ns, and 0.497 ns on sign-off's extraction, over the 0.3 ns target (section 3).
-* R31's release run, and R31's own checks after sign-off.
+  requirements' 0.6 ns, and 0.497 ns on sign-off's extraction, over the 0.3 ns target (section 3);
+  a repair on the routed database that meets the limit was tried and is not in the layout.
 * The routing top-layer count (``tool:`` rows) at both counts.
 * The ten-channel tree's insertion delay against the 2.5 ns target (2.669 ns at the slow corner).
 * The ten-channel host output hold at the slow corner, 16 ps with the duty-cycle term.

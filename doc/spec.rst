@@ -1300,10 +1300,11 @@ fresh clone: R30 at eight channels and R31 at ten. At both counts every check of
 but the routing top-layer count, which reads the signal bond pads on TopMetal2 and is a fault of
 the command. Neither configuration is signed off. At eight channels the ``core_clk`` tree misses the
 requirements' skew limit on the magic-derived rules and the skew target of section 5.1 on sign-off's
-extraction, because the branch of channels 6 and 7 arrives about 0.3 ns late after routing. The
-power and current figures of section 4.3 are measured at the typical corner in the sustained and
-BIST windows, and the SRAM figures rest on the macro's Liberty model. The main figures at the slow
-corner are given in the following table.
+extraction, because the routed wire of the tree's east arm to the north half of its column runs
+round the column's outer edge, so that the SRAMs of channels 6 and 7 are clocked about 0.4 ns after
+the registers' median on sign-off's extraction. The power and current figures of section 4.3 are
+measured at the typical corner in the sustained and BIST windows, and the SRAM figures rest on the
+macro's Liberty model. The main figures at the slow corner are given in the following table.
 
 ============================================= ================ ================
 Figure                                        8 channels (R30) 10 channels (R31)
@@ -1316,9 +1317,9 @@ core_clk skew, sign-off's extraction (ns)     0.497            0.288
 core_clk insertion, magic-derived rules       2.364 to 3.169   2.816 to 3.333
 core_clk skew, magic-derived rules (ns)       0.805            0.516
 Power, sustained window (mW)                  113.6            118.0
-Static IR drop, BIST window                   0.41%            not read
-Worst supply segment                          31.6%            41.1% (sustained)
-Spare cells (section 3.7)                     666, all free    810
+Static IR drop, BIST window                   0.41%            0.46%
+Worst supply segment                          31.6%            41.9%
+Spare cells (section 3.7)                     666, all free    810, all free
 ============================================= ================ ================
 
 The worst setup and hold path of each path group, and at ten channels each SRAM's read path, are

@@ -42,7 +42,8 @@ Both layouts were built from fresh clones with empty build folders on eight thre
     R30, eight channels, make signoff --record:  SIGNOFF OPEN sfrx_chip (not signed off): 29 passed; open: routing; not applicable: lock, frozen, levels, record
     R30, eight channels, signoff run --release:  SIGNOFF FAIL sfrx_chip (not signed off): 30 passed; failed: routing, rebuilt; not applicable: frozen, levels
     R31, ten channels, make signoff --record:    SIGNOFF OPEN sfrx_chip_c10 (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
-    R31, ten channels, signoff run --release:    not run
+    R31, ten channels, signoff run --release:    SIGNOFF FAIL sfrx_chip_c10 (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
+    R30, eight channels, signoff run --release, again at 0e4f87e:  SIGNOFF FAIL sfrx_chip (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
 
 Neither configuration is **signed off**. At both counts every check of the sign-off command passes
 but one: it counts the 68 signal bond pads on TopMetal2 as nets above Metal5, a fault of the command
@@ -50,17 +51,31 @@ but one: it counts the 68 signal bond pads on TopMetal2 as nets above Metal5, a 
 bars allow no open item, so that item fails there. R30's release run also failed the hand-off check:
 the clone still held the views of `a520692`, whose first line named release 1.4's run, while its
 build folder held them with R30's name (`386d1bc`, the header line only); `signoff run --only
-rebuilt` after pulling `386d1bc` passes 13 of 13. R30's recording run found no lock copy beside the
-clone, so its lock check was not applicable; the release run's and R31's lock checks pass. R31's
-release run was not started, because the recording run ended too late in this session for its
-hour-long run.
+rebuilt` after pulling `386d1bc` passes 13 of 13, and R30's release run was run again on the same
+build at `0e4f87e` (last line above). R30's recording run found no lock copy beside the clone, so
+its lock check was not applicable; the release runs' and R31's lock checks pass. R31's release run
+ran at `db5c687` on the recording run's build, after its rows were written.
 
-Of the own checks at eight channels, `make clock-tree` fails: the branch of channels 6 and 7
-arrives about 0.3 ns late after routing, so the `core_clk` skew on the kit's magic-derived rules is
-0.805 ns at the slow corner, over the requirements' 0.6 ns (see Open). Every other own check
-passes. At ten channels the own checks after sign-off had not finished when this landed
-(the clock-rule via check and the sustained grid check had passed). The clock tree of mode func was
-read apart from them on sign-off's extraction and on the magic-derived rules, within the limits.
+Of the own checks at eight channels, `make clock-tree` fails: the `core_clk` skew on the kit's
+magic-derived rules is 0.805 ns at the slow corner, over the requirements' 0.6 ns (0.497 ns on
+sign-off's extraction). Every other own check passes at eight channels, and every own check passes
+at ten (`runs/r31/own_checks.txt`). The late sinks at eight channels are SRAMs 6 and 7 and the
+registers of their pin channel, all below the east arm of the `core_clk` tree. That arm's wide-rule
+wire runs 2,880 um for pins whose box has a half-perimeter of 1,417 um: its route to the north half
+of the east column runs south, along the southern pin channel and up the column's outer edge, and
+reaches the branch heads there through 2,235 ohm on the magic-derived rules (the west arm's
+farthest head: 1,145 ohm), with a 1.04 ns slew. The first ECO round's antenna passes also hung 36
+diodes on it. The corridor along the column's inner edge beside SRAM 6 carries the signal nets of
+SRAMs 6 and 7 (86 Metal4 wires cross it at a height of 1,550 um); that the router avoids it for this
+reason is read from the routed wires, not shown from the router's costs. Six repairs were tried on
+R30's sizing-round database, each routing the clock-rule nets afresh as the ECO rounds do (run
+record, section 5). Leg buffers at the centre of each half's branch heads, delay buffers taken out
+of the late branches' chains, the narrower clock rule on the arm, and the arm buffer moved 146 um
+into the logic each routed the arm round the column's outer edge again (2,876 to 3,121 um), with a
+skew of 0.853 to 1.091 ns on the magic-derived rules. The sixth, a leg buffer for each half at the
+arm's place and the arm moved 146 um into the logic, routed the arm in 1,307 um and gave 0.351 ns,
+with setup +0.192 ns, hold +0.073 ns and host output hold +0.121 ns on sign-off's extraction. It is
+not in R30's layout.
 
 Release 1.4.1, the error counters that stop at 0xFFFF as a metal-only ECO on the spares of release
 1.4 (interface specification 7.3, finding H16; specification section 3.8), is **not released**. Its
@@ -82,32 +97,32 @@ shares of the allowed current (70% of the 60%-derated LEF DC limit).
 | Hold, every mode and corner | >= 0 | +0.088 ns (fast) | +0.016 ns (slow, `host_data[22]`), +0.054 ns (fast) | met |
 | Host outputs with the 45% to 55% duty term | slack >= 0 | setup +3.154, hold +0.284 ns (slow); +4.118, +1.227 ns (fast) | setup +3.081, hold +0.016 ns (slow); +4.220, +1.140 ns (fast) | met |
 | Slew, capacitance, fanout | Liberty and SDC | none over | none over | met |
-| core_clk insertion delay | specification 2.5 ns; requirements 3.5 ns | 2.060 to 2.557 ns on sign-off's extraction (typical 1.305 to 1.707, fast 0.875 to 1.207); 2.364 to 3.169 ns on the magic-derived rules | 2.381 to 2.669 ns on sign-off's extraction (typical 1.530 to 1.696, fast 1.044 to 1.156); 2.816 to 3.333 ns on the magic-derived rules (mode func, read apart from `make signoff`) | 2.381 to 2.669 ns on sign-off's extraction (typical 1.530 to 1.696, fast 1.044 to 1.156); 2.816 to 3.333 ns on the magic-derived rules (mode func, read apart from `make signoff`)STATE |
-| core_clk skew | specification 0.3 ns; requirements 0.6 ns | 0.497 ns on sign-off's extraction (typical 0.402, fast 0.332); 0.805 ns on the magic-derived rules (typical 0.603, fast 0.448) | 0.288 ns on sign-off's extraction (typical 0.166, fast 0.112); 0.516 ns on the magic-derived rules (typical 0.341, fast 0.202) | **limit missed on the magic-derived rules at eight channels**; target missed on sign-off's extraction |
-| Flow's timing against sign-off's | within 0.1 ns | equal in every mode at the slow and fast corners (`make flow-gap`) | not read: the own flow-gap check had not run at landing | met at eight channels |
+| core_clk insertion delay | specification 2.5 ns; requirements 3.5 ns | 2.060 to 2.557 ns on sign-off's extraction (typical 1.305 to 1.707, fast 0.875 to 1.207); 2.364 to 3.169 ns on the magic-derived rules | 2.381 to 2.669 ns on sign-off's extraction (typical 1.530 to 1.696, fast 1.044 to 1.156); 2.816 to 3.333 ns on the magic-derived rules | limit met; target missed at the slow corner at both counts |
+| core_clk skew | specification 0.3 ns; requirements 0.6 ns | 0.497 ns on sign-off's extraction (typical 0.402, fast 0.332); 0.805 ns on the magic-derived rules (typical 0.603, fast 0.448) | 0.288 ns on sign-off's extraction (typical 0.166, fast 0.112); 0.516 ns on the magic-derived rules (typical 0.341, fast 0.202) | **limit missed on the magic-derived rules at eight channels**; target missed on sign-off's extraction at eight channels |
+| Flow's timing against sign-off's | within 0.1 ns | equal in every mode at the slow and fast corners (`make flow-gap`) | equal in every mode at the slow and fast corners | met |
 | Clock-rule vias and tapers | two cuts from Via2 to Via4; tapers on Metal3 to Metal5 at most 3 um | 0 single cuts on 172 rule nets, longest taper 2.2 um | 0 single cuts on 181 rule nets, no taper over 3 um | met |
-| Clock trunk and tap currents, followed through the buffers | < 100% | tap net 15.2% (Via2, 2 cuts); `lane_clk` 23.1% (Metal4 of its first tree net) | not read: the own checks had not run at landing | met at eight channels |
+| Clock trunk and tap currents, followed through the buffers | < 100% | tap net 15.2% (Via2, 2 cuts); `lane_clk` 23.1% (Metal4 of its first tree net) | `core_clk` 8.1% (Via2, 2 cuts, first trunk net); `lane_clk` 17.4% (Metal3 of its pad net) | met |
 | Global-route overflow, router markers, opens | 0 | 0, 0, none | 0, 0, none | met |
 | DRC (kit decks, density included), LVS, antennas | clean | clean | clean | met |
-| Signal routing layers | Metal1 to Metal5 | Metal5 (own check `signal-layers`); sign-off counts the bond pads | sign-off counts the bond pads; the own check had not run at landing | own check met at eight channels; sign-off `tool:` |
-| Keep-out, nothing below TopMetal2 | empty | 0 shapes (`keepout-gds`) | not read at landing | met at eight channels |
+| Signal routing layers | Metal1 to Metal5 | Metal5 (own check `signal-layers`); sign-off counts the bond pads | Metal5 (own check `signal-layers`); sign-off counts the bond pads | own check met; sign-off `tool:` |
+| Keep-out, nothing below TopMetal2 | empty | 0 shapes (`keepout-gds`) | 0 shapes | met |
 | Link throughput, bench `workload` | >= 49.5 Mwords/s | 50.0 | 50.0 | met |
 | Retry latency, bench `retry` | <= 20 core cycles | 13.6 | 13.53 | met |
-| Bench time, twelve runs on the RTL | < 40 s | 40.1 s, with R31's sign-off run beside it | 41.2 s, with R30's release run beside it | over at both counts under load, which sign-off notes |
+| Bench time, twelve runs on the RTL | < 40 s | 40.1 s, with R31's sign-off run beside it; 41 s in the second release run | 41.2 s, with R30's release run beside it; 44 s in the release run | over at both counts under load, which sign-off notes |
 | Memory BIST on the final netlist | passes | passes | passes, ten SRAMs | met |
-| Scan shift, four-state reset | every chain; controls known | 8 chains; 6 of 6 known | not read at landing | met at eight channels |
-| Static IR drop, sustained and BIST windows | <= 1.6% | 0.31%, 0.41% | 0.34%; BIST window not read at landing | met |
-| Grid current density | < 100% | Metal1 31.6% (BIST) | Metal1 41.1% (sustained); BIST window not read at landing | met |
-| Pad straps and their vias | < 100% | TopMetal2 10.0%, TopVia2 6.4% (BIST) | not read at landing | met at eight channels |
+| Scan shift, four-state reset | every chain; controls known | 8 chains; 6 of 6 known | 8 chains; 6 of 6 known | met |
+| Static IR drop, sustained and BIST windows | <= 1.6% | 0.31%, 0.41% | 0.34%, 0.46% | met |
+| Grid current density | < 100% | Metal1 31.6% (BIST) | Metal1 41.9% (BIST) | met |
+| Pad straps and their vias | < 100% | TopMetal2 10.0%, TopVia2 6.4% (BIST) | TopMetal2 11.3%, TopVia2 7.3% (BIST) | met |
 | Die area | <= 9,060,100 / 10,627,600 um2 | 9,036,036 um2 | 10,588,516 um2 | met |
 | Cells | about 31,000 / 35,000 | 27,102 at synthesis, 35,312 placed (925 spares and ties) | 30,819 at synthesis, 40,885 placed (1,125 spares and ties) | met |
-| Spare cells | 1 to 3% of the logic cells | 666 (2.9%) in 37 clusters, all free | 810 (3.1%) and 315 tie cells in 45 clusters; free count not read at landing | met at eight channels; 0.1 point over at ten |
+| Spare cells | 1 to 3% of the logic cells | 666 (2.9%) in 37 clusters, all free | 810 (3.1%) and 315 tie cells in 45 clusters, all free | met at eight channels; 0.1 point over at ten |
 | Mutants; coverage | 26/30 and 14/20; 90% | 27/30 and 19/20; 100% and 99.3% | 27/30 and 19/20; 100% and 99.3% | met |
 | Hand-off views rebuilt equal | equal | 13 of 13 | 13 of 13 | met |
 
 The worst setup and hold path of each path group, timed by `scripts/path_groups.tcl` with
-sign-off's own libraries, database, extraction and SDC, are in `runs/r30/path_groups.txt`; R31's
-were not written before landing. The figures of release 1.4 (R27, R28) against these are in the
+sign-off's own libraries, database, extraction and SDC, are in `runs/r30/path_groups.txt` and
+`runs/r31/path_groups.txt`. The figures of release 1.4 (R27, R28) against these are in the
 release notes.
 
 ## Closed and open
@@ -136,11 +151,12 @@ release notes at each release's commit say more.
 
 Open:
 
-* The eight-channel tree (R30): the branch of channels 6 and 7 arrives about 0.3 ns late after
-  routing, so the `core_clk` skew is 0.805 ns on the magic-derived rules, over the requirements'
-  0.6 ns (`make clock-tree` fails), and 0.497 ns on sign-off's extraction, over the specification's
-  0.3 ns target. The repair rounds add delay only to early sinks. R27 had 0.329 and 0.159 ns.
-* R31's release run, and R31's own checks after sign-off, which had not finished at landing.
+* The eight-channel tree (R30): the east arm's wire to the north half of its column runs round the
+  column's outer edge, so SRAMs 6 and 7 and the registers of their pin channel come late and the
+  `core_clk` skew is 0.805 ns on the magic-derived rules, over the requirements' 0.6 ns (`make
+  clock-tree` fails), and 0.497 ns on sign-off's extraction, over the specification's 0.3 ns
+  target. Of six repairs tried on the routed database, one routed the arm directly and gave
+  0.351 ns (Release 1.5 above); it is not in R30's layout. R27 had 0.329 and 0.159 ns.
 * The ten-channel tree's insertion delay on sign-off's extraction at the slow corner against the
   specification's 2.5 ns target (2.381 to 2.669 ns; the requirements' 3.5 ns limit holds).
 * The ten-channel hold margin of the host outputs at the slow corner with the duty-cycle term is
