@@ -75,7 +75,8 @@ help:
 	@echo "  cts                      clock trees and repair, $(BUILD)/7_cts.odb"
 	@echo "  groute                   SRAM diodes, global route, repair, fill, $(BUILD)/8_groute.odb"
 	@echo "  route                    detailed route, $(BUILD)/8_route.odb"
-	@echo "  eco                      three rounds of repair and a sizing round on extracted wires, final.odb, final.def"
+	@echo "  eco                      three rounds of repair and a sizing round on extracted wires, $(BUILD)/12_eco.odb"
+	@echo "  arm                      legs for a core_clk arm that routing left late, the arm into the logic, final.odb, final.def"
 	@echo "  gds                      layout with seal ring and fill, $(BUILD)/final.gds"
 	@echo "  handoff                  GDS, LEF, Liberty, netlist, SPEF, SDC, pinout and current reports, $(HANDOFF)"
 	@echo "  signoff                  every stage to GDS, the hand-off views, then the sign-off command and own-checks"
@@ -143,12 +144,13 @@ $(BUILD)/6_place.odb: $(BUILD)/6_place.md5
 # ----------------------------------------------------------------------------
 # Clock tree, routing and layout
 # ----------------------------------------------------------------------------
-.PHONY: cts groute route eco gds
+.PHONY: cts groute route eco arm gds
 
 cts:    $(BUILD)/7_cts.odb
 groute: $(BUILD)/8_groute.odb
 route:  $(BUILD)/8_route.odb
 eco:    $(BUILD)/12_eco.odb
+arm:    $(BUILD)/13_arm.odb
 gds:    $(BUILD)/final.gds
 
 STAGE_TCL := $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/parasitics.tcl $(FLOW_COMMON) $(SDC_FILES)
@@ -236,8 +238,25 @@ $(BUILD)/12_eco.odb: $(BUILD)/12_eco.md5
 	@mkdir -p $(LOGS)
 	$(call eco_round,4,11_eco,12_eco)
 	$(call corner_reports,eco4,$@,$(BUILD)/12_eco_signoff/parasitics,$(MODES))
+
+# A core_clk arm whose branches routing left late gets leg buffers and moves
+# into the logic (flow/clock_arm.tcl), on sign-off's extraction of the sizing
+# round; with no late arm the database is copied unchanged. The stage writes
+# final.odb with its DEF.
+$(BUILD)/13_arm.md5: $(BUILD)/12_eco.odb $(FLOW_DIR)/clock_arm.tcl $(FLOW_DIR)/report_corner.tcl $(STAGE_TCL) FORCE
+	@$(stamp)
+$(BUILD)/13_arm.odb: $(BUILD)/13_arm.md5
+	@mkdir -p $(LOGS)
+	ARM_PARASITICS=$(BUILD)/12_eco_signoff/parasitics $(OPENROAD) $(FLOW_DIR)/clock_arm.tcl 2>&1 \
+	  | tee $(LOGS)/13_arm.log > /dev/null
+	$(call signoff_parasitics,13_arm)
+	$(call corner_reports,arm,$@,$(BUILD)/13_arm_signoff/parasitics,$(MODES))
+LAST_STAGE_DB := $(BUILD)/13_arm.odb
+LAST_STAGE    := arm
 else
 include eco/layout.mk
+LAST_STAGE_DB := $(BUILD)/12_eco.odb
+LAST_STAGE    := eco
 endif
 
 # Layout: the DEF streamed with the kit's layouts, then the kit's seal ring
@@ -250,7 +269,7 @@ KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT     := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
 DIE_SIDE     = $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(BUILD)/final.def)
 
-$(BUILD)/final.md5: $(BUILD)/12_eco.odb $(FLOW_DIR)/gds.py $(FLOW_DIR)/fill_metal.py $(FLOW_DIR)/fill_feol.py FORCE
+$(BUILD)/final.md5: $(LAST_STAGE_DB) $(FLOW_DIR)/gds.py $(FLOW_DIR)/fill_metal.py $(FLOW_DIR)/fill_feol.py FORCE
 	@$(stamp)
 $(BUILD)/final.gds: $(BUILD)/final.md5
 	@mkdir -p $(LOGS)
@@ -323,7 +342,7 @@ spare-cells: $(SPARE_DB)
 run-table:
 	@cd $(BUILD)/reports && { \
 	  printf "%-6s %9s %10s %9s %9s %7s %10s %10s\n" stage "WNS (ns)" "TNS (ns)" "hold (ns)" overflow DRC "area um2" instances; \
-	  for stage in place cts route eco eco2 eco3 eco4; do \
+	  for stage in place cts route eco eco2 eco3 eco4 arm; do \
 	    [ -f figures_$$stage.txt ] || continue; \
 	    awk -v stage=$$stage ' \
 	      FILENAME ~ /^figures/ { value[$$1] = $$2 } \
@@ -360,7 +379,7 @@ SIGNOFF_FLAGS ?=
 POWER_SOURCES := signoff/$(NAME).sources.toml
 
 .PHONY: power-sources
-power-sources: $(BUILD)/12_eco.odb
+power-sources: $(LAST_STAGE_DB)
 	@mkdir -p $(LOGS)
 	SOURCES_DB=$(BUILD)/final.odb SOURCES_OUT=$(POWER_SOURCES) $(OPENROAD) scripts/power_sources.tcl 2>&1 \
 	  | tee $(LOGS)/power_sources.log | grep "^power_sources"

@@ -166,7 +166,7 @@ scan-nets:
 # setup path point by point
 .PHONY: flow-gap flow-gap-selftest
 flow-gap:
-	@$(call own_run,python3 scripts/flow_gap.py --reports $(BUILD)/reports --stage $(if $(ECO),eco,eco4) --signoff $(OWN_SIGNOFF) \
+	@$(call own_run,python3 scripts/flow_gap.py --reports $(BUILD)/reports --stage $(LAST_STAGE) --signoff $(OWN_SIGNOFF) \
 	  --out $(OWN_BUILD)/flow_gap.txt,flow_gap,FLOW GAP)
 
 # Double-cut vias from Via2 to Via4 and short pin tapers on the clock-rule nets
