@@ -92,8 +92,8 @@ Clock        Source                         Frequency      Notes
 ``host_clk`` is made by a register on the falling edge of ``core_clk``, so the duty cycle of
 ``core_clk`` moves ``host_clk`` against the host data. Each percent of duty above 50% takes 94 ps
 from the host hold margin, and each percent below 50% takes as much from the setup margin. The chip
-is timed over the whole range of 45% to 55%, and at its ends the host outputs keep 0.284 ns of hold
-and 3.154 ns of setup at the slow corner, 1.227 and 4.118 ns at the fast corner (run R30; at ten
+is timed over the whole range of 45% to 55%, and at its ends the host outputs keep 0.121 ns of hold
+and 3.118 ns of setup at the slow corner, 1.193 and 4.137 ns at the fast corner (run R32; at ten
 channels 0.016, 3.081, 1.140 and 4.220 ns, run R31). The FPGA captures the host outputs on the
 rising edge of ``host_clk``, with 8.5 ns of setup and 2 ns of hold at its pins. Route ``host_clk``
 and the host outputs as one matched group, with at most 10 pF on each, because any skew that delays
@@ -110,7 +110,7 @@ following table. It is part of every arc of the Liberty models in section 5.
 ============= ================= ================= =================
 Configuration Slow (ns)         Typical (ns)      Fast (ns)
 ============= ================= ================= =================
-Eight         2.060 to 2.557    1.305 to 1.707    0.875 to 1.207
+Eight         2.071 to 2.284    1.317 to 1.465    0.888 to 1.001
 Ten           2.381 to 2.669    1.530 to 1.696    1.044 to 1.156
 ============= ================= ================= =================
 
@@ -122,16 +122,16 @@ with sign-off's extraction of the final database. It has no board driver on the 
 arc starts at the pad. ``host_clk`` is an output arc from the falling edge of ``core_clk``, like
 the host data from its rising edge, so the host bus is timed at the FPGA from the two arcs. The
 main arcs at 10 pF are given in the following table (ns, from the clock pin's edge), from the
-models of run R30. A delay is interpolated linearly in load between the points of its table, a
+models of run R32. A delay is interpolated linearly in load between the points of its table, a
 range covers the rising and falling arcs of every pin in the row, and a setup or hold value is the
 larger of its rising and falling constraints.
 
 ===================================== ==================== =============== ============== ==============
 Arc                                   Clock edge           Slow            Typical        Fast
 ===================================== ==================== =============== ============== ==============
-``host_clk`` out                      ``core_clk`` falling 7.53 to 7.90    4.44 to 4.85   2.89 to 3.27
-``host_data`` out                     ``core_clk`` rising  6.76 to 8.89    3.96 to 5.43   2.63 to 3.74
-other host outputs                    ``core_clk`` rising  6.73 to 7.19    3.95 to 4.43   2.63 to 3.05
+``host_clk`` out                      ``core_clk`` falling 7.54 to 7.91    4.45 to 4.86   2.90 to 3.27
+``host_data`` out                     ``core_clk`` rising  6.57 to 8.93    3.88 to 5.47   2.60 to 3.73
+other host outputs                    ``core_clk`` rising  6.74 to 7.20    3.96 to 4.45   2.64 to 3.07
 ``spi_miso`` out                      ``spi_sclk`` rising  11.24 to 11.50  6.83 to 7.17   4.66 to 4.88
 ``lane_data``, ``lane_k`` setup       ``lane_clk`` rising  2.23 at worst   1.31 at worst  0.80 at worst
 ``lane_data``, ``lane_k`` hold        ``lane_clk`` rising  0.08 at worst   0.09 at worst  0.09 at worst
@@ -145,7 +145,7 @@ The falling ``core_clk`` edge half a period after the launch of a word makes ``h
 the next falling edge makes it rise and capture the word, as the Goji-SFRX Interface
 Specification, section 5.1, gives. At the slow corner this rising ``host_clk`` edge comes 22.06 ns
 after the rising ``core_clk`` edge that launches the word (1.5 periods of 9.434 ns, 14.151 ns, plus
-the rising arc of 7.90 ns), while the word settles 6.73 to 8.89 ns after the launching edge. The
+the rising arc of 7.91 ns), while the word settles 6.57 to 8.93 ns after the launching edge. The
 lane inputs arrive 0.8 to 4.5 ns after ``lane_clk``, which leaves 3.3 ns of setup margin and 0.7 ns
 of hold margin at the slow corner. ``host_stop``, ``rst_n`` and the test pins are asynchronous,
 and their arcs in the model are those of their first synchronizer stages.
@@ -176,7 +176,7 @@ register of the ``lane_clk`` chain in release 1.0 and now comes from its capture
 moved it from -0.34 to -0.65 ns in release 1.0.1 (rising data, slow corner), below the worst lane
 hold arc, while every other arc kept its value. The values follow the layout. In release 1.1 the
 hold arc of ``lane_data[6]`` was -1.41 ns and the worst lane hold arc that of ``lane_data[13]``,
-+0.16 ns. In run R30 they are -0.67 ns and +0.08 ns, the worst that of ``lane_data[14]``.
++0.16 ns. In runs R30 and R32 they are -0.67 ns and +0.08 ns, the worst that of ``lane_data[14]``.
 The hand-off has no timing model of scan shift.
 
 6 Reset Sequence
@@ -425,35 +425,33 @@ Release 1.5 has no part of it, so its counters wrap, and its ID register reads a
 13 Open Items
 =============
 
-The state of release 1.5 is given in the following table. The eight-channel figures come from
-run R30 and the derivative's from run R31, each ``make signoff`` from a fresh clone; their figures
-are in the project's README, the release notes and the run records. The figures of the sections
-above that name runs R26 and R25 are those of release 1.3 and were not read again from the views
-of release 1.5, which are committed in ``handoff`` and ``handoff/c10``.
+The state of the committed views is given in the following table. The eight-channel figures come
+from run R32, release 1.5's layout R30 with the ``core_clk`` arm mended after the release, and the
+derivative's from run R31 of release 1.5; their figures are in the project's README and the run
+records. The figures of the sections above that name runs R26 and R25 are those of release 1.3 and
+were not read again from the views committed in ``handoff`` and ``handoff/c10``.
 
 =========================================== =====================================================
 Item                                        State
 =========================================== =====================================================
 RTL, testbench and protocol models          every testbench run passes at both counts; the
                                             protocol models were not run again
-Synthesis to GDS                            R30 and R31, every stage, spare cells, seal ring and
+Synthesis to GDS                            R32 and R31, every stage, spare cells, seal ring and
                                             fill
-Timing in all modes and corners             R30: setup +0.202 ns, hold +0.088 ns; R31: setup
+Timing in all modes and corners             R32: setup +0.192 ns, hold +0.073 ns; R31: setup
                                             +0.209 ns, hold +0.016 ns
-Host outputs at 45% to 55% duty             R30: hold +0.284 ns, setup +3.154 ns at the slow
+Host outputs at 45% to 55% duty             R32: hold +0.121 ns, setup +3.118 ns at the slow
                                             corner; R31: hold +0.016 ns, setup +3.081 ns
-Clock trees                                 R30: skew 0.805 ns on the magic-derived rules, over
-                                            the requirements' 0.6 ns, and 0.497 ns on sign-off's
-                                            extraction, over the specification's 0.3 ns target
-                                            (open); R31: within the limits on both
-                                            extractions, 0.169 ns over the 2.5 ns insertion
-                                            target
+Clock trees                                 R32: within the limits on both extractions and
+                                            within the specification's targets on sign-off's;
+                                            R31: within the limits on both extractions, 0.169 ns
+                                            over the 2.5 ns insertion target
 Electromigration, clock trunks, IR drop     own checks and sign-off's IR pass at both counts
 DRC, LVS and antennas                       clean at both counts
 BIST and scan simulation on the netlist     sign-off's gate simulation and the own scan shift
                                             pass at both counts
 Hand-off views                              built by ``make handoff``, the committed views equal
-                                            R30's and R31's, the LEF checks pass
+                                            R32's and R31's, the LEF checks pass
 Spare cells                                 666 at eight channels and 810 at ten, all free
 Routing top layer                           open: sign-off counts the bond pads on TopMetal2, a
                                             fault of the command; the own check stands in
@@ -461,5 +459,5 @@ Scan chain ends                             open for chains 5, 6 and 7: the ``ho
                                             and the ``lane_clk`` and ``spi_sclk`` flops stand far
                                             from their pads
 Sign-off verdict                            neither configuration is signed off, see the
-                                            release notes
+                                            project's README
 =========================================== =====================================================

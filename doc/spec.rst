@@ -1295,28 +1295,29 @@ microsecond sent by the far end, and buffer occupancy must stop growing over its
 =========
 
 Both configurations have been built to GDS with the mends of release 1.5 and judged by the sign-off
-command in every mode and corner (run record R30 and R31: Three Mends in a New Layout), each a
-fresh clone: R30 at eight channels and R31 at ten. At both counts every check of the command passes
-but the routing top-layer count, which reads the signal bond pads on TopMetal2 and is a fault of
-the command. Neither configuration is signed off. At eight channels the ``core_clk`` tree misses the
-requirements' skew limit on the magic-derived rules and the skew target of section 5.1 on sign-off's
-extraction, because the routed wire of the tree's east arm to the north half of its column runs
-round the column's outer edge, so that the SRAMs of channels 6 and 7 are clocked about 0.4 ns after
-the registers' median on sign-off's extraction. The power and current figures of section 4.3 are
-measured at the typical corner in the sustained and BIST windows, and the SRAM figures rest on the
-macro's Liberty model. The main figures at the slow corner are given in the following table.
+command in every mode and corner: run R31 at ten channels (run record R30 and R31: Three Mends in a
+New Layout) and run R32 at eight (run record R32: The East Arm Moved Into Logic), which is release
+1.5's eight-channel layout R30 with the ``core_clk`` tree's east arm given leg buffers and moved
+into the logic after the sizing round. In R30 that arm's wire ran round the east column's outer
+edge, and the tree missed the requirements' skew limit on the magic-derived rules; R32 meets the
+limits on both extractions and the targets of section 5.1 on sign-off's. At both counts every check
+of the command passes but the routing top-layer count, which reads the signal bond pads on
+TopMetal2 and is a fault of the command. Neither configuration is signed off. The power and current
+figures of section 4.3 are measured at the typical corner in the sustained and BIST windows, and
+the SRAM figures rest on the macro's Liberty model. The main figures at the slow corner are given
+in the following table.
 
 ============================================= ================ ================
-Figure                                        8 channels (R30) 10 channels (R31)
+Figure                                        8 channels (R32) 10 channels (R31)
 ============================================= ================ ================
-Setup slack, func and bist (ns)               +0.202           +0.209
-Hold slack, every mode and corner (ns)        +0.088           +0.016
-Host outputs with the duty term, setup, hold  +3.154, +0.284   +3.081, +0.016
-core_clk insertion, sign-off's extraction     2.060 to 2.557   2.381 to 2.669
-core_clk skew, sign-off's extraction (ns)     0.497            0.288
-core_clk insertion, magic-derived rules       2.364 to 3.169   2.816 to 3.333
-core_clk skew, magic-derived rules (ns)       0.805            0.516
-Power, sustained window (mW)                  113.6            118.0
+Setup slack, func and bist (ns)               +0.192           +0.209
+Hold slack, every mode and corner (ns)        +0.073           +0.016
+Host outputs with the duty term, setup, hold  +3.118, +0.121   +3.081, +0.016
+core_clk insertion, sign-off's extraction     2.071 to 2.284   2.381 to 2.669
+core_clk skew, sign-off's extraction (ns)     0.213            0.288
+core_clk insertion, magic-derived rules       2.411 to 2.762   2.816 to 3.333
+core_clk skew, magic-derived rules (ns)       0.351            0.516
+Power, sustained window (mW)                  113.7            118.0
 Static IR drop, BIST window                   0.41%            0.46%
 Worst supply segment                          31.6%            41.9%
 Spare cells (section 3.7)                     666, all free    810, all free

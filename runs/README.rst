@@ -51,6 +51,7 @@ R29   1e4c38c ECO trial (8 ch)  -1.017   -4.807 +0.082   0        170     637,26
 R29b  e19fb4d ECO route (8 ch)  -2.857   -      +0.247   0        0       637,266    34,933
 R30   790e318 whole sign-off    +0.202    0.000 +0.088   0        0       646,104    35,312
 R31   790e318 whole sign-off    +0.209    0.000 +0.016   0        0       739,876    40,885
+R32   18a6bc8 whole sign-off    +0.192    0.000 +0.073   0        0       646,004    35,279
 ===== ======= ================ ======= ======== ======= ======== ===== ========== =========
 
 R02 to R04 ran on the RTL of commit 6d7c3b8 with the placement, tree and routing scripts of
@@ -161,3 +162,8 @@ antennas, R30 before its sizing round and R31 before its third repair round. R30
 round had stopped on one antenna violation; its rounds 1 to 3 were kept, since 790e318 changes only
 the sizing round. Their figures are the
 flow's last reports on sign-off's extraction (r30_r31_release15.rst).
+
+R32 is R30's build taken through the flow stage ``13_arm`` of 18a6bc8 (the ``core_clk`` east arm
+given two legs and moved into the logic) in a fresh clone whose build folder was a copy of R30's;
+the stages before the new one matched their content stamps and did not run again. Its figures are
+the new stage's reports on sign-off's extraction (r32_clock_arm.rst).

@@ -9,15 +9,74 @@ core runs at 106 MHz. Registers and the memory BIST are reached over SPI. The ch
 `sfrx_chip`, with 88 pads on a 3,006 um die. A ten-channel derivative, `sfrx_chip_c10`, with ten
 SRAMs on a 3,254 um die, is built and judged beside it as a configuration of its own.
 
-![Routed layout, run R30](runs/r30/layout.png)
+![Routed layout, run R32](runs/r32/layout.png)
 
 ![Routed layout of the ten-channel derivative, run R31](runs/r31/layout.png)
 
-The pictures are drawn by `scripts/layout_picture.py` from the final DEFs of runs R30 (eight
+The pictures are drawn by `scripts/layout_picture.py` from the final DEFs of runs R32 (eight
 channels) and R31 (ten channels), without fill cells: standard cells coloured by unit (clock-tree
 and repair cells in grey, spare cells black, each spare cluster framed), the SRAMs outlined, the
 top-metal straps faint and the keep-out hatched at the northeast. `runs/r30/density.png` and
-`runs/r31/density.png` (by `scripts/density_picture.py`) show the standard-cell area per 20 um bin.
+`runs/r31/density.png` (by `scripts/density_picture.py`) show the standard-cell area per 20 um bin;
+`runs/r32/density.png` shows R32's.
+
+## Run R32: the eight-channel clock tree mended
+
+The eight-channel layout of release 1.5 (run R30) misses the requirements' `core_clk` skew limit on
+the kit's magic-derived rules, because the east arm of the tree was routed round the east column's
+outer edge to the column's north half (Release 1.5 below). Commit `18a6bc8` adds a flow stage after
+the sizing round, `flow/clock_arm.tcl` (`make arm`): an arm whose branches come later than the
+registers' median by more than the first ECO round's tolerance and one buffer step, on sign-off's
+extraction of the sizing round, gets a leg buffer for each column half at its place, at the height
+of that half's branch heads, loses its antenna diodes and moves 146.4 um towards the tap, past the
+corridor that the SRAMs' signal nets take; the clock-rule nets are then routed afresh and the
+rounds' antenna passes follow. Where no arm is late the stage copies the database unchanged.
+
+* Eight channels, run R32: R30's layout through the new stage, built in a fresh clone of `18a6bc8`
+  whose build folder was a copy of R30's (the content stamps of the earlier stages matched, so they
+  did not run again). The east arm's wire is now 1,307 um against 2,880, and the `core_clk` skew
+  at the slow corner is 0.213 ns on sign-off's extraction (insertion 2.071 to 2.284 ns, within the
+  specification's 0.3 and 2.5 ns targets) and 0.351 ns on the magic-derived rules (insertion 2.411
+  to 2.762 ns), against R30's 0.497 and 0.805 ns. R32's hand-off views are the committed ones
+  (`7a7d76d`). Its verdicts:
+
+      R32, eight channels, make signoff --record:  SIGNOFF OPEN sfrx_chip (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
+      R32, eight channels, signoff run --release:  SIGNOFF FAIL sfrx_chip (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
+
+* Ten channels: no arm of R31 is late (its stage report `arm_chains.rpt` is in `runs/r31/`). R31's
+  build, brought to `18a6bc8` and rebuilt through the stage, gave a GDS equal to R31's byte for byte
+  (MD5 `7573f808b7833376c28dcbf7a63723dd`), so R31 and its verdicts stand for the ten-channel
+  derivative at this commit.
+
+As in release 1.5, every check of the sign-off command passes but the routing top-layer count, a
+fault of the command (`tool:` rows in `signoff/pending`), so R32 is not signed off. Its release run
+ran at `7a7d76d` in a second clone on a copy of R32's build, side by side with the recording run,
+and so compared R32's figures with R30's rows of `runs/signoff.csv`, within 2% of each; the
+recording run then wrote R32's rows. Every own check passes on R32 (`runs/r32/own_checks.txt`): the
+clock tree on both extractions in every mode and corner, the clock-rule vias and tracks, the clock
+trunks, the grid and pad-strap currents in both windows, scan shift, four-state reset, floorplan,
+signal layers, keep-out, duty term and flow gap (no gap over 0.1 ns). They were run as make targets
+on the recorded build beside and after the recording run, whose own-check phase was stopped. The
+run record is `runs/r32_clock_arm.rst`.
+
+The figures of R32 against R30 are given in the following table; every figure that it does not
+name is the same as R30's in the table of targets below or was not read for R32.
+
+| Figure | R30 | R32 |
+|---|---|---|
+| Setup, every mode and path group | +0.202 ns (func and bist), shift +17.312 ns | +0.192 ns (func and bist), shift +17.312 ns |
+| Hold, every mode and corner | +0.088 ns (fast) | +0.073 ns (fast) |
+| Host outputs with the duty term | setup +3.154, hold +0.284 ns (slow); +4.118, +1.227 ns (fast) | setup +3.118, hold +0.121 ns (slow, `host_data[22]`); +4.137, +1.193 ns (fast) |
+| core_clk insertion, sign-off's extraction | 2.060 to 2.557 ns (typical 1.305 to 1.707, fast 0.875 to 1.207) | 2.071 to 2.284 ns (typical 1.317 to 1.465, fast 0.888 to 1.001) |
+| core_clk skew, sign-off's extraction | 0.497 ns (typical 0.402, fast 0.332) | 0.213 ns (typical 0.148, fast 0.113) |
+| core_clk insertion and skew, magic-derived rules | 2.364 to 3.169 ns, skew 0.805 ns (typical 0.603, fast 0.448) | 2.411 to 2.762 ns, skew 0.351 ns (typical 0.245, fast 0.180) |
+| East arm's wire | 2,880 um, 36 antenna diodes | 1,307 um to two legs, no diode |
+| Tap net, followed through the buffers | 15.2% of the allowed current (Via2, 2 cuts) | 52.7% (the tap buffer's single Via1 cut, 0.632 pF beyond it) |
+| Clock-rule vias and tapers | 0 single cuts on 172 rule nets | 0 single cuts on 174 rule nets, no taper over 3 um |
+| Static IR drop, sustained and BIST windows | 0.31%, 0.41% | 0.31%, 0.41% |
+| Grid current, pad straps (BIST) | Metal1 31.6%; TopMetal2 10.0%, TopVia2 6.4% | Metal1 31.6%; TopMetal2 10.0%, TopVia2 6.4% |
+| Cells placed, cell area | 35,312, 646,104 um2 | 35,279, 646,004 um2 |
+| Own checks | all pass but `clock-tree` | all pass |
 
 ## Release 1.5
 
@@ -75,7 +134,7 @@ into the logic each routed the arm round the column's outer edge again (2,876 to
 skew of 0.853 to 1.091 ns on the magic-derived rules. The sixth, a leg buffer for each half at the
 arm's place and the arm moved 146 um into the logic, routed the arm in 1,307 um and gave 0.351 ns,
 with setup +0.192 ns, hold +0.073 ns and host output hold +0.121 ns on sign-off's extraction. It is
-not in R30's layout.
+not in R30's layout; run R32 (above) is R30's layout with it as a flow stage.
 
 Release 1.4.1, the error counters that stop at 0xFFFF as a metal-only ECO on the spares of release
 1.4 (interface specification 7.3, finding H16; specification section 3.8), is **not released**. Its
@@ -87,9 +146,10 @@ in the release notes of that commit: the second routes clean but misses setup to
 
 ## Targets and results
 
-Every figure is from runs R30 (eight channels) and R31 (ten channels) unless the row names a bench
-run; timing and clock figures are at the slow corner unless named. The current-density figures are
-shares of the allowed current (70% of the 60%-derated LEF DC limit).
+Every figure is from release 1.5's runs R30 (eight channels) and R31 (ten channels) unless the row
+names a bench run; R32's figures, where they differ from R30's, are in the table of the section on
+run R32 above. Timing and clock figures are at the slow corner unless named. The current-density
+figures are shares of the allowed current (70% of the 60%-derated LEF DC limit).
 
 | Target | Limit | R30, eight channels | R31, ten channels | State |
 |---|---|---|---|---|
@@ -127,6 +187,10 @@ release notes.
 
 ## Closed and open
 
+Closed after release 1.5, in run R32: the eight-channel `core_clk` tree, whose east arm now runs in
+the logic to two legs (flow stage `flow/clock_arm.tcl`): skew 0.213 ns on sign-off's extraction and
+0.351 ns on the magic-derived rules at the slow corner, insertion within 2.5 ns on sign-off's.
+
 Closed in release 1.5:
 
 * Broadcast order at a frame boundary: every waiting broadcast goes ahead of a ready data frame.
@@ -151,12 +215,11 @@ release notes at each release's commit say more.
 
 Open:
 
-* The eight-channel tree (R30): the east arm's wire to the north half of its column runs round the
-  column's outer edge, so SRAMs 6 and 7 and the registers of their pin channel come late and the
-  `core_clk` skew is 0.805 ns on the magic-derived rules, over the requirements' 0.6 ns (`make
-  clock-tree` fails), and 0.497 ns on sign-off's extraction, over the specification's 0.3 ns
-  target. Of six repairs tried on the routed database, one routed the arm directly and gave
-  0.351 ns (Release 1.5 above); it is not in R30's layout. R27 had 0.329 and 0.159 ns.
+* Release 1.5's eight-channel layout (R30) keeps its tree miss (0.805 ns on the magic-derived rules);
+  the committed views are R32's, which meet the limits, and no release has been cut from R32.
+* R32's host output hold at the slow corner with the duty-cycle term is 0.121 ns (R30: 0.284 ns),
+  since the registers of the northern pin channel are now clocked earlier; the tap net's worst
+  segment is the tap buffer's single Via1 cut at 52.7% of the allowed current.
 * The ten-channel tree's insertion delay on sign-off's extraction at the slow corner against the
   specification's 2.5 ns target (2.381 to 2.669 ns; the requirements' 3.5 ns limit holds).
 * The ten-channel hold margin of the host outputs at the slow corner with the duty-cycle term is
@@ -165,7 +228,7 @@ Open:
   runs at `49c47e2` on release 1.4's bases, and its second trial missed setup to the counters by
   2.857 ns.
 * Routing top layer (all configurations): sign-off counts each signal port's bond pad on
-  TopMetal2 as a net above Metal5 (tried again in R30 and R31 with signoff 1.6d). The rows in
+  TopMetal2 as a net above Metal5 (tried again in R30, R31 and R32 with signoff 1.6d). The rows in
   `signoff/pending` start with `tool:`, and the own check `signal-layers` stands in.
 * The specification's clock targets on the magic-derived rules, which bound the tree from above
   and are held to the limits only (section 5.4).
@@ -183,7 +246,9 @@ register is the same in releases 1.4 and 1.5, so software cannot tell them apart
 clusters pack their 25 cells into three rows, so the densest 20 um bins reach 100%; both OpenRCX
 rule sets charge a 0.40 um wire the resistance of a 0.20 um wire, so both extractions read the wide
 clock nets high; branch nets to which balancing moved a sink, and nets under 60 um, keep the
-default rule (GRT-0229); the flow's `report_clock_tree` counts antenna diodes on clock nets as
+default rule (GRT-0229); `flow/clock_arm.tcl` repeats the ECO rounds' routing steps (the wire and
+trunk clean-up, the antenna passes), since a shared procedure would change the inputs of every
+earlier stage; the flow's `report_clock_tree` counts antenna diodes on clock nets as
 sinks; the logic packs into a block between the SRAM columns; the LEF obstructions stop 70 um
 inside the die edge, where the seal ring and fill lie.
 
@@ -216,7 +281,7 @@ SRAM enable check of the ten-channel derivative (about 13 minutes in all). Other
 | Target | Result |
 |---|---|
 | `make synth` .. `make place` | flow stages, checkpoints in `build/chip/` |
-| `make cts`, `make groute`, `make route`, `make eco`, `make gds` | clock tree, global and detailed routing, three ECO rounds and a sizing round, GDS with seal ring and fill |
+| `make cts`, `make groute`, `make route`, `make eco`, `make arm`, `make gds` | clock tree, global and detailed routing, three ECO rounds and a sizing round, legs for a `core_clk` arm that routing left late with the arm moved into the logic (a copy where none is late), GDS with seal ring and fill |
 | `make CHANNELS=10 ...` | any target for the ten-channel derivative: its design description `design_c10.json`, configuration `signoff/sfrx_chip_c10.toml`, build folder `build/chip_c10`, hand-off views `handoff/c10/` |
 | `make handoff` | the hand-off views in `build/handoff/` from the final database, with the check of the LEF abstract's pins against its obstructions; `make handoff-commit` copies the small text views into `handoff/` |
 | `make signoff` | every stage from a clean checkout, the IR feed points (`power-sources`), the hand-off views, `signoff run`, the own checks, the path-group, scan-net and spare reports and the SRAM enable check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
