@@ -20,7 +20,8 @@ repair routed the arm directly. R32 is R30's layout with that repair as a flow s
 2 Build
 =======
 
-R32 was built in a fresh clone at 18a6bc8, whose build folder was a copy of R30's. The content
+R32 was built in a fresh clone holding the files of 18a6bc8 (the flow change was committed while
+its stage ran, with the same content), whose build folder was a copy of R30's. The content
 stamps of the stages from synthesis to the sizing round matched, so those stages were not run
 again, and ``make gds`` ran the new stage, its sign-off extraction and corner reports, and the GDS.
 Every stage ran on eight threads. The stage's report ``arm_chains.rpt`` reads::

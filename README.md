@@ -32,8 +32,8 @@ of that half's branch heads, loses its antenna diodes and moves 146.4 um towards
 corridor that the SRAMs' signal nets take; the clock-rule nets are then routed afresh and the
 rounds' antenna passes follow. Where no arm is late the stage copies the database unchanged.
 
-* Eight channels, run R32: R30's layout through the new stage, built in a fresh clone of `18a6bc8`
-  whose build folder was a copy of R30's (the content stamps of the earlier stages matched, so they
+* Eight channels, run R32: R30's layout through the new stage, built in a fresh clone with the files
+  of `18a6bc8` whose build folder was a copy of R30's (the content stamps of the earlier stages matched, so they
   did not run again). The east arm's wire is now 1,307 um against 2,880, and the `core_clk` skew
   at the slow corner is 0.213 ns on sign-off's extraction (insertion 2.071 to 2.284 ns, within the
   specification's 0.3 and 2.5 ns targets) and 0.351 ns on the magic-derived rules (insertion 2.411
