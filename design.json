@@ -71,7 +71,8 @@
       "+test=scheduler +seed=9",
       "+test=queues +seed=10",
       "+test=slots +seed=11",
-      "+test=hazards +seed=12"
+      "+test=hazards +seed=12",
+      "+test=stop_reset +seed=13"
     ]
   },
   "spec": "doc/spec.rst",

@@ -87,16 +87,21 @@ module host_tx #(
   // --------------------------------------------------------------------------
   // Stop synchronizer
   // --------------------------------------------------------------------------
+  // The synchronizer carries the inverted pin, so that its reset state reads
+  // as stopped: no word leaves after rst_n until the pin has been seen low.
   logic stop;
+  logic run;
 
   sync_2ff #(
     .WIDTH (1)
   ) u_stop_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (host_stop),
-    .q     (stop)
+    .d     (!host_stop),
+    .q     (run)
   );
+
+  assign stop = !run;
 
   // --------------------------------------------------------------------------
   // Data FIFO

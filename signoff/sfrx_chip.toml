@@ -82,3 +82,9 @@ fails = "bench:run/test=workload,seed=1"
 [[fault]]
 patch = "tests/faults/bcast_behind_frame.patch"
 fails = "bench:run/test=scheduler,seed=9"
+
+# A stop synchronizer whose reset state reads as not stopped must fail the
+# stop_reset run (Goji-SFRX Integration Notes, section 6)
+[[fault]]
+patch = "tests/faults/stop_reset_clear.patch"
+fails = "bench:run/test=stop_reset,seed=13"
