@@ -779,18 +779,18 @@ keeps its value, and applies SLOT_ENABLE and BIST_CHECK.
 The counters are 16 bits wide, and each counts at most one event per core cycle. A write of any
 value clears a counter, and an event in the same cycle as the clear is counted after it, so the
 counter then reads 1, also when it stood at 0xFFFF. What a counter does at 0xFFFF depends on the
-release and on its kind, as the following table gives. From release 1.4.1 the error counters stop
-at 0xFFFF, so that a lane that fails hard between two readings never reads as a few errors or
-none (Goji-SFRX Design Review, finding H16). The traffic counters keep wrapping, so that the
-difference of two readings stays the traffic between them.
+release and on its kind, as the following table gives. Release 1.4.1, which is not released, makes
+the error counters stop at 0xFFFF, so that a lane that fails hard between two readings never reads
+as a few errors or none (Goji-SFRX Design Review, finding H16). The traffic counters keep
+wrapping, so that the difference of two readings stays the traffic between them.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
    * - Counters
-     - Releases 1.0 to 1.4
-     - Release 1.4.1
+     - Releases 1.0 to 1.5
+     - Release 1.4.1 (not released)
    * - CRC16_ERRORS, CRC8_ERRORS, SEQ_ERRORS, DUPLICATES, REFUSED, PROTOCOL_ERRORS, BCAST_DROPPED,
        FRAMES_BAD[n]
      - wrap to 0
