@@ -599,7 +599,9 @@ slot.
 
 ``host_stop`` is asynchronous and passes two ``core_clk`` synchronizer stages. It holds back data,
 broadcast and sideband words alike. Its effect is bounded as in the following table. Whatever the
-phase at which ``host_stop`` changes, no word is lost or repeated.
+phase at which ``host_stop`` changes, no word is lost or repeated. A reset leaves the bus stopped
+until ``host_stop`` has passed the synchronizer low, so with ``host_stop`` held at 1 through the
+release of ``rst_n`` no word is transferred.
 
 .. list-table::
    :header-rows: 1

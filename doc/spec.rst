@@ -139,7 +139,8 @@ and priority, and reads its words ahead, up to one per core cycle, into the 8-wo
 a pending sideband word goes ahead of data. The output registers load only at the launch edge, and
 ``host_clk`` is the output of a divide-by-two register on the falling edge of ``core_clk``, so its
 rising edge reaches the pad 1.5 core periods after the launch edge. The ``host_stop`` input passes a
-two-stage synchronizer.
+two-stage synchronizer whose reset state reads as stopped, so after a reset no word leaves before
+the pin has been seen low.
 
 1.5 Configuration and BIST
 --------------------------
