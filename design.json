@@ -71,8 +71,7 @@
       "+test=scheduler +seed=9",
       "+test=queues +seed=10",
       "+test=slots +seed=11",
-      "+test=hazards +seed=12",
-      "+test=stop_reset +seed=13"
+      "+test=hazards +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -84,7 +84,8 @@ patch = "tests/faults/bcast_behind_frame.patch"
 fails = "bench:run/test=scheduler,seed=9"
 
 # A stop synchronizer whose reset state reads as not stopped must fail the
-# stop_reset run (Goji-SFRX Integration Notes, section 6)
+# host_stop run, which starts under host_stop (Goji-SFRX Integration Notes,
+# section 6)
 [[fault]]
 patch = "tests/faults/stop_reset_clear.patch"
-fails = "bench:run/test=stop_reset,seed=13"
+fails = "bench:run/test=host_stop,seed=6"

@@ -28,13 +28,13 @@ module host_model (
   // --------------------------------------------------------------------------
   // Stop driver
   // --------------------------------------------------------------------------
-  // The stop_reset run powers up with the bus held, so its host_stop is
+  // The host_stop run powers up with the bus held, so its host_stop is
   // high from time zero rather than from the first set_stop call.
   string test_name;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    host_stop = test_name == "stop_reset";
+    host_stop = test_name == "host_stop";
   end
 
   // Stop never moves on a host_clk edge, so that the edge's count is clear

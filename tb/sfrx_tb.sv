@@ -128,8 +128,7 @@ module sfrx_tb;
 
     $display("run %s seed %0d core %0.3f ns lane %0.3f ns", test_name, seed, period_ns, lane_period_ns);
     if (!(test_name inside {"workload", "retry", "limits", "resets", "reset_steps", "host_stop", "registers", "bist",
-                            "scheduler", "queues", "slots", "hazards", "stop_reset", "replay_128",
-                            "replay_129"})) begin
+                            "scheduler", "queues", "slots", "hazards", "replay_128", "replay_129"})) begin
       model.fail($sformatf("no run named %s", test_name));
       finish_run();
     end
@@ -150,7 +149,6 @@ module sfrx_tb;
   initial begin wait (started); if (test_name == "queues")      begin test_queues();      finish_run(); end end
   initial begin wait (started); if (test_name == "slots")       begin test_slots();       finish_run(); end end
   initial begin wait (started); if (test_name == "hazards")     begin test_hazards();     finish_run(); end end
-  initial begin wait (started); if (test_name == "stop_reset")  begin test_stop_reset();  finish_run(); end end
   initial begin wait (started); if (test_name == "replay_128")  begin test_replay(128);   finish_run(); end end
   initial begin wait (started); if (test_name == "replay_129")  begin test_replay(129);   finish_run(); end end
 
@@ -1207,9 +1205,147 @@ module sfrx_tb;
   // ==========================================================================
   // Run: host_stop
   // ==========================================================================
+  localparam real STOP_HOLD_NS = 2000.0;
+
+  // rst_n pulses under host_stop: length, and phase of the release after a
+  // rising core_clk edge, in ns
+  real stop_pulse_lengths [6] = '{100.0, 237.3, 500.0, 100.0, 171.9, 500.0};
+  real stop_pulse_phases  [6] = '{0.2, 2.6, 4.6, 5.0, 7.4, 9.2};
+
+  // Host words in order, as {host_side, host_eop, host_chan, host_data}
+  bit        watch_host = 1'b0;
+  bit [37:0] watched_words [$];
+  realtime   watched_times [$];
+  int        watched_edges;
+  realtime   stop_low_edge = -1.0;
+  realtime   last_core_rise;
+
+  always @(posedge core_clk)
+    last_core_rise = $realtime;
+
+  always @(posedge host_clk)
+    if (watch_host && rst_n === 1'b1) begin
+      watched_edges++;
+      if (host_stop === 1'b0 && stop_low_edge < 0.0)
+        stop_low_edge = $realtime;
+      if (host_valid === 1'b1) begin
+        watched_words.push_back({host_side, host_eop, host_chan, host_data});
+        watched_times.push_back($realtime);
+      end
+    end
+
+  task automatic watch_restart();
+    watched_words.delete();
+    watched_times.delete();
+    watched_edges = 0;
+    stop_low_edge = -1.0;
+  endtask
+
+  // rst_n has just risen with host_stop high
+  task automatic check_stop_held(string where);
+    int fewest = 1 + int'($floor((STOP_HOLD_NS - 8.0 * period_ns) / (2.0 * period_ns)));
+    #(STOP_HOLD_NS);
+    if (watched_words.size() != 0)
+      model.fail($sformatf("%s: transfer of %08h chan %0d side %0d at %0.3f ns under host_stop, %0d in all", where,
+                           watched_words[0][31:0], watched_words[0][35:32], watched_words[0][37], watched_times[0],
+                           watched_words.size()));
+    if (watched_edges < fewest)
+      model.fail($sformatf("%s: %0d rising host_clk edges in %0.0f ns after rst_n rose, expected at least %0d", where,
+                           watched_edges, STOP_HOLD_NS, fewest));
+  endtask
+
+  // Exactly the FCT_REQ words of every channel, in round robin from
+  // channel 0, and nothing else
+  task automatic release_stop(string where);
+    int expected_words = CHANNELS * CREDIT_MAX;
+    int chan;
+    real wait_cycles;
+
+    watch_restart();
+    u_host.set_stop(0);
+    wait_credits(CREDIT_MAX, where);
+    #500;
+    $display("%s: %0d host words after host_stop fell, %0d expected", where, watched_words.size(), expected_words);
+    if (watched_words.size() != expected_words)
+      model.fail($sformatf("%s: %0d host words after host_stop fell, expected %0d FCT_REQ words", where,
+                           watched_words.size(), expected_words));
+    foreach (watched_words[i]) begin
+      chan = i % CHANNELS;
+      if (watched_words[i] !== {1'b1, 1'b0, 4'(chan), 4'(SB_FCT_REQ), 28'h0}) begin
+        model.fail($sformatf("%s: host word %0d is %08h chan %0d eop %0d side %0d, expected FCT_REQ of channel %0d",
+                             where, i, watched_words[i][31:0], watched_words[i][35:32], watched_words[i][36],
+                             watched_words[i][37], chan));
+        break;
+      end
+    end
+
+    // The requests were waiting, so the first word leaves within 4 host
+    // cycles of the first host_clk edge that sees host_stop low
+    if (watched_times.size() > 0) begin
+      wait_cycles = (watched_times[0] - stop_low_edge) / (2.0 * period_ns);
+      if (stop_low_edge < 0.0 || wait_cycles > 4.01)
+        model.fail($sformatf("%s: first FCT_REQ %0.1f host cycles after host_stop was seen low", where, wait_cycles));
+    end
+    model.check_quiet(where);
+  endtask
+
+  task automatic stop_pulse(real length_ns, real phase_ns);
+    string where = $sformatf("rst_n of %0.1f ns", length_ns);
+    real fall_ns = phase_ns - (length_ns - period_ns * $floor(length_ns / period_ns));
+
+    if (fall_ns < 0.0)
+      fall_ns += period_ns;
+    u_host.set_stop(1);
+    #200;
+    @(posedge core_clk);
+    #(fall_ns);
+    rst_n = 1'b0;
+    model.reset();
+    u_far.reset_link();
+    watch_restart();
+    #(length_ns);
+    rst_n = 1'b1;
+    where = $sformatf("%s released %0.2f ns after a rising core_clk edge", where, $realtime - last_core_rise);
+    check_stop_held(where);
+    release_stop(where);
+  endtask
+
+  task automatic reset_under_stop();
+    // Power-up with host_stop high, and rst_n released 100 ns after both
+    // clocks run
+    watch_restart();
+    watch_host = 1;
+    fork
+      begin
+        #20;
+        u_host.armed = 1;
+      end
+    join_none
+    fork
+      @(posedge core_clk);
+      @(posedge lane_clk);
+    join
+    if (host_stop !== 1'b1)
+      model.fail("host_stop is not high at power-up");
+    #100.0;
+    rst_n = 1'b1;
+    check_stop_held("power-up");
+    release_stop("power-up");
+
+    // Further pulses while host_stop holds the bus
+    foreach (stop_pulse_lengths[i])
+      stop_pulse(stop_pulse_lengths[i], stop_pulse_phases[i]);
+
+    check_status("reset under host_stop");
+    check_channel(0, 1, 0, 0, 0, "reset under host_stop");
+    check_channel(CHANNELS - 1, 1, 0, 0, 0, "reset under host_stop");
+    watch_host = 0;
+  endtask
+
+  // The traffic starts from the last reset of the case, which has left
+  // every token in, so the run has no bring-up of its own
   task automatic test_host_stop();
-    bring_up(0, 200.0);
-    wait_credits(CREDIT_MAX, "host_stop start");
+    reset_under_stop();
     u_far.timeout_ns = 4000.0;
     u_far.generate_min_words = 1;
     u_far.generate_max_words = FRAME_MAX;
@@ -2441,145 +2577,6 @@ module sfrx_tb;
   task automatic restart_window();
     reg_write(REG_WINDOW_LENGTH, 0);
     reg_write(REG_WINDOW_LENGTH, 32'hFFFF);
-  endtask
-
-  // ==========================================================================
-  // Run: stop_reset
-  // ==========================================================================
-  localparam real STOP_HOLD_NS = 2000.0;
-
-  // rst_n pulses under host_stop: length, and phase of the release after a
-  // rising core_clk edge, in ns
-  real stop_pulse_lengths [6] = '{100.0, 237.3, 500.0, 100.0, 171.9, 500.0};
-  real stop_pulse_phases  [6] = '{0.2, 2.6, 4.6, 5.0, 7.4, 9.2};
-
-  // Host words in order, as {host_side, host_eop, host_chan, host_data}
-  bit        watch_host = 1'b0;
-  bit [37:0] watched_words [$];
-  realtime   watched_times [$];
-  int        watched_edges;
-  realtime   stop_low_edge = -1.0;
-  realtime   last_core_rise;
-
-  always @(posedge core_clk)
-    last_core_rise = $realtime;
-
-  always @(posedge host_clk)
-    if (watch_host && rst_n === 1'b1) begin
-      watched_edges++;
-      if (host_stop === 1'b0 && stop_low_edge < 0.0)
-        stop_low_edge = $realtime;
-      if (host_valid === 1'b1) begin
-        watched_words.push_back({host_side, host_eop, host_chan, host_data});
-        watched_times.push_back($realtime);
-      end
-    end
-
-  task automatic watch_restart();
-    watched_words.delete();
-    watched_times.delete();
-    watched_edges = 0;
-    stop_low_edge = -1.0;
-  endtask
-
-  // rst_n has just risen with host_stop high
-  task automatic check_stop_held(string where);
-    int fewest = 1 + int'($floor((STOP_HOLD_NS - 8.0 * period_ns) / (2.0 * period_ns)));
-    #(STOP_HOLD_NS);
-    if (watched_words.size() != 0)
-      model.fail($sformatf("%s: transfer of %08h chan %0d side %0d at %0.3f ns under host_stop, %0d in all", where,
-                           watched_words[0][31:0], watched_words[0][35:32], watched_words[0][37], watched_times[0],
-                           watched_words.size()));
-    if (watched_edges < fewest)
-      model.fail($sformatf("%s: %0d rising host_clk edges in %0.0f ns after rst_n rose, expected at least %0d", where,
-                           watched_edges, STOP_HOLD_NS, fewest));
-  endtask
-
-  // Exactly the FCT_REQ words of every channel, in round robin from
-  // channel 0, and nothing else
-  task automatic release_stop(string where);
-    int expected_words = CHANNELS * CREDIT_MAX;
-    int chan;
-    real wait_cycles;
-
-    watch_restart();
-    u_host.set_stop(0);
-    wait_credits(CREDIT_MAX, where);
-    #500;
-    $display("%s: %0d host words after host_stop fell, %0d expected", where, watched_words.size(), expected_words);
-    if (watched_words.size() != expected_words)
-      model.fail($sformatf("%s: %0d host words after host_stop fell, expected %0d FCT_REQ words", where,
-                           watched_words.size(), expected_words));
-    foreach (watched_words[i]) begin
-      chan = i % CHANNELS;
-      if (watched_words[i] !== {1'b1, 1'b0, 4'(chan), 4'(SB_FCT_REQ), 28'h0}) begin
-        model.fail($sformatf("%s: host word %0d is %08h chan %0d eop %0d side %0d, expected FCT_REQ of channel %0d",
-                             where, i, watched_words[i][31:0], watched_words[i][35:32], watched_words[i][36],
-                             watched_words[i][37], chan));
-        break;
-      end
-    end
-
-    // The requests were waiting, so the first word leaves within 4 host
-    // cycles of the first host_clk edge that sees host_stop low
-    if (watched_times.size() > 0) begin
-      wait_cycles = (watched_times[0] - stop_low_edge) / (2.0 * period_ns);
-      if (stop_low_edge < 0.0 || wait_cycles > 4.01)
-        model.fail($sformatf("%s: first FCT_REQ %0.1f host cycles after host_stop was seen low", where, wait_cycles));
-    end
-    model.check_quiet(where);
-  endtask
-
-  task automatic stop_pulse(real length_ns, real phase_ns);
-    string where = $sformatf("rst_n of %0.1f ns", length_ns);
-    real fall_ns = phase_ns - (length_ns - period_ns * $floor(length_ns / period_ns));
-
-    if (fall_ns < 0.0)
-      fall_ns += period_ns;
-    u_host.set_stop(1);
-    #200;
-    @(posedge core_clk);
-    #(fall_ns);
-    rst_n = 1'b0;
-    model.reset();
-    u_far.reset_link();
-    watch_restart();
-    #(length_ns);
-    rst_n = 1'b1;
-    where = $sformatf("%s released %0.2f ns after a rising core_clk edge", where, $realtime - last_core_rise);
-    check_stop_held(where);
-    release_stop(where);
-  endtask
-
-  task automatic test_stop_reset();
-    // Power-up with host_stop high, and rst_n released 100 ns after both
-    // clocks run
-    watch_restart();
-    watch_host = 1;
-    fork
-      begin
-        #20;
-        u_host.armed = 1;
-      end
-    join_none
-    fork
-      @(posedge core_clk);
-      @(posedge lane_clk);
-    join
-    if (host_stop !== 1'b1)
-      model.fail("host_stop is not high at power-up");
-    #100.0;
-    rst_n = 1'b1;
-    check_stop_held("power-up");
-    release_stop("power-up");
-
-    // Further pulses while host_stop holds the bus
-    foreach (stop_pulse_lengths[i])
-      stop_pulse(stop_pulse_lengths[i], stop_pulse_phases[i]);
-
-    check_status("stop_reset");
-    check_channel(0, 1, 0, 0, 0, "stop_reset");
-    check_channel(CHANNELS - 1, 1, 0, 0, 0, "stop_reset");
   endtask
 
   // ==========================================================================
