@@ -144,13 +144,14 @@ $(BUILD)/6_place.odb: $(BUILD)/6_place.md5
 # ----------------------------------------------------------------------------
 # Clock tree, routing and layout
 # ----------------------------------------------------------------------------
-.PHONY: cts groute route eco arm gds
+.PHONY: cts groute route eco arm slew gds
 
 cts:    $(BUILD)/7_cts.odb
 groute: $(BUILD)/8_groute.odb
 route:  $(BUILD)/8_route.odb
 eco:    $(BUILD)/12_eco.odb
 arm:    $(BUILD)/13_arm.odb
+slew:   $(BUILD)/14_slew.odb
 gds:    $(BUILD)/final.gds
 
 STAGE_TCL := $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/parasitics.tcl $(FLOW_COMMON) $(SDC_FILES)
@@ -251,8 +252,21 @@ $(BUILD)/13_arm.odb: $(BUILD)/13_arm.md5
 	  | tee $(LOGS)/13_arm.log > /dev/null
 	$(call signoff_parasitics,13_arm)
 	$(call corner_reports,arm,$@,$(BUILD)/13_arm_signoff/parasitics,$(MODES))
-LAST_STAGE_DB := $(BUILD)/13_arm.odb
-LAST_STAGE    := arm
+
+# A net with a pin over its slew limit on sign-off's extraction of the arm
+# stage gets a buffer at its driver and is routed afresh (flow/slew_eco.tcl);
+# with none the database is copied unchanged. A changed layout is written to
+# final.odb with its DEF.
+$(BUILD)/14_slew.md5: $(BUILD)/13_arm.odb $(FLOW_DIR)/slew_eco.tcl $(FLOW_DIR)/report_corner.tcl $(STAGE_TCL) FORCE
+	@$(stamp)
+$(BUILD)/14_slew.odb: $(BUILD)/14_slew.md5
+	@mkdir -p $(LOGS)
+	SLEW_PARASITICS=$(BUILD)/13_arm_signoff/parasitics $(OPENROAD) $(FLOW_DIR)/slew_eco.tcl 2>&1 \
+	  | tee $(LOGS)/14_slew.log > /dev/null
+	$(call signoff_parasitics,14_slew)
+	$(call corner_reports,slew,$@,$(BUILD)/14_slew_signoff/parasitics,$(MODES))
+LAST_STAGE_DB := $(BUILD)/14_slew.odb
+LAST_STAGE    := slew
 else
 include eco/layout.mk
 LAST_STAGE_DB := $(BUILD)/12_eco.odb
@@ -342,7 +356,7 @@ spare-cells: $(SPARE_DB)
 run-table:
 	@cd $(BUILD)/reports && { \
 	  printf "%-6s %9s %10s %9s %9s %7s %10s %10s\n" stage "WNS (ns)" "TNS (ns)" "hold (ns)" overflow DRC "area um2" instances; \
-	  for stage in place cts route eco eco2 eco3 eco4 arm; do \
+	  for stage in place cts route eco eco2 eco3 eco4 arm slew; do \
 	    [ -f figures_$$stage.txt ] || continue; \
 	    awk -v stage=$$stage ' \
 	      FILENAME ~ /^figures/ { value[$$1] = $$2 } \
