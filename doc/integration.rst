@@ -92,9 +92,8 @@ Clock        Source                         Frequency      Notes
 ``host_clk`` is made by a register on the falling edge of ``core_clk``, so the duty cycle of
 ``core_clk`` moves ``host_clk`` against the host data. Each percent of duty above 50% takes 94 ps
 from the host hold margin, and each percent below 50% takes as much from the setup margin. The chip
-is timed over the whole range of 45% to 55%, and at its ends the host outputs keep 0.121 ns of hold
-and 3.118 ns of setup at the slow corner, 1.193 and 4.137 ns at the fast corner (run R32; at ten
-channels 0.016, 3.081, 1.140 and 4.220 ns, run R31). The FPGA captures the host outputs on the
+is timed over the whole range of 45% to 55%, and the margins that the host outputs keep at its ends
+are listed in the Goji-SFRX Specification, section 10. The FPGA captures the host outputs on the
 rising edge of ``host_clk``, with 8.5 ns of setup and 2 ns of hold at its pins. Route ``host_clk``
 and the host outputs as one matched group, with at most 10 pF on each, because any skew that delays
 ``host_clk`` against the data comes out of the hold margin.

@@ -1216,11 +1216,9 @@ moves each falling edge, and with it every ``host_clk`` edge, by up to that much
 edges. Matched 16 mA pads on data and ``host_clk`` keep Dd - Dc near zero, and hold is the smaller
 margin, because the divider sees the slower falling edge of the clock pad and its own clock-to-output
 delay. After the tree the flow sizes the divider flop and its test-mode multiplexer up
-(``flow/host_hold.tcl``), which brings ``host_clk`` about 0.8 ns earlier. Sign-off gives the host
-outputs +0.284 ns of hold and +3.154 ns of setup at the slow corner and +1.227 and +4.118 ns at the
-fast corner (run R30, eight channels), and +0.016, +3.081, +1.140 and +4.220 ns at ten channels
-(run R31). The testbench checks
-that the host outputs change only at launch edges.
+(``flow/host_hold.tcl``), which brings ``host_clk`` about 0.8 ns earlier. The margins that sign-off
+gives the host outputs are listed in section 10. The testbench checks that the host outputs change
+only at launch edges.
 
 7.4 Clock-domain crossings
 --------------------------

@@ -91,7 +91,10 @@ puts [exec cat $reports/slew_nets.rpt]
 
 if {![dict size $nets]} {
   write_figures slew [dict create gr_overflow - drc_markers -]
+  # file copy keeps the input's date, which would leave the stage older
+  # than its stamp
   file copy -force $input $output.tmp
+  file mtime $output.tmp [clock seconds]
   file rename -force $output.tmp $output
   puts "slew repair: no net over its limit, $input copied unchanged"
   exit
