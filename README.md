@@ -20,6 +20,29 @@ top-metal straps faint and the keep-out hatched at the northeast. `runs/r30/dens
 `runs/r31/density.png` (by `scripts/density_picture.py`) show the standard-cell area per 20 um bin;
 `runs/r32/density.png` shows R32's.
 
+## At this commit: `host_stop` held through the reset
+
+With `host_stop` held high through the release of `rst_n`, as the integration notes' reset
+sequence (section 6) asks, release 1.5 transferred the FCT_REQ of channel 0 at the first launch
+edge after every `rst_n` pulse, because the stop synchronizer was cleared to "not stopped". The
+synchronizer now carries the inverted pin, so its reset state reads as stopped (`badca4f`). The
+`host_stop` run of the testbench now starts under `host_stop`, with seven `rst_n` releases at six
+phases of the core cycle, and allows no transfer for 2 us after each, then wants exactly the 16
+FCT_REQ words of every channel once `host_stop` falls. It fails on release 1.5's RTL at both
+counts and passes on this one; sign-off's fault `stop_reset_clear` restores the old synchronizer
+and must make it fail.
+
+The mend changes the RTL, so both configurations are being laid out again from fresh clones with
+empty build folders on eight threads: run R33 at eight channels and run R34 at ten. R33's first
+sign-off run failed the electrical check at the slow corner: the router took the core-side net of
+the `lane_data[7]` pad 2,134 um round the west pin channel, and the pad's output saw a 1.224 ns
+slew against 1.2 ns. A new flow stage, `flow/slew_eco.tcl` (`make slew`, after the arm stage),
+buffers each net over its slew limit at its driver and routes it afresh; on R33's arm database it
+gave that net 0.256 ns. R33 is being rebuilt through it, and R34's sign-off run is under way. Until
+they are judged, the figures and verdicts below are those of release 1.5's layouts R30 and R31 and
+of run R32, which this commit no longer builds, and the committed hand-off views are R33's before
+the slew stage and R34's.
+
 ## Run R32: the eight-channel clock tree mended
 
 The eight-channel layout of release 1.5 (run R30) misses the requirements' `core_clk` skew limit on
@@ -236,10 +259,7 @@ Open:
   nearer to their pads.
 * The six-channel outline is placed only (run R13) and has no design description.
 
-Noticed and left alone: after `rst_n` with `host_stop` high, one FCT_REQ word is launched before
-the stop synchronizer, cleared by the reset, shows the stop (within the three words that the
-interface specification allows after a stop, but against the integration notes' section 6, which
-says that holding `host_stop` keeps every FCT_REQ back); the testbench's order check bounds when a
+Noticed and left alone: the testbench's order check bounds when a
 broadcast counts as waiting by a reading of the specification (testbench document, section 6); the
 global-route repair puts buffers between the `host_clk` divider and its multiplexer; the ID
 register is the same in releases 1.4 and 1.5, so software cannot tell them apart; the spare
@@ -281,7 +301,7 @@ SRAM enable check of the ten-channel derivative (about 13 minutes in all). Other
 | Target | Result |
 |---|---|
 | `make synth` .. `make place` | flow stages, checkpoints in `build/chip/` |
-| `make cts`, `make groute`, `make route`, `make eco`, `make arm`, `make gds` | clock tree, global and detailed routing, three ECO rounds and a sizing round, legs for a `core_clk` arm that routing left late with the arm moved into the logic (a copy where none is late), GDS with seal ring and fill |
+| `make cts`, `make groute`, `make route`, `make eco`, `make arm`, `make slew`, `make gds` | clock tree, global and detailed routing, three ECO rounds and a sizing round, legs for a `core_clk` arm that routing left late with the arm moved into the logic (a copy where none is late), a buffer at the driver of each net over its slew limit (a copy where none is), GDS with seal ring and fill |
 | `make CHANNELS=10 ...` | any target for the ten-channel derivative: its design description `design_c10.json`, configuration `signoff/sfrx_chip_c10.toml`, build folder `build/chip_c10`, hand-off views `handoff/c10/` |
 | `make handoff` | the hand-off views in `build/handoff/` from the final database, with the check of the LEF abstract's pins against its obstructions; `make handoff-commit` copies the small text views into `handoff/` |
 | `make signoff` | every stage from a clean checkout, the IR feed points (`power-sources`), the hand-off views, `signoff run`, the own checks, the path-group, scan-net and spare reports and the SRAM enable check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
