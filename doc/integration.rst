@@ -109,8 +109,8 @@ following table. It is part of every arc of the Liberty models in section 5.
 ============= ================= ================= =================
 Configuration Slow (ns)         Typical (ns)      Fast (ns)
 ============= ================= ================= =================
-Eight         2.071 to 2.284    1.317 to 1.465    0.888 to 1.001
-Ten           2.381 to 2.669    1.530 to 1.696    1.044 to 1.156
+Eight         2.098 to 2.396    1.334 to 1.580    0.897 to 1.106
+Ten           2.427 to 2.751    1.549 to 1.788    1.055 to 1.252
 ============= ================= ================= =================
 
 5 Pin Timing
@@ -121,30 +121,30 @@ with sign-off's extraction of the final database. It has no board driver on the 
 arc starts at the pad. ``host_clk`` is an output arc from the falling edge of ``core_clk``, like
 the host data from its rising edge, so the host bus is timed at the FPGA from the two arcs. The
 main arcs at 10 pF are given in the following table (ns, from the clock pin's edge), from the
-models of run R32. A delay is interpolated linearly in load between the points of its table, a
+models of run R33. A delay is interpolated linearly in load between the points of its table, a
 range covers the rising and falling arcs of every pin in the row, and a setup or hold value is the
 larger of its rising and falling constraints.
 
 ===================================== ==================== =============== ============== ==============
 Arc                                   Clock edge           Slow            Typical        Fast
 ===================================== ==================== =============== ============== ==============
-``host_clk`` out                      ``core_clk`` falling 7.54 to 7.91    4.45 to 4.86   2.90 to 3.27
-``host_data`` out                     ``core_clk`` rising  6.57 to 8.93    3.88 to 5.47   2.60 to 3.73
-other host outputs                    ``core_clk`` rising  6.74 to 7.20    3.96 to 4.45   2.64 to 3.07
-``spi_miso`` out                      ``spi_sclk`` rising  11.24 to 11.50  6.83 to 7.17   4.66 to 4.88
-``lane_data``, ``lane_k`` setup       ``lane_clk`` rising  2.23 at worst   1.31 at worst  0.80 at worst
-``lane_data``, ``lane_k`` hold        ``lane_clk`` rising  0.08 at worst   0.09 at worst  0.09 at worst
-``spi_mosi`` setup, hold              ``spi_sclk`` rising  2.43, -1.73     1.42, -1.00    0.86, -0.60
-``spi_cs_n`` setup, hold              ``spi_sclk`` rising  3.26, -1.63     1.91, -0.91    1.14, -0.51
+``host_clk`` out                      ``core_clk`` falling 7.49 to 7.84    4.40 to 4.81   2.87 to 3.24
+``host_data`` out                     ``core_clk`` rising  6.76 to 8.81    3.98 to 5.40   2.65 to 3.65
+other host outputs                    ``core_clk`` rising  6.70 to 7.62    3.94 to 4.69   2.63 to 3.20
+``spi_miso`` out                      ``spi_sclk`` rising  11.23 to 11.45  6.83 to 7.14   4.65 to 4.87
+``lane_data``, ``lane_k`` setup       ``lane_clk`` rising  2.23 at worst   1.32 at worst  0.80 at worst
+``lane_data``, ``lane_k`` hold        ``lane_clk`` rising  0.09 at worst   0.09 at worst  0.08 at worst
+``spi_mosi`` setup, hold              ``spi_sclk`` rising  2.14, -1.34     1.26, -0.78    0.76, -0.47
+``spi_cs_n`` setup, hold              ``spi_sclk`` rising  3.20, -1.65     1.85, -0.92    1.08, -0.50
 ===================================== ==================== =============== ============== ==============
 
 The host outputs and ``host_clk`` leave the chip from the same ``core_clk`` but on opposite edges,
 so their relation at the FPGA follows from the two arcs and the board's matched routing (section 4).
 The falling ``core_clk`` edge half a period after the launch of a word makes ``host_clk`` fall, and
 the next falling edge makes it rise and capture the word, as the Goji-SFRX Interface
-Specification, section 5.1, gives. At the slow corner this rising ``host_clk`` edge comes 22.06 ns
+Specification, section 5.1, gives. At the slow corner this rising ``host_clk`` edge comes 21.99 ns
 after the rising ``core_clk`` edge that launches the word (1.5 periods of 9.434 ns, 14.151 ns, plus
-the rising arc of 7.91 ns), while the word settles 6.57 to 8.93 ns after the launching edge. The
+the rising arc of 7.84 ns), while the word settles 6.70 to 8.81 ns after the launching edge. The
 lane inputs arrive 0.8 to 4.5 ns after ``lane_clk``, which leaves 3.3 ns of setup margin and 0.7 ns
 of hold margin at the slow corner. ``host_stop``, ``rst_n`` and the test pins are asynchronous,
 and their arcs in the model are those of their first synchronizer stages.
@@ -175,7 +175,7 @@ register of the ``lane_clk`` chain in release 1.0 and now comes from its capture
 moved it from -0.34 to -0.65 ns in release 1.0.1 (rising data, slow corner), below the worst lane
 hold arc, while every other arc kept its value. The values follow the layout. In release 1.1 the
 hold arc of ``lane_data[6]`` was -1.41 ns and the worst lane hold arc that of ``lane_data[13]``,
-+0.16 ns. In runs R30 and R32 they are -0.67 ns and +0.08 ns, the worst that of ``lane_data[14]``.
++0.16 ns. In run R33 they are -0.30 ns and +0.09 ns, the worst that of ``lane_data[13]``.
 The hand-off has no timing model of scan shift.
 
 6 Reset Sequence
@@ -366,9 +366,9 @@ the same 88 pads in the same order on each edge, the same pins, clocks, reset se
 bring-up, and the register map of the interface specification with the ten-channel values of its
 section 7.4 (ID 0x5F52010A). Its die is a square of 3,254 um, 10,588,516 um2, and the keep-out at
 the core's northeast corner spans x and y from 2,552.16 to 2,852.16 um in die coordinates. The
-hand-off views of run R31 are in ``handoff/c10`` under the same file names as the eight-channel
+hand-off views of run R34 are in ``handoff/c10`` under the same file names as the eight-channel
 chip's (section 10), with the GDS, netlist and SPEF files built by ``make CHANNELS=10 handoff`` in
-``build/handoff_c10``. Their sums are in ``runs/r31/handoff_sums.txt``. The pad positions scale
+``build/handoff_c10``. Their sums are in ``runs/r34/handoff_sums.txt``. The pad positions scale
 with the die, and the pinout is given in the following table.
 
 .. include:: ../handoff/c10/sfrx_chip.pinout.rst
@@ -389,27 +389,27 @@ The static drop on VDD and VSS, fed at the supply pads, is 0.35% (4.3 mV) in ope
 (5.6 mV) during the BIST. The worst supply segment carries 44.6% of the allowed current (a Metal1
 rail) during the BIST, and the worst pad strap 15.4 mA, 11.4% of the allowed current.
 
-The main arcs of the derivative's Liberty models, from run R31, are given in the following table
+The main arcs of the derivative's Liberty models, from run R34, are given in the following table
 at 10 pF, read as in section 5 (ns, from the clock pin's edge).
 
 ===================================== ==================== =============== ============== ==============
 Arc                                   Clock edge           Slow            Typical        Fast
 ===================================== ==================== =============== ============== ==============
-``host_clk`` out                      ``core_clk`` falling 7.94 to 8.34    4.70 to 5.12   3.07 to 3.45
-``host_data`` out                     ``core_clk`` rising  6.91 to 9.37    4.08 to 5.72   2.73 to 3.82
-other host outputs                    ``core_clk`` rising  7.04 to 7.80    4.15 to 4.82   2.78 to 3.31
-``spi_miso`` out                      ``spi_sclk`` rising  12.30 to 12.55  7.51 to 7.84   5.11 to 5.33
-``lane_data``, ``lane_k`` setup       ``lane_clk`` rising  1.66 at worst   0.98 at worst  0.58 at worst
-``lane_data``, ``lane_k`` hold        ``lane_clk`` rising  0.01 at worst   0.04 at worst  0.05 at worst
-``spi_mosi`` setup, hold              ``spi_sclk`` rising  2.38, -1.74     1.37, -0.98    0.81, -0.57
-``spi_cs_n`` setup, hold              ``spi_sclk`` rising  3.24, -1.76     1.86, -0.96    1.07, -0.51
+``host_clk`` out                      ``core_clk`` falling 7.91 to 8.28    4.68 to 5.10   3.07 to 3.44
+``host_data`` out                     ``core_clk`` rising  7.11 to 9.08    4.21 to 5.57   2.82 to 3.76
+other host outputs                    ``core_clk`` rising  7.25 to 7.63    4.27 to 4.72   2.85 to 3.26
+``spi_miso`` out                      ``spi_sclk`` rising  11.99 to 12.31  7.29 to 7.68   4.96 to 5.22
+``lane_data``, ``lane_k`` setup       ``lane_clk`` rising  1.28 at worst   0.73 at worst  0.41 at worst
+``lane_data``, ``lane_k`` hold        ``lane_clk`` rising  0.02 at worst   0.05 at worst  0.05 at worst
+``spi_mosi`` setup, hold              ``spi_sclk`` rising  2.46, -1.79     1.44, -1.03    0.86, -0.62
+``spi_cs_n`` setup, hold              ``spi_sclk`` rising  3.90, -1.99     2.26, -1.10    1.32, -0.58
 ===================================== ==================== =============== ============== ==============
 
 The lane ports have the same constraint arcs as those of the eight-channel chip, against
 ``lane_clk`` only. At the slow corner the rising ``host_clk`` edge that captures a word comes
-22.49 ns after the rising ``core_clk`` edge that launches it (14.151 ns plus the rising arc of
-8.34 ns), and the word settles 6.91 to 9.37 ns after the launching edge. The lane inputs keep 3.8 ns
-of setup margin and 0.8 ns of hold margin, with the worst hold arc that of ``lane_data[7]``.
+22.43 ns after the rising ``core_clk`` edge that launches it (14.151 ns plus the rising arc of
+8.28 ns), and the word settles 7.11 to 9.08 ns after the launching edge. The lane inputs keep 4.2 ns
+of setup margin and 0.8 ns of hold margin, with the worst hold arc that of ``lane_k[0]``.
 
 12 Release 1.4.1
 ================
@@ -424,34 +424,30 @@ Release 1.5 has no part of it, so its counters wrap, and its ID register reads a
 13 Open Items
 =============
 
-The state of the committed views is given in the following table. The eight-channel figures come
-from run R32, release 1.5's layout R30 with the ``core_clk`` arm mended after the release, and the
-derivative's from run R31 of release 1.5; their figures are in the project's README and the run
-records. The figures of the sections above that name runs R26 and R25 are those of release 1.3 and
-were not read again from the views committed in ``handoff`` and ``handoff/c10``.
+The state of the committed views is given in the following table. They come from runs R33 (eight
+channels) and R34 (ten), which lay both configurations out again after the mend of the stop
+synchronizer; their figures are in the Goji-SFRX Specification, section 10, in the project's README
+and in the run records. The figures of the sections above that name runs R26 and R25 are those of
+release 1.3 and were not read again from the views committed in ``handoff`` and ``handoff/c10``.
 
 =========================================== =====================================================
 Item                                        State
 =========================================== =====================================================
 RTL, testbench and protocol models          every testbench run passes at both counts; the
                                             protocol models were not run again
-Synthesis to GDS                            R32 and R31, every stage, spare cells, seal ring and
+Synthesis to GDS                            R33 and R34, every stage, spare cells, seal ring and
                                             fill
-Timing in all modes and corners             R32: setup +0.192 ns, hold +0.073 ns; R31: setup
-                                            +0.209 ns, hold +0.016 ns
-Host outputs at 45% to 55% duty             R32: hold +0.121 ns, setup +3.118 ns at the slow
-                                            corner; R31: hold +0.016 ns, setup +3.081 ns
-Clock trees                                 R32: within the limits on both extractions and
-                                            within the specification's targets on sign-off's;
-                                            R31: within the limits on both extractions, 0.169 ns
-                                            over the 2.5 ns insertion target
+Timing in all modes and corners             met at both counts, with the host outputs at 45% to
+                                            55% duty
+Clock trees                                 within the limits on both extractions at both counts,
+                                            with the margins of specification section 10
 Electromigration, clock trunks, IR drop     own checks and sign-off's IR pass at both counts
 DRC, LVS and antennas                       clean at both counts
 BIST and scan simulation on the netlist     sign-off's gate simulation and the own scan shift
                                             pass at both counts
 Hand-off views                              built by ``make handoff``, the committed views equal
-                                            R32's and R31's, the LEF checks pass
-Spare cells                                 666 at eight channels and 810 at ten, all free
+                                            R33's and R34's, the LEF checks pass
+Spare cells                                 648 at eight channels and 774 at ten, all free
 Routing top layer                           open: sign-off counts the bond pads on TopMetal2, a
                                             fault of the command; the own check stands in
 Scan chain ends                             open for chains 5, 6 and 7: the ``host_clk`` divider

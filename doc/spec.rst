@@ -579,8 +579,8 @@ following table.
 ======== ======== ====== ========= ============== ===
 Channels Clusters Spares Tie cells Share of logic Run
 ======== ======== ====== ========= ============== ===
-8        37       666    259       2.9%           R30
-10       45       810    315       3.1%           R31
+8        36       648    252       2.8%           R33
+10       43       774    301       3.0%           R34
 ======== ======== ====== ========= ============== ===
 
 Every spare input is tied through a tie cell, in groups of at most eight pins for the library's
@@ -1293,33 +1293,31 @@ microsecond sent by the far end, and buffer occupancy must stop growing over its
 10 Status
 =========
 
-Both configurations have been built to GDS with the mends of release 1.5 and judged by the sign-off
-command in every mode and corner: run R31 at ten channels (run record R30 and R31: Three Mends in a
-New Layout) and run R32 at eight (run record R32: The East Arm Moved Into Logic), which is release
-1.5's eight-channel layout R30 with the ``core_clk`` tree's east arm given leg buffers and moved
-into the logic after the sizing round. In R30 that arm's wire ran round the east column's outer
-edge, and the tree missed the requirements' skew limit on the magic-derived rules; R32 meets the
-limits on both extractions and the targets of section 5.1 on sign-off's. At both counts every check
-of the command passes but the routing top-layer count, which reads the signal bond pads on
-TopMetal2 and is a fault of the command. Neither configuration is signed off. The power and current
-figures of section 4.3 are measured at the typical corner in the sustained and BIST windows, and
-the SRAM figures rest on the macro's Liberty model. The main figures at the slow corner are given
-in the following table.
+Both configurations have been built to GDS with the stop synchronizer that reads as stopped from
+reset, and judged by the sign-off command in every mode and corner: run R33 at eight channels and
+run R34 at ten (run record R33 and R34: Stop Held Through the Reset). Each layout ends with the
+flow stage that buffers a net over its slew limit at its driver, which mended one net in each. At
+both counts every check of the command passes but the routing top-layer count, which reads the
+signal bond pads on TopMetal2 and is a fault of the command. Neither configuration is signed off.
+The power and current figures of section 4.3 are measured at the typical corner in the sustained and
+BIST windows, and the SRAM figures rest on the macro's Liberty model. The main figures at the slow
+corner are given in the following table.
 
 ============================================= ================ ================
-Figure                                        8 channels (R32) 10 channels (R31)
+Figure                                        8 channels (R33) 10 channels (R34)
 ============================================= ================ ================
-Setup slack, func and bist (ns)               +0.192           +0.209
-Hold slack, every mode and corner (ns)        +0.073           +0.016
-Host outputs with the duty term, setup, hold  +3.118, +0.121   +3.081, +0.016
-core_clk insertion, sign-off's extraction     2.071 to 2.284   2.381 to 2.669
-core_clk skew, sign-off's extraction (ns)     0.213            0.288
-core_clk insertion, magic-derived rules       2.411 to 2.762   2.816 to 3.333
-core_clk skew, magic-derived rules (ns)       0.351            0.516
-Power, sustained window (mW)                  113.7            118.0
-Static IR drop, BIST window                   0.41%            0.46%
-Worst supply segment                          31.6%            41.9%
-Spare cells (section 3.7)                     666, all free    810, all free
+Setup slack, func and bist (ns)               +0.220           +0.252
+Hold slack, every mode and corner (ns)        +0.055 (fast)    +0.051 (fast)
+Host outputs with the duty term, setup, hold  +3.225, +0.367   +3.329, +0.269
+The same at the fast corner                   +4.187, +1.277   +4.277, +1.229
+core_clk insertion, sign-off's extraction     2.098 to 2.396   2.427 to 2.751
+core_clk skew, sign-off's extraction (ns)     0.299            0.324
+core_clk insertion, magic-derived rules       2.408 to 2.976   2.815 to 3.407
+core_clk skew, magic-derived rules (ns)       0.568            0.592
+Power, sustained window (mW)                  113.8            117.4
+Static IR drop, BIST window                   0.41%            0.50%
+Worst supply segment                          35.6%            38.2%
+Spare cells (section 3.7)                     648, all free    774, all free
 ============================================= ================ ================
 
 The worst setup and hold path of each path group, and at ten channels each SRAM's read path, are

@@ -52,6 +52,8 @@ R29b  e19fb4d ECO route (8 ch)  -2.857   -      +0.247   0        0       637,26
 R30   790e318 whole sign-off    +0.202    0.000 +0.088   0        0       646,104    35,312
 R31   790e318 whole sign-off    +0.209    0.000 +0.016   0        0       739,876    40,885
 R32   18a6bc8 whole sign-off    +0.192    0.000 +0.073   0        0       646,004    35,279
+R33   0c2e07f whole sign-off    +0.220    0.000 +0.055   0        0       641,167    35,139
+R34   0c2e07f whole sign-off    +0.252    0.000 +0.051   0        0       738,624    40,963
 ===== ======= ================ ======= ======== ======= ======== ===== ========== =========
 
 R02 to R04 ran on the RTL of commit 6d7c3b8 with the placement, tree and routing scripts of
@@ -167,3 +169,9 @@ R32 is R30's build taken through the flow stage ``13_arm`` of 18a6bc8 (the ``cor
 given two legs and moved into the logic) in a fresh clone whose build folder was a copy of R30's;
 the stages before the new one matched their content stamps and did not run again. Its figures are
 the new stage's reports on sign-off's extraction (r32_clock_arm.rst).
+
+R33 (eight channels) and R34 (ten) lay both configurations out again after the mend of the stop
+synchronizer, in fresh clones with empty build folders that started at 4c8ff7c. Both were taken
+through the flow stage ``14_slew`` of 0c2e07f after their first sign-off runs failed the slew of one
+net each, R34 in a copy of its build. Their figures are the new stage's reports on sign-off's
+extraction (r33_r34_stop_mend.rst).

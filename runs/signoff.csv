@@ -1,22 +1,22 @@
 name,figure,value
 sfrx_chip,bench_link_mwps,50
 sfrx_chip,bench_retry_latency_cycles,13.6
-sfrx_chip,bench_window_from_ns,26070
-sfrx_chip,bench_window_to_ns,56070
-sfrx_chip,cell_area_um2,646004
+sfrx_chip,bench_window_from_ns,26120
+sfrx_chip,bench_window_to_ns,56120
+sfrx_chip,cell_area_um2,641167
 sfrx_chip,core_area_um2,4.85951e+06
 sfrx_chip,die_area_um2,9.03604e+06
 sfrx_chip,excepted_endpoints,12268
 sfrx_chip,exceptions,18
-sfrx_chip,hold_slack_ns,0.07319
+sfrx_chip,hold_slack_ns,0.054571
 sfrx_chip,max_delays_ns,59.434
 sfrx_chip,multicycles,3
 sfrx_chip,period_ns,9.434
-sfrx_chip,power_mw,113.669
-sfrx_chip,setup_slack_ns,0.192038
-sfrx_chip,synth_cells,27102
+sfrx_chip,power_mw,113.829
+sfrx_chip,setup_slack_ns,0.220427
+sfrx_chip,synth_cells,27063
 sfrx_chip,timed_endpoints,49747
-sfrx_chip,wire_length_um,2.50831e+06
+sfrx_chip,wire_length_um,2.45085e+06
 sfrx_chip_c10,bench_link_mwps,50
 sfrx_chip_c10,bench_retry_latency_cycles,13.53
 sfrx_chip_c10,bench_window_from_ns,31250
