@@ -112,31 +112,35 @@ The verdicts are::
 
    R33  signoff run --record           SIGNOFF OPEN sfrx_chip (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
    R33  signoff run --release          SIGNOFF FAIL sfrx_chip (not signed off): 30 passed; failed: routing, record; not applicable: frozen, levels
+   R34  signoff run --record           SIGNOFF OPEN sfrx_chip_c10 (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
+   R34  signoff run --release          SIGNOFF FAIL sfrx_chip_c10 (not signed off): 30 passed; failed: routing, record; not applicable: frozen, levels
 
-R33's recording run ran ``signoff run signoff/sfrx_chip.toml --record`` in its clone, at 0c2e07f
-with the hand-off views that 6565b6a commits (``rebuilt`` 13 of 13), and wrote R33's rows of
-``runs/signoff.csv``. Its release run ran beside it at 6565b6a in a second clone whose build folder
-was R33's, so its record check compared R33's figures with R32's rows and failed on one::
+Each recording run ran ``signoff run signoff/NAME.toml --record`` in its clone at 0c2e07f, with the
+hand-off views that 6565b6a (R33) and 26fed7e (R34) commit (``rebuilt`` 13 of 13), and wrote its
+count's rows of ``runs/signoff.csv``. Each release run ran beside it in a second clone whose build
+folder was the run's, at 6565b6a and 26fed7e, so its record check compared the new figures with
+R32's and R31's rows and failed on one each::
 
-  fail wire_length_um: 2.4509e+06, recorded as 2.5083e+06 (within 5.02e+04)
+  R33  fail wire_length_um: 2.4509e+06, recorded as 2.5083e+06 (within 5.02e+04)
+  R34  fail excepted_endpoints: 13604, recorded as 13602 (within 0.02)
 
 No release run was made after the rows were written. Every other check of the command passed in
-both but the routing top-layer count (``tool:`` row of ``signoff/pending``). R34's recording run
-and its run under the release bars are under way. The own checks of R33 were run as make targets
-beside and after the recording run, and all pass (``runs/r33/own_checks.txt``, with
-``clock_tree.txt``, ``path_groups.txt``, ``flow_gap.txt``, ``scan_nets.txt``, ``spare_cells.txt``,
-``slew_nets.rpt``, ``arm_chains.rpt``, ``clock_rule_vias.txt``, ``clock_rule_tracks.txt`` and
-``clock_trunk_tree.txt``); the SRAM enable check passes on R33's bench models.
+all four runs but the routing top-layer count (``tool:`` row of ``signoff/pending``). The own checks
+were run as make targets beside and after the recording runs, and all pass at both counts
+(``own_checks.txt`` in ``runs/r33`` and ``runs/r34``, with ``clock_tree.txt``, ``path_groups.txt``,
+``flow_gap.txt``, ``scan_nets.txt``, ``spare_cells.txt``, ``slew_nets.rpt``, ``arm_chains.rpt``,
+``clock_rule_vias.txt``, ``clock_rule_tracks.txt`` and ``clock_trunk_tree.txt``); the SRAM enable
+check passes on both runs' bench models.
 
 6 Not Covered
 =============
 
-* R33's release run compared its figures with R32's rows, and no release run followed the
-  recording run.
+* Both release runs compared their figures with the rows of the layouts that they replace, and no
+  release run followed the recording runs.
 * The slew stage judges the slow corner only, where the limits bind, and takes its buffer from one
   cell (``sg13g2_buf_8``). At eight channels the buffer stands beside the repair buffer, since the
   pad has no row near it, and the new route mends the slew.
 * R34's stages from the arm stage on ran in a copy of its build; the stages before it are the
   fresh clone's.
-* The bench's twelve runs took 46.8 s in wall time at eight channels, with two sign-off runs
-  beside them; sign-off gave no note on their time.
+* The bench's twelve runs took 46.8 s (eight channels) and 82.0 s (ten) in wall time, with other
+  sign-off runs beside them; sign-off gave no note on their time.

@@ -30,24 +30,26 @@ the core-side net of the `lane_data[7]` pad 2,134 um round the west pin channel,
 saw a 1.224 ns slew against 1.2 ns, and in R34 a gate in the logic drove a long wire at 2.78 ns
 against 2.51 ns. Flow stage 14_slew (`flow/slew_eco.tcl`, `make slew`) now follows the arm stage:
 each net with a pin over its slew limit on sign-off's extraction gets a buffer at its driver and is
-routed afresh, and where none is over the database is copied. Both builds were brought to
-`0c2e07f` and rebuilt from the stage on, R34's in a copy of its build. The run record is
-`runs/r33_r34_stop_mend.rst`. The verdicts:
+routed afresh, and where none is over the database is copied. Both builds were brought to `0c2e07f`
+and rebuilt from the stage on, R34's in a copy of its build. The run record is
+`runs/r33_r34_stop_mend.rst`. Every figure below comes from these runs at `0c2e07f`; the commits
+after it add their hand-off views, rows, run files and documents. The verdicts:
 
     R33, eight channels, signoff run --record:   SIGNOFF OPEN sfrx_chip (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
     R33, eight channels, signoff run --release:  SIGNOFF FAIL sfrx_chip (not signed off): 30 passed; failed: routing, record; not applicable: frozen, levels
+    R34, ten channels, signoff run --record:     SIGNOFF OPEN sfrx_chip_c10 (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
+    R34, ten channels, signoff run --release:    SIGNOFF FAIL sfrx_chip_c10 (not signed off): 30 passed; failed: routing, record; not applicable: frozen, levels
 
-R34's recording run and its run under the release bars are under way on its build.
-
-Neither configuration is **signed off**. Every check of the sign-off command passes but the routing
-top-layer count, which counts the 68 signal bond pads on TopMetal2 as nets above Metal5, a fault of
-the command (`tool:` rows in `signoff/pending`), for which the own check `signal-layers` stands in.
-The release bars allow no open item, so that item fails there. R33's release run ran beside its
-recording run, before R33's rows were written, so its record check compared R33's figures with R32's
-rows of `runs/signoff.csv` and failed on the total wire length (2,450,852 um, 2.3% below R32's); a
-release run after the recording run was not made. Every own check passes on R33
-(`runs/r33/own_checks.txt`), run as make targets beside and after the recording run, and every own
-check run so far on R34 passes.
+Neither configuration is **signed off**. In the recording runs every check of the sign-off command
+passes but the routing top-layer count, which counts the 68 signal bond pads on TopMetal2 as nets
+above Metal5, a fault of the command (`tool:` rows in `signoff/pending`), for which the own check
+`signal-layers` stands in. The release bars allow no open item, so that item fails there. Each
+release run ran beside its count's recording run, before that run wrote its rows, so its record
+check compared the new figures with the rows of R32 and R31 in `runs/signoff.csv` and failed on one
+figure: R33's total wire length (2,450,852 um, 2.3% below R32's) and R34's excepted endpoints
+(13,604 against 13,602). No release run was made after the rows were written. Every own check
+passes at both counts (`runs/r33/own_checks.txt`, `runs/r34/own_checks.txt`), run as make targets
+beside and after the recording runs, and the SRAM enable check passes on both runs' bench models.
 
 Release 1.5 is commit `74c610e` (release notes in `doc/release.rst`), with layouts R30 and R31; run
 R32 (`7a7d76d`) added the arm stage to R30's layout. This commit is not a release, and its layouts
@@ -70,25 +72,25 @@ shares of the allowed current (70% of the 60%-derated LEF DC limit).
 | Slew, capacitance, fanout | Liberty and SDC | none over, after the slew stage | none over, after the slew stage | met |
 | core_clk insertion delay | specification 2.5 ns; requirements 3.5 ns | 2.098 to 2.396 ns on sign-off's extraction (typical 1.334 to 1.580, fast 0.897 to 1.106); 2.408 to 2.976 ns on the magic-derived rules | 2.427 to 2.751 ns on sign-off's extraction (typical 1.549 to 1.788, fast 1.055 to 1.252); 2.815 to 3.407 ns on the magic-derived rules | limit met; target missed at the slow corner at ten channels |
 | core_clk skew | specification 0.3 ns; requirements 0.6 ns | 0.299 ns on sign-off's extraction (typical 0.246, fast 0.209); 0.568 ns on the magic-derived rules (typical 0.434, fast 0.324) | 0.324 ns on sign-off's extraction (typical 0.239, fast 0.197); 0.592 ns on the magic-derived rules (typical 0.416, fast 0.289) | limit met, by 8 ps at ten channels on the magic-derived rules; target met on sign-off's extraction at eight channels and missed at ten |
-| Flow's timing against sign-off's | within 0.1 ns | equal in every mode at the slow and fast corners (`make flow-gap`) | R34's sign-off run under way | met at eight channels |
+| Flow's timing against sign-off's | within 0.1 ns | equal in every mode at the slow and fast corners (`make flow-gap`) | equal in every mode at the slow and fast corners | met |
 | Clock-rule vias and tapers | two cuts from Via2 to Via4; tapers on Metal3 to Metal5 at most 3 um | 0 single cuts on 166 rule nets, no taper over 3 um | 0 single cuts on 173 rule nets, no taper over 3 um | met |
 | Clock trunk and tap currents, followed through the buffers | < 100% | tap net 25.2% (Via2, 2 cuts); `lane_clk` 18.5% (Metal4 of its first tree net) | `core_clk` 7.1% (Via2, 2 cuts, first trunk net); `lane_clk` 19.8% (Metal2 of its pad net) | met |
 | Global-route overflow, router markers, opens | 0 | 0, 0, none | 0, 0, none | met |
-| DRC (kit decks, density included), LVS, antennas | clean | clean | R34's sign-off run under way | met |
+| DRC (kit decks, density included), LVS, antennas | clean | clean | clean | met |
 | Signal routing layers | Metal1 to Metal5 | Metal5 (own check `signal-layers`); sign-off counts the bond pads | Metal5 (own check `signal-layers`); sign-off counts the bond pads | own check met; sign-off `tool:` |
 | Keep-out, nothing below TopMetal2 | empty | 0 shapes (`keepout-gds`) | 0 shapes | met |
-| Link throughput, bench `workload` | >= 49.5 Mwords/s | 50.0 | R34's sign-off run under way | met |
-| Retry latency, bench `retry` | <= 20 core cycles | 13.6 | R34's sign-off run under way | met |
-| Bench time, twelve runs on the RTL | < 40 s | 46.8 s as the sum of the runs' wall times, with two sign-off runs beside them; sign-off gave no note | R34's sign-off run under way | met by sign-off's measure at eight channels |
+| Link throughput, bench `workload` | >= 49.5 Mwords/s | 50.0 | 50.0 | met |
+| Retry latency, bench `retry` | <= 20 core cycles | 13.6 | 13.61 | met |
+| Bench time, twelve runs on the RTL | < 40 s | 46.8 s as the sum of the runs' wall times, with two sign-off runs beside them; sign-off gave no note | 82.0 s as the sum of the runs' wall times, with two sign-off runs and own checks beside them; sign-off gave no note | met by sign-off's measure; over 40 s as the runs' wall times under load |
 | Memory BIST on the final netlist | passes | passes | passes, ten SRAMs | met |
 | Scan shift, four-state reset | every chain; controls known | 8 chains; 6 of 6 known | 8 chains; 6 of 6 known | met |
 | Static IR drop, sustained and BIST windows | <= 1.6% | 0.32%, 0.41% | 0.40%, 0.50% | met |
 | Grid current density | < 100% | Metal1 35.6% (sustained) | Metal1 38.2% (sustained) | met |
 | Pad straps and their vias | < 100% | TopMetal2 10.0%, TopVia2 6.4% (BIST) | TopMetal2 11.2%, TopVia2 7.2% (BIST) | met |
 | Die area | <= 9,060,100 / 10,627,600 um2 | 9,036,036 um2 | 10,588,516 um2 | met |
-| Cells | about 31,000 / 35,000 | 27,091 at synthesis, 35,139 placed (900 spares and ties) | 30,887 at synthesis, 40,963 placed (1,075 spares and ties) | met |
+| Cells | about 31,000 / 35,000 | 27,063 at synthesis, 35,139 placed (900 spares and ties) | 30,857 at synthesis, 40,963 placed (1,075 spares and ties) | met |
 | Spare cells | 1 to 3% of the logic cells | 648 (2.8%) and 252 tie cells in 36 clusters, all free | 774 (3.0%) and 301 tie cells in 43 clusters, all free | met |
-| Mutants; coverage | 26/30 and 14/20; 90% | 27/30 and 19/20; 100% and 99.3% | R34's sign-off run under way | met |
+| Mutants; coverage | 26/30 and 14/20; 90% | 27/30 and 19/20; 100% and 99.3% | 27/30 and 19/20; 100% and 99.3% | met |
 | Hand-off views rebuilt equal | equal | 13 of 13 | 13 of 13 | met |
 
 The worst setup and hold path of each path group, timed by `scripts/path_groups.tcl` with
@@ -118,9 +120,9 @@ Open:
 * Routing top layer (both configurations): sign-off counts each signal port's bond pad on TopMetal2
   as a net above Metal5 (tried again in R33 and R34 with signoff 1.6d). The rows in
   `signoff/pending` start with `tool:`, and the own check `signal-layers` stands in.
-* Under the release bars R33's run also failed the record check, because it ran before R33's rows
-  were written and compared R33's wire length with R32's; no release run was made after the
-  recording run.
+* Under the release bars both runs also failed the record check, because each ran before its count's
+  rows were written and compared its figures with R32's and R31's; no release run was made after the
+  recording runs.
 * The `core_clk` trees of R33 and R34 keep their limits with little to spare on the magic-derived
   rules at the slow corner: skew 0.568 ns at eight channels and 0.592 ns at ten against 0.6 ns, and
   at ten an insertion of 3.407 ns against 3.5 ns. In R33 no arm was late by the arm stage's rule
