@@ -89,3 +89,11 @@ fails = "bench:run/test=scheduler,seed=9"
 [[fault]]
 patch = "tests/faults/stop_reset_clear.patch"
 fails = "bench:run/test=host_stop,seed=6"
+
+# Frames queued behind host_stop after a march must drain whole and in order
+# from the cleared boundary queues, so a queue read index that the march's
+# clear sets wrong must fail the bist run (Goji-SFRX Interface Specification,
+# sections 5.2 and 8.3)
+[[fault]]
+patch = "tests/faults/queue_read_reset_ones.patch"
+fails = "bench:run/test=bist,seed=8"

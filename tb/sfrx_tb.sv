@@ -1694,11 +1694,21 @@ module sfrx_tb;
       if (model.fct_seen[c] != fct_before[c])
         model.fail($sformatf("channel %0d got %0d new FCT_REQ over the march", c, model.fct_seen[c] - fct_before[c]));
 
-    // Traffic afterwards
+    // Traffic afterwards, queued behind host_stop: three frames in every
+    // channel, so that the cleared boundary queues pop head entries with
+    // more entries behind them
     lane_reset_clear();
-    for (int c = 0; c < CHANNELS; c++)
-      u_far.push_frame(c, random_range(1, FRAME_MAX), c % 2);
+    u_host.set_stop(1);
+    u_far.timeout_ns = 1.0e6;
+    #300;
+    for (int frame = 0; frame < 3; frame++)
+      for (int c = 0; c < CHANNELS; c++)
+        u_far.push_frame(c, random_range(1, 16), (c + frame) % 2);
     u_far.push_bcast(8'h78);
+    settle_sent("frames queued after the march");
+    u_host.set_stop(0);
+    wait_drained("frames queued behind host_stop after the march", 10000.0);
+    u_far.timeout_ns = 3000.0;
     wait_quiet("bist");
     check_status("bist", 1, 3'b010);
     check_counters(8'b1000_0000, "bist");
