@@ -215,7 +215,8 @@ open, and the state says what is missing. Testbench runs are named by their ``+t
        twice the even share of 81 mA, the larger of the planned window and run R10's 58.1 mA.
        That is 32.4 mA per pad, which needs at least 4.9 um of TopMetal2 or 5.2 um of TopMetal1,
        8 TopVia2 cuts and 56 TopVia1 cuts. Every VDD and VSS pad has its own 20 um strap to the
-       core ring, with a TopVia2 array at the pad rail and at the ring.
+       core ring, with a TopVia2 array wherever it changes layer; on a VDD pad a strap on
+       TopMetal2 ends on the pad's own plate over its rail, which the pad's cuts join.
      - current-density report of the sustained and BIST windows, with the pad-to-ring straps and
        their via arrays
      - passes: in run R15 the worst pad strap carries 13.7 mA in the BIST window, 10.2% of the

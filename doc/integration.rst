@@ -64,12 +64,13 @@ IOVSS                                       host output (about 22 mA at 3.3 V), 
 =========== ========================= ===== ===================================================
 
 Each VDD and VSS pad is joined to the core ring by a 20 um strap of its own, with TopVia2 arrays of
-50 to 90 cuts where it changes layer. The static drop on VDD and VSS, fed at the supply pads, is
-0.31% (3.7 mV) in operation and 0.40% (4.8 mV) during the BIST. The worst supply segment carries
-43.8% of the allowed current (a Metal1 rail) in operation and 42.2% during the BIST, and the worst
-pad strap 13.4 mA, 10.0% of the allowed current. The allowed current is 42% of the technology's DC
-limit (60% derating, of which 70% is used). The hand-off reports give the worst segment of each
-layer and via level with its place.
+50 to 90 cuts where it changes layer. A strap on TopMetal2 ends on a VDD pad's own TopMetal2 plate,
+which the pad joins to its supply rail with its own cuts. The static drop on VDD and VSS, fed at the
+supply pads, is 0.31% (3.7 mV) in operation and 0.40% (4.8 mV) during the BIST. The worst supply
+segment carries 43.8% of the allowed current (a Metal1 rail) in operation and 42.2% during the BIST,
+and the worst pad strap 13.4 mA, 10.0% of the allowed current. The allowed current is 42% of the
+technology's DC limit (60% derating, of which 70% is used). The hand-off reports give the worst
+segment of each layer and via level with its place.
 
 The pad power rises with the host data's toggle rate. A data output that toggles in every host
 cycle dissipates 2.9 mW (10 pF x 3.3 V squared x 26.5 MHz), and ``host_clk`` 5.8 mW. All inputs

@@ -782,9 +782,13 @@ Pad connection                      32.4 mA      twice the even share
 =================================== ============ =====================================================
 
 Every VDD and VSS pad has its own connection to the core ring. It is a pad-to-ring strap 20 um
-wide, with a TopVia2 array at the pad's supply rail and another at the ring, and the ring segment
-next to a pad is sized for the same current. The minimum sizes for 32.4 mA at the limits of section
-4.2 are listed in the following table.
+wide, and the ring segment next to a pad is sized for the same current. The strap has a TopVia2
+array wherever it changes layer: at the ring, where the ring segment lies on the other top metal,
+and at the supply rail of a VSS pad, which the pad draws on TopMetal1 alone. A VDD pad draws its
+supply pin on TopMetal2 too, as a plate over the rail that the pad's own TopVia2 cuts join to it. A
+strap on TopMetal2 ends on that plate with no array of its own, since a second array over the pad's
+cuts breaks the kit's TopVia2 width and spacing rules (TV2.a and TV2.b). The minimum sizes for 32.4
+mA at the limits of section 4.2 are listed in the following table.
 
 =================================== ============ ============ =========================================
 Part of a pad connection            Limit (42%)  Minimum      Measured

@@ -120,12 +120,14 @@ pdngen
 # ============================================================================
 # Pad connections
 # ============================================================================
-# The ring's own pad connections stopped 5 um short of the ring on the north
-# and south edges, so the core was fed only through the pad ring's rails
-# (run R10). Each supply pad gets a strap of its own from its rail, the pin
-# nearest the core, to its net's ring segment, on whichever top layer
-# crosses no shape of the other net, with TopVia2 arrays where the strap
-# changes layer at the rail and at the ring.
+# Each supply pad gets a strap of its own from its rail, the pin nearest the
+# core, to its net's ring segment, on whichever top layer crosses no shape of
+# the other net, with TopVia2 arrays where the strap changes layer at the
+# rail and at the ring. Where the pad draws its pin on TopMetal2 over the
+# rail too, its own TopVia2 cuts join the two, and a strap on TopMetal2 lands
+# on that plate with no array of ours: a second array over the pad's cuts
+# breaks TV2.a and TV2.b, which sign-off, reading the pad as a black box,
+# does not show.
 set pad_nets {sg13g2_IOPadVdd {VDD vdd VSS} sg13g2_IOPadVss {VSS vss VDD}}
 set topmetal1 [$tech findLayer TopMetal1]
 set topmetal2 [$tech findLayer TopMetal2]
@@ -256,11 +258,13 @@ foreach inst [$block getInsts] {
   # A strap on TopMetal2 ends on the pin's own TopMetal2 shape where the pad
   # has one over the rail, and stays out of the rest of the pad's obstruction
   set strap_end $rail
+  set pad_plate 0
   foreach shape [[$inst findITerm $pin] getGeometries] {
     lassign $shape layer rect
     set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
     if {$layer eq $topmetal2 && [overlaps $box $rail]} {
       set strap_end $box
+      set pad_plate 1
     }
   }
 
@@ -353,7 +357,9 @@ foreach inst [$block getInsts] {
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
   odb::dbSBox_create $swire $layer {*}$box STRIPE
   set cuts {}
-  if {$layer ne $topmetal1} {
+  if {$layer ne $topmetal1 && $pad_plate} {
+    lappend cuts pad
+  } elseif {$layer ne $topmetal1} {
     lappend cuts [add_via_array $swire $box $rail]
   }
   if {$layer ne $ring_layer} {
@@ -363,7 +369,7 @@ foreach inst [$block getInsts] {
 }
 
 set channel [open $build/reports/pad_connections.txt w]
-puts $channel [format "%-14s %-4s %-6s %-10s %s" pad net edge layer "strap (um) and TopVia2 cuts"]
+puts $channel [format "%-14s %-4s %-6s %-10s %s" pad net edge layer "strap (um) and TopVia2 cuts (pad: on the pad's own plate and cuts)"]
 foreach entry $connections {
   lassign $entry name net side layer box cuts
   puts $channel [format "%-14s %-4s %-6s %-10s %s cuts %s" $name $net $side $layer \

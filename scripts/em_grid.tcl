@@ -65,10 +65,23 @@ proc add_to_tiles {index key item x0 y0 x1 y1} {
 # Supply pads, whose own straps and via arrays to the core ring are judged
 # as a group of their own
 set pad_boxes {}
+set pad_plates {VDD {} VSS {}}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_IOPadV* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_IOPadV* $master]} {
     set box [$inst getBBox]
     lappend pad_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  # The pin's own TopMetal2, which the pad joins to its rail with its own cuts
+  foreach {pad_master net pin} {sg13g2_IOPadVdd VDD vdd sg13g2_IOPadVss VSS vss} {
+    if {$master eq $pad_master} {
+      foreach shape [[$inst findITerm $pin] getGeometries] {
+        lassign $shape layer rect
+        if {[$layer getName] eq "TopMetal2"} {
+          dict lappend pad_plates $net [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+    }
   }
 }
 
@@ -133,8 +146,31 @@ proc load_grid {net_name} {
 foreach net $nets {
   set grid_layers($net) [dict create]
   load_grid $net
-  if {[llength $pad_straps($net)] != 5 || [llength $pad_vias($net)] < 5} {
-    fail "$net has [llength $pad_straps($net)] pad straps and [llength $pad_vias($net)] pad via arrays, not 5 and at least 5"
+  if {[llength $pad_straps($net)] != 5} {
+    fail "$net has [llength $pad_straps($net)] pad straps, not 5"
+  }
+  # Each strap changes layer through an array of its own or lands on
+  # TopMetal2 on the pad's own plate
+  foreach strap $pad_straps($net) {
+    lassign $strap strap_layer sx0 sy0 sx1 sy1
+    set joined 0
+    foreach id $pad_vias($net) {
+      lassign [lindex $vias($net) $id] bottom top vx0 vy0 vx1 vy1
+      if {$vx0 >= $sx0 && $vx1 <= $sx1 && $vy0 >= $sy0 && $vy1 <= $sy1} {
+        set joined 1
+      }
+    }
+    if {$strap_layer eq "TopMetal2"} {
+      foreach plate [dict get $pad_plates $net] {
+        lassign $plate px0 py0 px1 py1
+        if {$sx0 < $px1 && $sx1 > $px0 && $sy0 < $py1 && $sy1 > $py0} {
+          set joined 1
+        }
+      }
+    }
+    if {!$joined} {
+      fail "the $net pad strap $strap holds no via array and meets no TopMetal2 plate of its pad"
+    }
   }
   foreach layer [dict keys $grid_layers($net)] {
     if {![dict exists $limits $layer]} {
