@@ -87,7 +87,9 @@ help:
 	@echo "  flow-ci                  flow through global placement with its checks, for CI"
 	@echo "  check-constraints        every mode's SDC read strictly, check_setup clean"
 	@echo "  check-floorplan          placed database against the floorplan and scan targets"
-	@echo "  check-floorplan-selftest the floorplan check must fail on a moved SRAM and a bypassed lockup latch"
+	@echo "  check-floorplan-selftest the floorplan check must fail on a moved SRAM and a bypassed lockup latch,"
+	@echo "                           the pad via check on a TopVia2 array over a pad's own cuts"
+	@echo "  check-pad-vias           no supply TopVia2 array over a pad's own cuts (final or power-grid database)"
 	@echo "  fault-checks             the bench at ten channels must fail on each patch of tests/faults/ (outside CI)"
 
 # ============================================================================
@@ -300,7 +302,7 @@ $(BUILD)/final.gds: $(BUILD)/final.md5
 # ============================================================================
 # Checks
 # ============================================================================
-.PHONY: check-constraints check-floorplan check-floorplan-selftest flow-ci
+.PHONY: check-constraints check-floorplan check-floorplan-selftest check-pad-vias flow-ci
 
 MODES := func shift bist
 
@@ -317,10 +319,24 @@ check-floorplan: $(CHECK_DB)
 	@mkdir -p $(LOGS)
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E "^(MISS|FLOORPLAN|utilization|scan)"
 
+# No supply TopVia2 array over a pad's own cuts (the pads are black boxes to
+# sign-off's decks); on the final database once it exists
+PAD_VIAS_DB ?= $(if $(wildcard $(BUILD)/final.odb),$(BUILD)/final.odb,$(BUILD)/4_pdn.odb)
+.PHONY: check-pad-vias
+check-pad-vias: $(BUILD)/4_pdn.odb
+	@mkdir -p $(LOGS)
+	PAD_VIAS_DB=$(PAD_VIAS_DB) $(OPENROAD) scripts/check_pad_vias.tcl 2>&1 | tee $(LOGS)/check_pad_vias.log | grep -E "^(MISS|PAD VIAS)"
+
 SELFTEST := $(BUILD)/selftest
 
 check-floorplan-selftest: $(BUILD)/5_gplace.odb
 	@mkdir -p $(SELFTEST)
+	SOURCE_DB=$< BAD_DB=$(SELFTEST)/pad_via_over_cuts.odb $(OPENROAD) tests/cases/pad_via_over_cuts.tcl \
+	  > $(SELFTEST)/make_pad_via_case.log 2>&1
+	if PAD_VIAS_DB=$(SELFTEST)/pad_via_over_cuts.odb $(OPENROAD) scripts/check_pad_vias.tcl > $(SELFTEST)/pad_vias.log 2>&1; then \
+	  echo "check_pad_vias passed a TopVia2 array over a VDD pad's own cuts"; exit 1; fi
+	grep "^MISS VDD TopVia2 array at .* over the cuts of pad" $(SELFTEST)/pad_vias.log
+	@echo "check_pad_vias fails on the TopVia2 array over the pad's cuts, as it must"
 	SOURCE_DB=$< BAD_DB=$(SELFTEST)/sram_moved.odb $(OPENROAD) tests/cases/sram_moved.tcl > $(SELFTEST)/make_case.log 2>&1
 	if CHECK_DB=$(SELFTEST)/sram_moved.odb $(OPENROAD) scripts/check_floorplan.tcl > $(SELFTEST)/check.log 2>&1; then \
 	  echo "check_floorplan passed a database with a moved and a flipped SRAM"; exit 1; fi
@@ -337,7 +353,7 @@ check-floorplan-selftest: $(BUILD)/5_gplace.odb
 # Synthesis through global placement, then every check that needs no route
 flow-ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory gplace check-constraints check-floorplan; \
+	$(MAKE) --no-print-directory gplace check-constraints check-floorplan check-pad-vias; \
 	echo "flow-ci wall time $$(( $$(date +%s) - start )) s"
 
 # Run-table figures of each stage reached. Placement has ideal clocks and
@@ -383,7 +399,7 @@ include eco/bench.mk
 SIGNOFF_CONFIG := signoff/$(NAME).toml
 
 .PHONY: signoff own-checks
-own-checks: $(OWN_CHECKS)
+own-checks: $(OWN_CHECKS) check-pad-vias
 
 # A closing run renews runs/signoff.csv: make signoff SIGNOFF_FLAGS=--record
 SIGNOFF_FLAGS ?=
@@ -439,7 +455,7 @@ CI_OUT := build/ci$(VARIANT)
 
 .PHONY: ci ci-function ci-early
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(CI_OUT)/function
 
 ci-early: $(BUILD)/5_gplace.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_gplace.odb
