@@ -30,9 +30,9 @@ TREE_CORNERS := slow typ fast
 TREE_MODES   := func shift bist
 
 OWN_CHECKS    := clock-rule-vias em-grid em-grid-bist clock-trunk clock-trunk-tree clock-tree clock-tree-signoff scan-shift xprop-reset xprop-reset-netlist \
-                 floorplan-routed signal-layers keepout-gds duty-term
+                 floorplan-routed signal-layers keepout-gds macro-cuts duty-term
 OWN_SELFTESTS := flow-gap-selftest clock-rule-vias-selftest em-grid-selftest clock-trunk-selftest clock-trunk-tree-selftest clock-tree-selftest scan-shift-selftest xprop-reset-selftest \
-                 signal-layers-selftest keepout-gds-selftest duty-term-selftest
+                 signal-layers-selftest keepout-gds-selftest macro-cuts-selftest duty-term-selftest
 
 # Each check's log is kept, its summary lines are shown and its own exit
 # status is the recipe's
@@ -132,6 +132,13 @@ signal-layers:
 # Nothing below TopMetal2 in the keep-out of the final layout
 keepout-gds:
 	@$(call own_run,$(OWN_PYTHON) scripts/check_keepout_gds.py --gds $(OWN_GDS) --def $(OWN_DEF),keepout_gds,keepout_gds|KEEPOUT GDS)
+
+# The kit's main and maximal decks on windows around the pads and SRAMs,
+# which sign-off reads as black boxes
+MACRO_CUTS_THREADS ?= 8
+macro-cuts:
+	@$(call own_run,$(OWN_PYTHON) scripts/check_macro_cuts.py $(OWN_GDS) $(TOP) $(OWN_BUILD)/macro_cuts \
+	  --threads $(MACRO_CUTS_THREADS),macro_cuts,[0-9]+ windows|main|maximal|  |MACRO CUTS)
 
 # ============================================================================
 # Reports
@@ -306,6 +313,19 @@ signal-layers-selftest: $(OWN_DB)
 	  echo "check_signal_layers passed a signal net with a TopMetal1 segment"; exit 1; fi
 	@grep "^MISS .*: special wire on TopMetal1 at" $(OWN_CASES)/signal_layers.log
 	@echo "check_signal_layers fails on the TopMetal1 segment, as it must"
+
+# A TopVia2 array over a VDD pad's own cuts, judged on the VDD pads' windows
+# by the main deck alone
+macro-cuts-selftest: $(OWN_GDS)
+	@mkdir -p $(OWN_CASES)
+	$(OWN_PYTHON) tests/cases/pad_via_array.py $(OWN_GDS) $(TOP) $(OWN_CASES)/pad_via_array.gds \
+	  > $(OWN_CASES)/pad_via_array.log 2>&1
+	@if $(OWN_PYTHON) scripts/check_macro_cuts.py $(OWN_CASES)/pad_via_array.gds $(TOP) $(OWN_CASES)/macro_cuts \
+	  --cells '^sg13g2_IOPadVdd$$' --decks main --threads $(MACRO_CUTS_THREADS) > $(OWN_CASES)/macro_cuts.log 2>&1; then \
+	  echo "check_macro_cuts passed a TopVia2 array over a pad's own cuts"; exit 1; fi
+	@grep "^MISS main TV2.a" $(OWN_CASES)/macro_cuts.log
+	@grep "^MISS main TV2.b" $(OWN_CASES)/macro_cuts.log
+	@echo "check_macro_cuts fails on the TopVia2 array over the pad's cuts, as it must"
 
 keepout-gds-selftest: $(OWN_GDS) $(OWN_DEF)
 	@mkdir -p $(OWN_CASES)
