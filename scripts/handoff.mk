@@ -10,7 +10,7 @@ export FLOW_HOME  ?= /opt/orfs/flow
 
 BUILD            ?= build/chip
 HANDOFF          ?= build/handoff$(VARIANT)
-HANDOFF_RUN      ?= $(if $(ECO),R29,$(if $(COUNT),R34,R33))
+HANDOFF_RUN      ?= $(if $(ECO),R29,$(if $(COUNT),R36,R35))
 HANDOFF_COMMIT   ?= handoff$(subst _,/,$(VARIANT))
 HANDOFF_CONFIG   ?= signoff/$(NAME).toml
 HANDOFF_OPENROAD ?= openroad -no_init -exit
