@@ -18,11 +18,16 @@
 # The kit's cells make markers of their own: the bond pad against its I/O
 # cell, and the SRAM's inner layout under the maximal deck. A second cut
 # holds only the matched cells and the kit's cells beside them (I/O fillers,
-# corners, bond pads), and a marker that touches one of that cut with the
-# same rule is listed apart and not counted. Every other marker fails the check. A deck that does not run or
+# corners, bond pads, seal ring), and a marker that touches one of that cut
+# with the same rule is listed apart and not counted.
+#
+# With --reuse, a deck's report is taken again where the cut that it judged
+# equals the cut of this run record for record, dates aside (the SHA-256 is
+# kept beside the report); every other deck runs. Every other marker fails the check. A deck that does not run or
 # writes no report, and a report that cannot be read, fail it as well.
 
 import argparse
+import hashlib
 import os
 import re
 import subprocess
@@ -36,8 +41,9 @@ MARGIN = 10.0
 EDGE = 2.0
 DEFAULT_CELLS = r"^(sg13g2_IOPad.*|RM_IHPSG13_.*)$"
 # The kit's cells that stand in its second cut beside the matched ones: the
-# I/O fillers and corners of the pad ring and the bond pads
-KIT_CELLS = re.compile(r"^(sg13g2_IOPad|sg13g2_Filler[0-9]|sg13g2_Corner|bondpad)")
+# I/O fillers and corners of the pad ring, the bond pads and the seal ring
+# that the kit's generator draws (Pad.kR, for one, looks at it)
+KIT_CELLS = re.compile(r"^(sg13g2_IOPad|sg13g2_Filler[0-9]|sg13g2_Corner|bondpad|sealring$)")
 
 
 def fail(message):
@@ -93,7 +99,9 @@ def keep(layout, top, windows, area, wanted, clip, target):
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             layout.prune_cell(cell.cell_index(), -1)
-    layout.write(target)
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(target, options)
     return kept, shapes
 
 
@@ -122,9 +130,31 @@ def cut(gds, top_name, pattern, out_gds, kit_gds):
     return windows, area, names, kept, shapes, kit_cells
 
 
+def sha256(path):
+    """SHA-256 of a GDS file's records with the dates of its library and
+    cells (BGNLIB, BGNSTR) left out, so that a cut written again reads equal."""
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        data = handle.read()
+    position = 0
+    while position + 4 <= len(data):
+        length = int.from_bytes(data[position:position + 2], "big")
+        if length < 4:
+            fail(f"{path}: a GDS record of {length} bytes at {position}")
+        kind = data[position + 2]
+        digest.update(data[position:position + 4])
+        if kind not in (0x01, 0x05):
+            digest.update(data[position + 4:position + length])
+        position += length
+    if position != len(data):
+        fail(f"{path}: {len(data) - position} bytes after the last GDS record")
+    return digest.hexdigest()
+
+
 def run_deck(deck, gds, top_name, report, log, threads):
-    if os.path.exists(report):
-        os.remove(report)
+    for stale in (report, report + ".sha256"):
+        if os.path.exists(stale):
+            os.remove(stale)
     command = ["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", f"topcell={top_name}",
                "-rd", f"report={report}", "-rd", f"threads={threads}", "-rd", "run_mode=deep"]
     handle = open(log, "w")
@@ -201,6 +231,7 @@ def main():
     parser.add_argument("--cells", default=DEFAULT_CELLS)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--decks", default="main,maximal")
+    parser.add_argument("--reuse", action="store_true")
     args = parser.parse_args()
     if not os.path.isfile(args.gds):
         fail(f"no GDS {args.gds}")
@@ -227,16 +258,29 @@ def main():
     for name in names:
         start = time.time()
         jobs = []
+        reused = []
         for label, gds in (("cut", cut_gds), ("kit", kit_gds)):
             report = os.path.join(args.out, f"{name}_{label}.lyrdb")
             log = os.path.join(args.out, f"{name}_{label}.log")
-            jobs.append((label, report, log) + run_deck(decks[name], gds, args.top, report, log,
-                                                        max(1, args.threads // 2)))
-        for label, report, log, process, handle in jobs:
+            digest = sha256(gds)
+            kept = report + ".sha256"
+            if args.reuse and os.path.isfile(report) and os.path.isfile(kept) and open(kept).read().strip() == digest:
+                jobs.append((label, report, log, None, None, None))
+                reused.append(label)
+                continue
+            jobs.append((label, report, log, digest) + run_deck(decks[name], gds, args.top, report, log,
+                                                                max(1, args.threads // 2)))
+        for label, report, log, digest, process, handle in jobs:
+            if process is None:
+                continue
             process.wait()
             handle.close()
             if process.returncode != 0:
                 fail(f"the {name} deck stopped with exit code {process.returncode} on the {label} cut, see {log}")
+            if not os.path.isfile(report):
+                fail(f"the {name} deck wrote no report on the {label} cut, see {log}")
+            with open(report + ".sha256", "w") as handle:
+                handle.write(digest + "\n")
         seconds = time.time() - start
         kit = {}
         for rule, box in markers(jobs[1][1], args.top, dbu):
@@ -252,7 +296,8 @@ def main():
                 counted.setdefault(rule, []).append(box)
         total = sum(len(boxes) for boxes in counted.values())
         failed += total
-        lines.append(f"{name} deck ({os.path.relpath(decks[name], os.environ['PDK_ROOT'])}), {seconds:.0f} s: "
+        lines.append(f"{name} deck ({os.path.relpath(decks[name], os.environ['PDK_ROOT'])}), {seconds:.0f} s"
+                     f"{', reports of the ' + ' and '.join(reused) + ' cut taken again' if reused else ''}: "
                      f"{total} markers")
         for rule, boxes in sorted(counted.items()):
             places = "; ".join(f"({b.center().x * dbu:.3f}, {b.center().y * dbu:.3f})" for b in boxes[:4])
