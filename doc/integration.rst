@@ -122,7 +122,7 @@ with sign-off's extraction of the final database. It has no board driver on the 
 arc starts at the pad. ``host_clk`` is an output arc from the falling edge of ``core_clk``, like
 the host data from its rising edge, so the host bus is timed at the FPGA from the two arcs. The
 main arcs at 10 pF are given in the following table (ns, from the clock pin's edge), from the
-models of run R33. A delay is interpolated linearly in load between the points of its table, a
+models of run R35 (equal to those of run R33). A delay is interpolated linearly in load between the points of its table, a
 range covers the rising and falling arcs of every pin in the row, and a setup or hold value is the
 larger of its rising and falling constraints.
 
@@ -176,7 +176,7 @@ register of the ``lane_clk`` chain in release 1.0 and now comes from its capture
 moved it from -0.34 to -0.65 ns in release 1.0.1 (rising data, slow corner), below the worst lane
 hold arc, while every other arc kept its value. The values follow the layout. In release 1.1 the
 hold arc of ``lane_data[6]`` was -1.41 ns and the worst lane hold arc that of ``lane_data[13]``,
-+0.16 ns. In run R33 they are -0.30 ns and +0.09 ns, the worst that of ``lane_data[13]``.
++0.16 ns. In runs R33 and R35 they are -0.30 ns and +0.09 ns, the worst that of ``lane_data[13]``.
 The hand-off has no timing model of scan shift.
 
 6 Reset Sequence
@@ -367,9 +367,9 @@ the same 88 pads in the same order on each edge, the same pins, clocks, reset se
 bring-up, and the register map of the interface specification with the ten-channel values of its
 section 7.4 (ID 0x5F52010A). Its die is a square of 3,254 um, 10,588,516 um2, and the keep-out at
 the core's northeast corner spans x and y from 2,552.16 to 2,852.16 um in die coordinates. The
-hand-off views of run R34 are in ``handoff/c10`` under the same file names as the eight-channel
+hand-off views of run R36 are in ``handoff/c10`` under the same file names as the eight-channel
 chip's (section 10), with the GDS, netlist and SPEF files built by ``make CHANNELS=10 handoff`` in
-``build/handoff_c10``. Their sums are in ``runs/r34/handoff_sums.txt``. The pad positions scale
+``build/handoff_c10``. Their sums are in ``runs/r36/handoff_sums.txt``. The pad positions scale
 with the die, and the pinout is given in the following table.
 
 .. include:: ../handoff/c10/sfrx_chip.pinout.rst
@@ -390,7 +390,7 @@ The static drop on VDD and VSS, fed at the supply pads, is 0.35% (4.3 mV) in ope
 (5.6 mV) during the BIST. The worst supply segment carries 44.6% of the allowed current (a Metal1
 rail) during the BIST, and the worst pad strap 15.4 mA, 11.4% of the allowed current.
 
-The main arcs of the derivative's Liberty models, from run R34, are given in the following table
+The main arcs of the derivative's Liberty models, from run R36 (equal to those of run R34), are given in the following table
 at 10 pF, read as in section 5 (ns, from the clock pin's edge).
 
 ===================================== ==================== =============== ============== ==============
@@ -425,9 +425,9 @@ Release 1.5 has no part of it, so its counters wrap, and its ID register reads a
 13 Open Items
 =============
 
-The state of the committed views is given in the following table. They come from runs R33 (eight
-channels) and R34 (ten), which lay both configurations out again after the mend of the stop
-synchronizer; their figures are in the Goji-SFRX Specification, section 10, in the project's README
+The state of the committed views is given in the following table. They come from runs R35 (eight
+channels) and R36 (ten), which lay both configurations out again after the mend of the pad straps
+at the VDD pads; their figures are in the Goji-SFRX Specification, section 10, in the project's README
 and in the run records. The figures of the sections above that name runs R26 and R25 are those of
 release 1.3 and were not read again from the views committed in ``handoff`` and ``handoff/c10``.
 
@@ -436,18 +436,22 @@ Item                                        State
 =========================================== =====================================================
 RTL, testbench and protocol models          every testbench run passes at both counts; the
                                             protocol models were not run again
-Synthesis to GDS                            R33 and R34, every stage, spare cells, seal ring and
+Synthesis to GDS                            R35 and R36, every stage, spare cells, seal ring and
                                             fill
 Timing in all modes and corners             met at both counts, with the host outputs at 45% to
                                             55% duty
 Clock trees                                 within the limits on both extractions at both counts,
                                             with the margins of specification section 10
 Electromigration, clock trunks, IR drop     own checks and sign-off's IR pass at both counts
-DRC, LVS and antennas                       clean at both counts
+DRC, LVS and antennas                       clean at both counts; the kit's main deck on
+                                            windows around the pads and SRAMs (own check)
+                                            finds nothing, its maximal deck has no verdict yet
+DRC inside the kit's cells                  open: sign-off reads the pads and SRAMs as black
+                                            boxes, a limit of the command; own checks stand in
 BIST and scan simulation on the netlist     sign-off's gate simulation and the own scan shift
                                             pass at both counts
 Hand-off views                              built by ``make handoff``, the committed views equal
-                                            R33's and R34's, the LEF checks pass
+                                            R35's and R36's, the LEF checks pass
 Spare cells                                 648 at eight channels and 774 at ten, all free
 Routing top layer                           open: sign-off counts the bond pads on TopMetal2, a
                                             fault of the command; the own check stands in

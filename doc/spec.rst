@@ -579,8 +579,8 @@ following table.
 ======== ======== ====== ========= ============== ===
 Channels Clusters Spares Tie cells Share of logic Run
 ======== ======== ====== ========= ============== ===
-8        36       648    252       2.8%           R33
-10       43       774    301       3.0%           R34
+8        36       648    252       2.8%           R35
+10       43       774    301       3.0%           R36
 ======== ======== ====== ========= ============== ===
 
 Every spare input is tied through a tie cell, in groups of at most eight pins for the library's
@@ -1297,18 +1297,22 @@ microsecond sent by the far end, and buffer occupancy must stop growing over its
 10 Status
 =========
 
-Both configurations have been built to GDS with the stop synchronizer that reads as stopped from
-reset, and judged by the sign-off command in every mode and corner: run R33 at eight channels and
-run R34 at ten (run record R33 and R34: Stop Held Through the Reset). Each layout ends with the
-flow stage that buffers a net over its slew limit at its driver, which mended one net in each. At
-both counts every check of the command passes but the routing top-layer count, which reads the
-signal bond pads on TopMetal2 and is a fault of the command. Neither configuration is signed off.
+Both configurations have been built to GDS with the pad straps of section 4.3, which draw no
+TopVia2 array over a VDD pad's own cuts, and judged by the sign-off command in every mode and
+corner: run R35 at eight channels and run R36 at ten (run record R35 and R36: Pad Strap Vias Over
+the Pads' Own Cuts). Their figures equal those of runs R33 and R34 but for the supply reports. Each
+layout ends with the flow stage that buffers a net over its slew limit at its driver, which mended
+one net in each. At both counts every check of the command passes but the routing top-layer count,
+which reads the signal bond pads on TopMetal2 and is a fault of the command. The command's drc
+reads the pads and SRAMs as black boxes; the kit's main deck on windows around them, an own check,
+finds nothing at both counts, and the maximal deck there has no verdict yet. Neither configuration
+is signed off.
 The power and current figures of section 4.3 are measured at the typical corner in the sustained and
 BIST windows, and the SRAM figures rest on the macro's Liberty model. The main figures at the slow
 corner are given in the following table.
 
 ============================================= ================ ================
-Figure                                        8 channels (R33) 10 channels (R34)
+Figure                                        8 channels (R35) 10 channels (R36)
 ============================================= ================ ================
 Setup slack, func and bist (ns)               +0.220           +0.252
 Hold slack, every mode and corner (ns)        +0.055 (fast)    +0.051 (fast)
@@ -1319,7 +1323,7 @@ core_clk skew, sign-off's extraction (ns)     0.299            0.324
 core_clk insertion, magic-derived rules       2.408 to 2.976   2.815 to 3.407
 core_clk skew, magic-derived rules (ns)       0.568            0.592
 Power, sustained window (mW)                  113.8            117.4
-Static IR drop, BIST window                   0.41%            0.50%
+Static IR drop, BIST window                   0.40%            0.48%
 Worst supply segment                          35.6%            38.2%
 Spare cells (section 3.7)                     648, all free    774, all free
 ============================================= ================ ================

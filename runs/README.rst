@@ -54,6 +54,8 @@ R31   790e318 whole sign-off    +0.209    0.000 +0.016   0        0       739,87
 R32   18a6bc8 whole sign-off    +0.192    0.000 +0.073   0        0       646,004    35,279
 R33   0c2e07f whole sign-off    +0.220    0.000 +0.055   0        0       641,167    35,139
 R34   0c2e07f whole sign-off    +0.252    0.000 +0.051   0        0       738,624    40,963
+R35   2a3f174 whole sign-off    +0.220    0.000 +0.055   0        0       641,167    35,139
+R36   785609a whole sign-off    +0.252    0.000 +0.051   0        0       738,624    40,963
 ===== ======= ================ ======= ======== ======= ======== ===== ========== =========
 
 R02 to R04 ran on the RTL of commit 6d7c3b8 with the placement, tree and routing scripts of
@@ -175,3 +177,9 @@ synchronizer, in fresh clones with empty build folders that started at 4c8ff7c. 
 through the flow stage ``14_slew`` of 0c2e07f after their first sign-off runs failed the slew of one
 net each, R34 in a copy of its build. Their figures are the new stage's reports on sign-off's
 extraction (r33_r34_stop_mend.rst).
+
+R35 (eight channels) and R36 (ten) lay both configurations out again after the mend of the pad
+straps at the VDD pads, from empty build folders on the design machine with the flow inputs of
+93f2bd6, and were judged with ``make signoff`` at the commits of their hand-off views. Their
+figures are the flow's last reports on sign-off's extraction, which equal sign-off's
+(r35_r36_pad_vias.rst).
