@@ -126,11 +126,13 @@ own checks' summary lines are in ``runs/r35/own_checks.txt`` and ``runs/r36/own_
        seal ring had not ended at this commit
   R36  main deck: 0 markers (against the kit's cells without the seal ring); on a window's edge
        M2.a 140, M3.a 236, M3.b 1, M4.a 20, M5.a 25, TM1.a 196, TM1.b 8, TM2.a 16
-  R36  maximal deck: neither cut had ended at this commit
+  R36  maximal deck, full cut (6,399 s): against the kit's cells without the seal ring, 24 Pad.kR
+       markers on bond pads' own cuts at the north edge, from (2,516.345, 3,119.640) um, stood
+       alone; the kit's cells with the seal ring had not ended at this commit
 
 So ``macro-cuts`` passes its main deck at both counts and has no verdict on its maximal deck at
 this commit. The 12 Pad.kR markers lie on the TopVia2 cuts inside the bond pad cell, under its own
-opening; they are read here from the cut, not from a finished run of the check.
+opening; they, and R36's 24, are read here from the cut, not from a finished run of the check.
 
 5 Verdicts
 ==========
@@ -165,7 +167,7 @@ machine.
   layout and a shape inside a pad or SRAM is missed; the windows' edges lie 10 um outside the cells.
 * A marker at the place of a marker of the kit's cells alone, with the same rule, is not counted.
 * The maximal deck of ``macro-cuts`` has no verdict on R35 or R36 at this commit: the cut of the
-  kit's cells with the seal ring, and R36's full cut, were still being judged.
+  kit's cells with the seal ring was still being judged at both counts.
 * ``check-pad-vias`` takes every overlap of a pad pin's TopMetal1 and TopMetal2 shapes as holding
   the pad's cuts; it judges the supply nets' arrays, not signal vias.
 * The bench's fault of the boundary queue's read index (section 3.6 of the testbench document) was

@@ -137,9 +137,9 @@ Open:
   leaves out markers within 2 um of a window's edge and markers that the kit's cells make alone
   (run record, section 6).
 * `macro-cuts`, maximal deck: on R35 it found 12 Pad.kR markers on a bond pad's own TopVia2 cuts,
-  which the cut of the kit's cells did not show because it lacked the seal ring. With the seal ring
-  added to that cut, its maximal deck had not ended at this commit at either count, and R36's full
-  cut had not ended either, so the check has no verdict on the maximal deck.
+  and on R36 24, which the cut of the kit's cells did not show because it lacked the seal ring.
+  With the seal ring added to that cut, its maximal deck had not ended at this commit at either
+  count, so the check has no verdict on the maximal deck.
 * R36 has no run under the release bars (above).
 * The `core_clk` trees of R35 and R36, as those of R33 and R34, keep their limits with little to spare on the magic-derived
   rules at the slow corner: skew 0.568 ns at eight channels and 0.592 ns at ten against 0.6 ns, and
